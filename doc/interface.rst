@@ -1,0 +1,159 @@
+Weight-gradient engine: interface
+=================================
+
+This is what the engine shows at its ports and registers. Formats of the data and the order of the streams are given in
+:doc:`plan` (sections Streams and Arithmetic). Times are in cycles of the named clock.
+
+Top level ports
+---------------
+
+All ports are on the north edge. ``wgrad_engine`` has no parameters.
+
+======================  =====  ========  ==========================================================================
+Port                    Dir    Clock     Description
+======================  =====  ========  ==========================================================================
+clk                     in     clk       core clock, 900 ps
+rst_n                   in     (async)   core reset, active low, at least 3 axil_clk periods
+axil_clk                in     axil_clk  register clock, 1800 ps, divided by two from the core clock outside the engine
+axil_rst_n              in     (async)   register reset, active low, at least 3 axil_clk periods
+s_axis_tdata[255:0]     in     clk       input stream data, 16 BF16 values
+s_axis_tvalid           in     clk       input stream valid
+s_axis_tlast            in     clk       last beat of the job
+s_axis_tready           out    clk       input stream ready
+m_axis_tdata[127:0]     out    clk       gradient stream data, 4 FP32 values
+m_axis_tvalid           out    clk       gradient stream valid
+m_axis_tlast            out    clk       last beat of the drain
+m_axis_tready           in     clk       gradient stream ready
+s_axil_awaddr[7:0]      in     axil_clk write address (byte address)
+s_axil_awprot[2:0]      in     axil_clk ignored
+s_axil_awvalid          in     axil_clk
+s_axil_awready          out    axil_clk
+s_axil_wdata[31:0]      in     axil_clk
+s_axil_wstrb[3:0]       in     axil_clk byte enables, honoured on read-write registers
+s_axil_wvalid           in     axil_clk
+s_axil_wready           out    axil_clk
+s_axil_bresp[1:0]       out    axil_clk OKAY (0) or SLVERR (2)
+s_axil_bvalid           out    axil_clk
+s_axil_bready           in     axil_clk
+s_axil_araddr[7:0]      in     axil_clk read address (byte address)
+s_axil_arprot[2:0]      in     axil_clk ignored
+s_axil_arvalid          in     axil_clk
+s_axil_arready          out    axil_clk
+s_axil_rdata[31:0]      out    axil_clk
+s_axil_rresp[1:0]       out    axil_clk OKAY (0) or SLVERR (2)
+s_axil_rvalid           out    axil_clk
+s_axil_rready           in     axil_clk
+irq                     out    axil_clk  level, STATUS.DONE and IRQ_ENABLE.DONE
+scan_en                 in     (static)  scan shift enable, 0 in functional mode
+test_mode               in     (static)  bypasses the reset synchronizers, 0 in functional mode
+scan_in[7:0]            in     (shift)   chain inputs, chains 0 to 3 through the tile row
+scan_out[7:0]           out    (shift)   chain outputs
+======================  =====  ========  ==========================================================================
+
+Both streams follow the AXI4-Stream handshake: a beat is transferred in a cycle in which valid and ready are both 1. The
+engine never withdraws ``m_axis_tvalid`` or changes the beat before it is taken, and its ``s_axis_tready`` does not depend
+on ``s_axis_tvalid``.
+
+Tile ports
+----------
+
+``wgrad_tile`` has no parameters. Its width depends on ``CHANNELS`` through ``ps_data``. All signal ports are timed to
+``clk``.
+
+=================  =====  =========  ===============================================================================
+Port               Dir    Edge       Description
+=================  =====  =========  ===============================================================================
+clk                in     north      tile clock, at the center of the north edge
+rst_n              in     north      synchronous reset, active low, clears the valid pipeline
+scan_en            in     north      scan shift enable, also the clock gates' test enable
+op_data[127:0]     in     north, M5  lane l takes bits [16l+15:16l]
+op_ctrl[7:0]       in     north, M5  operation, see below
+ps_data[40C-1:0]   out    north, M5  channel c in bits [40c+39:40c], {E_max[8:0], S[30:0]}
+ps_valid           out    north, M5  ps_data holds a tap
+sh_in[15:0]        in     east, M4   output gradient entering lane 7 on a shift
+sh_out[15:0]       out    west, M4   lane 0's output gradient
+scan_in[3:0]       in     east, M4   chain inputs
+scan_out[3:0]      out    west, M4   chain outputs
+=================  =====  =========  ===============================================================================
+
+``op_ctrl`` fields, acting on the lane registers one cycle after they are sampled:
+
+=======  ========  =====================================================================================
+Bits     Name      Action
+=======  ========  =====================================================================================
+0        valid     the lanes after this update hold a tap, so ps_valid is set 6 cycles after sampling
+1        load_dy   every lane l loads op_data bits [16l+15:16l] as its output gradient
+2        shift     every lane takes the output gradient of its east neighbour, lane 7 takes sh_in
+3        load_act  every lane loads op_data bits [16l+15:16l] into its shadow activation of channel ``chan``
+4        swap      every lane copies its shadow activations into its active activations
+7:5      chan      channel for load_act, 0 to C - 1
+=======  ========  =====================================================================================
+
+``load_dy`` and ``shift`` are never set together, nor ``load_dy`` and ``load_act``. With neither ``load_dy`` nor
+``shift`` the output gradients are held. A swap together with ``load_act`` moves the shadow values as they were before the
+load. ``sh_out`` and ``scan_out`` change 40 ps after the clock pin at the earliest, and ``sh_in`` and ``scan_in`` need
+200 ps of setup and 20 ps of hold at the pin.
+
+Registers
+---------
+
+The register file is on axil_clk. Addresses are byte addresses of 32-bit registers. Reads and writes of addresses not
+listed return SLVERR and read as 0. ``s_axil_wstrb`` applies to read-write registers. Fields not listed read as 0.
+
+=======  ==========  ======  ===========================================================================================
+Address  Name        Access  Fields
+=======  ==========  ======  ===========================================================================================
+0x00     ID          RO      0x57470100
+0x04     CAPS        RO      [3:0] CHANNELS (C), [11:4] lanes (64), [16:12] smallest K (8), [21:17] largest K (22)
+0x08     CTRL        WO      [0] START, write 1 to start a job; reads as 0
+0x0C     STATUS      RO/W1C  [0] BUSY, [1] DONE (W1C), [2] TLAST_ERR (W1C), [3] CORE_RESET, [4] DRAINING
+0x10     IRQ_ENABLE  RW      [0] DONE, reset 0
+0x14     K           RW      [4:0] output channels, reset 8
+0x18     ROWS        RW      [9:0] rows per strip H, reset 1
+0x1C     STRIPS      RW      [9:0] strips S, reset 1
+0x20     TAPS        RO      [31:0] taps of the last finished job
+0x24     ACTIVE      RO      [31:0] cycles from its first tap to its last tap, inclusive
+=======  ==========  ======  ===========================================================================================
+
+STATUS fields:
+
+- BUSY is 1 from an accepted START until the job's drain has ended or the core is reset.
+- DONE is set when a job's drain has ended, and cleared by writing 1. ``irq`` is DONE AND IRQ_ENABLE[0].
+- TLAST_ERR is set when the input stream's tlast disagrees with the beat count, and cleared by writing 1.
+- CORE_RESET is 1 while ``rst_n`` is seen asserted in the register domain, and for the synchronizer's two cycles after.
+- DRAINING is 1 while the gradient stream drains. It is a synchronized copy and may lag by up to 3 axil_clk cycles.
+
+TAPS and ACTIVE are copied when DONE is set and are stable until the next job ends.
+
+Requests that meet
+------------------
+
+=====================================================  ========================================================================
+Case                                                   Outcome
+=====================================================  ========================================================================
+START while BUSY (job running or draining)             SLVERR, no effect
+START while CORE_RESET                                 SLVERR, no effect
+START with K outside 8..22, ROWS = 0 or STRIPS = 0      SLVERR, no effect
+write of K, ROWS or STRIPS while BUSY                  SLVERR, no effect, so the running job's configuration is stable
+START written as 0                                     OKAY, no effect
+write and read pending in the same cycle               the write is served first, so a read of the same register returns the new value
+write of STATUS bits that are 0 or read-only           no effect, OKAY
+DONE set in the cycle of a write of 1 to DONE          DONE stays set (the new event wins)
+stream write and row read on one buffer macro          the read goes first, the beat waits in the write register or in the stream
+stream write and shadow-load read on the activations   the write goes first, the shadow load waits
+s_axis beat while no job runs                          not accepted (tready 0)
+beats beyond the job's count                           not accepted until the next job starts
+tlast early or missing                                 TLAST_ERR set, data used as counted
+m_axis_tready low during the drain                     the drain stalls, the beat is held; passes are not affected
+rst_n during any stream transfer                       tready and tvalid fall in that cycle, the transfer does not happen, the job is dropped
+axil_rst_n during an AXI4-Lite transfer                ready and valid fall in that cycle, the transfer does not happen
+rst_n during the start handshake                       the start is dropped in both domains, never delivered later
+axil_rst_n during the start handshake                  the start is either delivered once or not at all; BUSY is lost with the register reset
+first cycle after a reset ends                         every port accepts transfers as in any other idle cycle
+=====================================================  ========================================================================
+
+Both resets
+-----------
+
+After ``rst_n`` or ``axil_rst_n`` is released the first access may come in the first cycle of the released domain. The
+minimum assertion of each reset is 3 axil_clk periods. Either reset may be asserted at any phase of either clock.
