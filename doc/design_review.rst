@@ -1,0 +1,98 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by reviewers who had no part in it and who
+received only the requirements and the plan. Each finding below was worked through as a concrete case, and the plan was
+changed as the fix column says. Findings R9 to R12 were found while the specification was written, and were reviewed the
+same way. The last column names the test or run that covers each finding. Where it is not yet run, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Lane p holds X[p] and was loaded with dY[p]. After t shifts it holds dY[p + t] and forms s = 1 - t. With X[6] = 1 and
+       dY[5] = 1 the true dW[1][2] is 1 and the engine returns 0.
+     - high
+     - Rows are loaded one column west of the activation strip (lane p gets dY[64n + p - 1]), so tap s = 2 - t. A row
+       carries 66 values, the east halos are dY[64n + 63] and dY[64n + 64].
+     - model against a direct convolution (``tests/test_model.py``); bench run ``taps`` with single nonzero values at every
+       tap, at lanes 0 and 63 and across a strip boundary.
+   * - R2
+     - K = 9, C = 5: 81 entries per channel, word 40 holds only entry 80 and its pair of cycles overlaps word 0 of the next
+       pass, so bank 0 must take four reads in three cycles.
+     - high at C = 5
+     - When 9K is odd, each channel's last entry is held in an accumulator register beside the banks and joins the drain.
+     - ``make test-channels``: C = 2 to 5 with K = 8, 9, 21 and 22, passes back to back, against the model.
+   * - R3
+     - The two-port macros start at X. Pass 0 of the first job reads and adds, so the first drain is all X. A reset in
+       mid-drain or a start during a drain leaves the same fault.
+     - high
+     - The first pass of a job writes its sums without reading. Start is refused (SLVERR) while a job runs or drains.
+     - every bench run starts from unknown banks; bench runs with a reset at a drain beat and a start during a drain;
+       gate-level runs from random states.
+   * - R4
+     - K = 8, C = 4. The first pass of strip n + 1 reads its rows 0 and 1. If the free slot in pass H - 2 waits for row H
+       (padding), both rows land in pass H - 1: 80 beats in a 72-cycle pass.
+     - medium
+     - Rows outside the image take no slot, and the free slot takes the next row in stream order, across strips. Row q may
+       be written once passes 0 to q - 3 are issued.
+     - bench run ``workload`` (two strips) with the MAC rate measured across the boundary.
+   * - R5
+     - The core has raised ack and ``rst_n`` alone is asserted. The core's edge detector resets while req stays 1, so a
+       second job starts that nobody wrote. A start in the two cycles before the register side sees the core reset gets
+       OKAY.
+     - medium
+     - Each reset is synchronized into the other domain and clears that domain's half of every crossing. The minimum reset
+       is 3 axil_clk periods.
+     - bench runs with each reset alone and together at every cycle of the start handshake.
+   * - R6
+     - ``rst_n`` falls 200 ps before a clk edge. ``s_axis_tready``, a synchronous-reset flop, is still 1 at that edge, so
+       the source counts a beat that the input logic drops.
+     - medium
+     - Every ready and valid output is gated by the asynchronously asserted reset of its domain.
+     - bench runs asserting each reset at several phases within a cycle and checking that no beat is accepted.
+   * - R7
+     - With scan_en at 1 the clock gates pass no edge in the timer, and with scan_en at 0 the scan-in arcs are off. Hold on
+       scan-in at FF is left to sign-off and fails once capture is about 35 ps later than launch, which abutted tiles
+       exceed.
+     - medium
+     - The flow's constraints leave scan_en and test_mode free. Only the sign-off modes set them by case analysis.
+     - shift-mode hold at FF in the first routed sign-off run at each level, and the scan shift simulation (not yet run).
+   * - R8
+     - A timing view holds the tile's 300 ps clock tree as one number. Flat timing derates it by 5% (15 ps) and the top on
+       views does not, so the 10 ps window of the timing-model requirement is missed.
+     - medium
+     - Views are written with the tile's own derates, the top does not derate the tile instances again (written reason),
+       and the tile tree aims at about 250 ps.
+     - flat-against-views comparison on the first routed tile and top, SS and FF (not yet run).
+   * - R9
+     - K = 8, C = 4. Stream beats are written to the output-gradient buffer only in the two of three cycles with no row
+       read, so 40 row beats take 60 cycles, and with 16 activation beats a pass needs 76 cycles of stream against 72.
+     - high
+     - A one-beat write register holds a beat that meets a read, so that it is written in the next cycle together with the
+       next beat, which goes to other macros. Activation writes take precedence over shadow-load reads.
+     - bench run ``workload``: MAC rate of 64·C in the steady state at full stream rate.
+   * - R10
+     - Halo values stored in the east macro make it busy two cycles of three (row read and halo read), which leaves one
+       cycle in three for beats 3 and 4 of every row, so the stream falls behind.
+     - medium
+     - Halos of channel k are stored in macro (k mod 8), so no macro carries more than one extra read per row.
+     - bench run ``workload``, MAC rate.
+   * - R11
+     - With the activation row sent after the output-gradient rows of a pass, it arrives late in the previous pass, and
+       the 4C shadow-load reads no longer finish before the pass boundary.
+     - medium
+     - The activation row of a pass is sent first in its part of the stream, and up to four rows are in flight.
+     - bench run ``workload``, MAC rate.
+   * - R12
+     - A one-bit operand control cannot tell a row load from a shift, an activation load or a swap, nor name the channel
+       of an activation load.
+     - high
+     - ``op_ctrl`` is eight bits: valid, load_dy, shift, load_act, swap and a 3-bit channel.
+     - every bench run; tile latency assertion in the top's RTL.
