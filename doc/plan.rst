@@ -51,10 +51,12 @@ The tap order in a pass is fixed:
 .. code-block:: text
 
    for k in 0 .. K-1:
-     for r in 0 .. 2:          load row y + r - 1 of channel k
-       for t in 0 .. 2:        tap s = 2 - t, entry index i = 9k + 3r + t
+     for u in 0 .. 2:          load row y + u - 1 of channel k
+       for t in 0 .. 2:        entry index i = 9k + 3u + t
 
-so a pass takes exactly 9K cycles and every cycle is a tap. Passes follow each other with no idle cycle when the input
+so a pass takes exactly 9K cycles and every cycle is a tap. The activation row y meets output-gradient row y + u - 1, so
+the entry holds dW[k][c][2 - u][2 - t]. In terms of the gradient's own indices, entry i = 9k + 3(2 - r) + (2 - s), and the
+nine entries of each (k, c) run from (r, s) = (2, 2) down to (0, 0). Passes follow each other with no idle cycle when the input
 stream keeps up, across strip boundaries too. Passes of a job are numbered a = nH + y, strips outermost.
 
 Each cycle each tile sums its eight products per channel and returns C partial sums. The top aligns the eight tile sums
@@ -195,7 +197,7 @@ After the last pass the engine drains the entries as 128-bit beats of four FP32 
 .. code-block:: text
 
    for c in 0 .. C-1:
-     for j in 0 .. ceil(9K/4) - 1:         entries 4j .. 4j+3 of channel c, entry i = 9k + 3r + (2 - s)
+     for j in 0 .. ceil(9K/4) - 1:         entries 4j .. 4j+3 of channel c, entry i = 9k + 3(2 - r) + (2 - s)
 
 Entries at or beyond 9K are sent as zero. ``m_axis_tlast`` marks the last beat of the job. The drain takes
 C·ceil(9K/4) beats and follows ``m_axis_tready``. Once a beat is offered it is held unchanged until it is taken.
