@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work started, by reviewers who had no part in it and who
 received only the requirements and the plan. Each finding below was worked through as a concrete case, and the plan was
-changed as the fix column says. Findings R9 to R12 were found while the specification was written, and were reviewed the
+changed as the fix column says. Findings R9 to R13 were found while the specification and the model were written, and were reviewed the
 same way. The last column names the test or run that covers each finding. Where it is not yet run, the row says so.
 
 .. list-table::
@@ -96,3 +96,10 @@ same way. The last column names the test or run that covers each finding. Where 
      - high
      - ``op_ctrl`` is eight bits: valid, load_dy, shift, load_act, swap and a 3-bit channel.
      - every bench run; tile latency assertion in the top's RTL.
+   * - R13
+     - X at row 1 and dY at row 2 of one channel give dW[k][c][0][s]. The pass loads row y + u - 1 at position u and
+       writes entry 9k + 3u + t, so the sum lands at the entry labelled r = 2: the rows of every gradient come out mirrored
+       against the label of the drain order.
+     - high
+     - The label is corrected: entry i holds dW[k][c][2 - u][2 - t], so i = 9k + 3(2 - r) + (2 - s). No hardware change.
+     - ``model/check_direct.py`` reads the drain with this label and fails with the old one (``tests/test_model.py``).

@@ -18,4 +18,15 @@ package wgrad_pkg;
   localparam int CTRL_SWAP = 4;
   localparam int CTRL_CHAN_LSB = 5;
 
+  // ACCUMULATION AND GRADIENT BANKS
+  localparam int BANKS = 4;
+  localparam int BANK_ROWS_PER_CHANNEL = 25;
+  localparam int ENTRY_INDEX_WIDTH = 8;          // entries 0 to 9K - 1 of a pass
+  localparam int ROUNDED_STAGE = 9;              // rounded tile sum in its register
+  localparam int READ_STAGE = ROUNDED_STAGE - 3; // bank read request formed
+  localparam int ADD_STAGES = 5;                 // registers of the FP32 add
+  localparam int RESULT_STAGE = ROUNDED_STAGE + ADD_STAGES;
+  localparam int ENTRY_STAGES = RESULT_STAGE + 1;
+  localparam int SHARED_CHANNEL = 4;             // shares every bank pair with channel 0, one cycle later
+
 endpackage
