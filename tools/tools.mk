@@ -1,0 +1,26 @@
+# SYNTHESIS
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_EFFORT ?= high
+
+# run_synth: the script's environment, log file
+define run_synth
+$(1) THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTH) $(SYNTH_SCRIPT) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
+
+# LAYOUT
+PNR := laypnr
+
+# run_pnr: the script's environment, script, log file
+define run_pnr
+$(1) $(PNR) -threads $(THREADS) -no_splash -exit $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
+
+# SIMULATION AND EQUIVALENCE
+SIM := poppy sim
+EQUIV := eqcheck
+
+# run_sim: file list, top, seed, plusargs, log file
+define run_sim
+$(SIM) -f $(1) --top $(2) --seed $(3) --timescale 1ns/1ps $(4) > $(5) 2>&1 || { tail -20 $(5); exit 1; }
+endef
