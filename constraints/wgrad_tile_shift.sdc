@@ -1,0 +1,3 @@
+set clock_period 5000
+set scan_enable 1
+source [file join [file dirname [info script]] wgrad_tile.sdc]

@@ -1,0 +1,26 @@
+# FLOORPLAN
+# The synthesized cells fill 68% of the core once they have grown by the share for scan, clock tree and repair.
+set core_utilization 68
+set cell_growth 15
+set aspect_ratio 1.7
+set core_margin 1.08
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M6
+
+# PINS
+# Each east port has its west twin at the same place in the list, at the same height.
+set clock_port clk
+set north_ports {clk rst_n scan_en op_data op_ctrl ps_data ps_valid}
+set east_ports {sh_in scan_in}
+set west_ports {sh_out scan_out}
+set north_pin_layer M5
+set side_pin_layer M4
+
+# POWER
+set supply_pin_layer M6
+
+# SCAN
+set scan_enable_port scan_en
+set scan_chains 4
