@@ -342,5 +342,18 @@ cycles.
 Size
 ----
 
-The first synthesis counts cells at each level, and C is set to the value that comes nearest 34,000 cells per tile and
-34,000 in the top. The counts and the choice are recorded in the README and in the run records.
+The first synthesis counted cells at each level (SS corner, RVT and LVT cells, 900 ps), and C is set to the value whose
+counts come nearest 34,000 cells per tile and 34,000 in the top, summing the two distances.
+
+===  ===========  ========================  ====================
+C    tile cells   top cells (tiles apart)   summed distance
+===  ===========  ========================  ====================
+4    23,985       36,444                    12,459
+5    29,835       about 43,000              about 13,200
+===  ===========  ========================  ====================
+
+The top at C = 5 is estimated from the measured top at C = 4 and the accumulation unit measured alone at both values
+(28,659 and 35,221 cells), since the rest of the top does not depend on C. C therefore stays at 4. The tile is then about
+10,000 cells (30%) below the estimate of the requirements, because the 8 x 8 significand multipliers and the carry-save
+trees of exact BF16 products are smaller than that estimate assumed. The top is about 2,400 cells (7%) above it. Neither
+level is padded or cut to reach the estimate.
