@@ -1,0 +1,103 @@
+include flow/common/asap7.mk
+
+ENGINE_TOP := wgrad_engine
+ENGINE_DESIGN := designs/wgrad_engine.json
+ENGINE_BUILD := $(BUILD)/wgrad_engine
+ENGINE_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ENGINE_DESIGN))
+ENGINE_SDC := constraints/wgrad_engine.sdc
+ENGINE_CONFIG := flow/engine/settings.tcl
+ENGINE_NETLIST := $(ENGINE_BUILD)/synth/wgrad_engine.v
+
+.PHONY: engine-synth engine-floorplan engine-place engine-early FORCE
+
+# MACRO VIEWS
+# The tile is a hardened block; its views come from the tile's flow.
+TILE_VIEWS ?= $(BUILD)/wgrad_tile/views
+TILE_LEF ?= $(TILE_VIEWS)/wgrad_tile.lef
+TILE_LIB_SLOW ?= $(TILE_VIEWS)/wgrad_tile_ss.lib
+ENGINE_SRAMS := fakeram_256x64 fakeram_256x128 fakeregfile_128x64
+ENGINE_SRAM_LEFS := $(foreach sram,$(ENGINE_SRAMS),$(ASAP7_PLATFORM)/lef/$(sram).lef)
+ENGINE_SRAM_LIBS := $(foreach sram,$(ENGINE_SRAMS),$(ASAP7_LIB_DIR)/$(sram).lib)
+
+# CONTENT STAMPS
+# A stage reruns only when the content of its inputs changes, not their dates: its stamp is rewritten only when
+# the sums of its inputs differ from the last run's.
+define engine_stamp
+@mkdir -p $(dir $@)
+@{ md5sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+# The reset synchronizers need the kit's flop with clear, which has no scan twin; they stay off the chains.
+ENGINE_DONT_USE := $(filter-out DFFASRHQNx1_%,$(ASAP7_DONT_USE))
+
+# The tile stands as a black box with its timing view, and the SRAMs' Liberty files come last because the first
+# file sets the time unit.
+ENGINE_SYNTH_ENV := SYNTH_TOP=$(ENGINE_TOP) \
+	SYNTH_FILES="$(filter-out rtl/tile/%,$(ENGINE_RTL))" \
+	SYNTH_BLACKBOXES=wgrad_tile \
+	SYNTH_RESETS="rst_n axil_rst_n" \
+	SYNTH_LIBS="$(ASAP7_SS_LIBS) $(TILE_LIB_SLOW) $(ENGINE_SRAM_LIBS)" \
+	SYNTH_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(ENGINE_SRAM_LEFS) $(TILE_LEF)" \
+	SYNTH_DONT_USE="$(ENGINE_DONT_USE)" \
+	SYNTH_SDC=$(ENGINE_SDC) \
+	SYNTH_NETLIST=$(ENGINE_NETLIST) \
+	SYNTH_REPORTS=$(ENGINE_BUILD)/reports
+
+$(ENGINE_BUILD)/synth/inputs.md5: $(ENGINE_RTL) $(ENGINE_SDC) $(SYNTH_SCRIPT) $(TILE_LIB_SLOW) $(TILE_LEF) FORCE
+	$(call engine_stamp,$(ENGINE_SYNTH_ENV) $(SYNTH_EFFORT))
+
+$(ENGINE_NETLIST): $(ENGINE_BUILD)/synth/inputs.md5
+	@mkdir -p $(ENGINE_BUILD)/logs
+	$(call run_synth,$(ENGINE_SYNTH_ENV),$(ENGINE_BUILD)/logs/synth.log)
+
+engine-synth: $(ENGINE_NETLIST)
+
+# LAYOUT STAGES
+ENGINE_PNR_ENV := DESIGN_TOP=$(ENGINE_TOP) \
+	LEF_FILES="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(ENGINE_SRAM_LEFS) $(TILE_LEF)" \
+	LIB_FILES="$(ASAP7_SS_LIBS) $(TILE_LIB_SLOW) $(ENGINE_SRAM_LIBS)" \
+	SDC_FILE=$(ENGINE_SDC) \
+	RC_FILE=$(ASAP7_RC) \
+	TRACKS_FILE=$(ASAP7_TRACKS) \
+	FLOW_CONFIG=$(ENGINE_CONFIG) \
+	REPORTS=$(ENGINE_BUILD)/reports
+
+# engine_stage: stage, input, script
+define engine_stage
+$(ENGINE_BUILD)/$(1).md5: $(2:.odb=.md5) $(3) $(ENGINE_CONFIG) $(ENGINE_SDC) flow/common/load.tcl FORCE
+	$$(call engine_stamp,$$(ENGINE_PNR_ENV))
+
+$(ENGINE_BUILD)/$(1).odb: $(ENGINE_BUILD)/$(1).md5 | $(2)
+	@mkdir -p $(ENGINE_BUILD)/logs $(ENGINE_BUILD)/reports
+	@start=$$$$(date +%s); \
+	$$(call run_pnr,$$(ENGINE_PNR_ENV) $(if $(filter %.v,$(2)),NETLIST,INPUT_DB)=$(2) OUTPUT=$(ENGINE_BUILD)/$(1),$(3),$(ENGINE_BUILD)/logs/$(1).log); \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(ENGINE_BUILD)/logs/times.txt
+endef
+
+$(eval $(call engine_stage,floorplan,$(ENGINE_NETLIST),flow/engine/floorplan.tcl))
+$(eval $(call engine_stage,tile_row,$(ENGINE_BUILD)/floorplan.odb,flow/engine/tile_row.tcl))
+$(eval $(call engine_stage,macros,$(ENGINE_BUILD)/tile_row.odb,flow/engine/macros.tcl))
+$(eval $(call engine_stage,pins,$(ENGINE_BUILD)/macros.odb,flow/engine/pins.tcl))
+$(eval $(call engine_stage,grid,$(ENGINE_BUILD)/pins.odb,flow/engine/grid.tcl))
+$(eval $(call engine_stage,scan_swap,$(ENGINE_BUILD)/grid.odb,flow/common/scan_swap.tcl))
+$(eval $(call engine_stage,global_place,$(ENGINE_BUILD)/scan_swap.odb,flow/engine/global_place.tcl))
+$(eval $(call engine_stage,scan_stitch,$(ENGINE_BUILD)/global_place.odb,flow/engine/scan_stitch.tcl))
+$(eval $(call engine_stage,repair,$(ENGINE_BUILD)/scan_stitch.odb,flow/engine/repair.tcl))
+$(eval $(call engine_stage,place,$(ENGINE_BUILD)/repair.odb,flow/engine/place.tcl))
+
+engine-floorplan: $(ENGINE_BUILD)/grid.odb
+
+engine-place: $(ENGINE_BUILD)/place.odb $(ENGINE_BUILD)/reports/place.png
+
+# PICTURE
+$(ENGINE_BUILD)/reports/place.png: $(ENGINE_BUILD)/place.odb flow/engine/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(ENGINE_SRAM_LEFS) $(TILE_LEF)" \
+		PICTURE_DEF=$(ENGINE_BUILD)/place.def PICTURE_PNG=$@ \
+		openroad -no_splash -exit flow/engine/picture.tcl > $(ENGINE_BUILD)/logs/picture.log 2>&1 \
+		|| { tail -20 $(ENGINE_BUILD)/logs/picture.log; exit 1; }
+
+# CHECKS
+engine-early: $(ENGINE_BUILD)/place.odb
+	signoff run signoff/wgrad_engine.toml --early $(ENGINE_BUILD)/place.def

@@ -1,0 +1,6 @@
+foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+save_image -resolution 0.25 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+    -display_option {{Tracks/Pref} false} -display_option {{Tracks/Non Pref} false} $::env(PICTURE_PNG)

@@ -1,0 +1,47 @@
+# FLOORPLAN
+# The core is as wide as the tile row and 852 rows (230.04 um) high.
+set site_name asap7sc7p5t
+set core_rows 852
+set core_margin 1.08
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+
+# TILE ROW
+set tile_master wgrad_tile
+
+# MACROS
+set row_buffer_master fakeram_256x128
+set activation_master fakeram_256x64
+set bank_master fakeregfile_128x64
+set macro_channel 10.0
+# Rows stop this far from a macro's side, so a 10 um channel holds no row and no cell.
+set macro_halo_x 5.0
+set macro_halo_y 2.0
+
+# PINS
+set pin_layer M5
+set pin_pitch 0.144
+
+# POWER GRID
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+# Straps at 5.4 um on M5 and M6 and 10.8 um above hold the static drop under the 2% share of the top at the
+# planned SRAM powers; straps twice as far apart dropped 6% on VDD.
+set strap_pitch 5.4
+set upper_strap_pitch 10.8
+set mesh_pitch 10.8
+set mesh_width 1.6
+
+# SCAN
+# Chains 0 to 3 run through the tile row in the RTL. The top's flops form chains 4 to 6 on clk and chain 7 on
+# axil_clk.
+set scan_enable_port scan_en
+set scan_clk_chains {4 5 6}
+set scan_axil_chain 7
+set scan_strip_height 10.8
+
+# PLACEMENT
+set place_density 0.60
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}

@@ -1,0 +1,112 @@
+include = "signoff/wgrad_engine.limits.toml"
+design = "designs/wgrad_engine.json"
+
+[vars]
+tile_views = "build/wgrad_tile/views"
+
+[files]
+synth = "build/wgrad_engine/synth/wgrad_engine.v"
+def = "build/wgrad_engine/final.def"
+gds = "build/wgrad_engine/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/wgrad_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wgrad_engine_shift.sdc"]
+
+# TIMING
+[timing]
+depth_derates = "the tile's timing views carry the tile's own 5% derates, so its instances take none a second time"
+
+[[timing.port]]
+name = ["clk", "axil_clk", "rst_n", "axil_rst_n", "scan_en", "test_mode"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["irq"]
+modes = ["func"]
+output_ns = [0.0, 0.99]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.225]
+output_ns = [0.0, 0.225]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["s_axis_*", "m_axis_*", "s_axil_*", "irq"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "wgrad_tile"
+lef = "$tile_views/wgrad_tile.lef"
+gds = "$tile_views/wgrad_tile.gds"
+lib = { slow = "$tile_views/wgrad_tile_ss.lib", typical = "$tile_views/wgrad_tile_tt.lib", fast = "$tile_views/wgrad_tile_ff.lib" }
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axil_rst_n"]
+to = ["u_core_reset_sync.stages", "u_axil_reset_sync.stages", "u_core_reset_axil_sync.stages", "u_axil_reset_core_sync.stages"]
+modes = ["func"]
+reason = "asserted at any phase and released through a two-flop reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "each raw reset gates its domain's ready and valid outputs (design review R6), and so the flops and clock gates that take those handshakes; all of them are cleared by the synchronized reset, which asserts at the same moment and releases two cycles later"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axil_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in shift mode, where both resets stay released"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_start_crossing.request", "u_start_crossing.acknowledge", "u_done_crossing.request", "u_done_crossing.acknowledge",
+        "u_tlast_crossing.request", "u_tlast_crossing.acknowledge", "draining_core"]
+reason = "request and acknowledge levels of the start, done and tlast handshakes, and the draining flag, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.cfg_k", "u_registers.cfg_rows", "u_registers.cfg_strips"]
+reason = "the job's configuration is held while BUSY and taken by the core with the synchronized start request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_job_control.taps_count", "u_job_control.active_count"]
+reason = "the performance counts are held after the last tap and taken by the register file with the synchronized done request"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's scan flops are swapped in after the floorplan and stitched into chains 4 to 7 after global placement"
