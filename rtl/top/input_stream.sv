@@ -1,0 +1,304 @@
+// Input stream: beat order, write register and the write side of both buffers.
+module input_stream
+  import wgrad_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  input  logic                   job_start,
+  input  logic [4:0]             k_last,
+  input  logic [9:0]             rows_last,
+  input  logic [9:0]             strips_last,
+  input  logic                   pass_issued,
+
+  input  logic [255:0]           s_axis_tdata,
+  input  logic                   s_axis_tvalid,
+  input  logic                   s_axis_tlast,
+  output logic                   s_axis_tready,
+
+  input  logic                   next_row_read,
+  input  logic                   next_halo_read,
+  input  logic [2:0]             next_halo_macro,
+  input  logic                   row_read,
+  input  logic                   halo_read,
+  input  logic [6:0]             read_address,
+  input  logic                   act_read,
+  input  logic [7:0]             act_read_address,
+
+  output logic [TILES-1:0]       row_ce,
+  output logic [TILES-1:0]       row_we,
+  output logic [TILES-1:0][7:0]  row_addr,
+  output logic [TILES-1:0][127:0] row_wd,
+  output logic                   act_ce,
+  output logic                   act_we,
+  output logic [7:0]             act_addr,
+  output logic [255:0]           act_wd,
+
+  output logic                   act_write_next,
+  output logic                   act_row_written,
+  output logic                   row_written,
+  output logic                   tlast_error
+);
+
+  localparam int ACT_ROW_BEATS = 4 * CHANNELS;
+  localparam int ACT_WORDS = 16 * CHANNELS;
+
+  // STREAM POSITION
+  logic       stream_on;
+  logic       tready_q;
+  logic       pos_act;
+  logic [4:0] act_beat;
+  logic [7:0] act_address;
+  logic [2:0] dy_beat;
+  logic [4:0] dy_k;
+  logic [1:0] dy_slot;
+  logic       dy_second;
+  logic [9:0] seg_y;
+  logic [9:0] seg_n;
+  logic [2:0] act_gap;
+  logic [2:0] dy_gap;
+  logic [2:0] dy_rows;
+
+  logic accept;
+  logic seg_first;
+  logic seg_last_row;
+  logic seg_last_strip;
+  logic has_rows;
+  logic act_row_end;
+  logic dy_group_end;
+  logic dy_row_end;
+  logic second_due;
+  logic seg_end;
+  logic expect_last;
+  logic halo_beat;
+
+  assign accept = s_axis_tvalid & tready_q;
+  assign s_axis_tready = tready_q;
+
+  assign seg_first = seg_y == '0;
+  assign seg_last_row = seg_y == rows_last;
+  assign seg_last_strip = seg_n == strips_last;
+  assign has_rows = seg_first | !seg_last_row;
+  assign act_row_end = act_beat == 5'(ACT_ROW_BEATS - 1);
+  assign dy_group_end = dy_beat == 3'd4;
+  assign dy_row_end = dy_group_end & (dy_k == k_last);
+  assign second_due = seg_first & !dy_second & (rows_last != '0);
+  assign seg_end = pos_act ? (act_row_end & !has_rows) : (dy_row_end & !second_due);
+  assign expect_last = seg_end & seg_last_row & seg_last_strip;
+  assign halo_beat = !pos_act & dy_group_end;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n | job_start) begin
+      pos_act <= 1'b1;
+      act_beat <= '0;
+      act_address <= '0;
+      dy_beat <= '0;
+      dy_k <= '0;
+      dy_slot <= '0;
+      dy_second <= 1'b0;
+      seg_y <= '0;
+      seg_n <= '0;
+    end else if (accept) begin
+      if (pos_act) begin
+        act_beat <= act_row_end ? 5'd0 : act_beat + 5'd1;
+        act_address <= (act_address == 8'(ACT_WORDS - 1)) ? 8'd0 : act_address + 8'd1;
+        if (act_row_end & has_rows) begin
+          pos_act <= 1'b0;
+        end
+      end else begin
+        dy_beat <= dy_group_end ? 3'd0 : dy_beat + 3'd1;
+        if (dy_group_end) begin
+          dy_k <= dy_row_end ? 5'd0 : dy_k + 5'd1;
+        end
+        if (dy_row_end) begin
+          dy_slot <= dy_slot + 2'd1;
+          dy_second <= second_due;
+          pos_act <= !second_due;
+        end
+      end
+      if (seg_end) begin
+        if (seg_last_row) begin
+          seg_y <= '0;
+          seg_n <= seg_n + 10'd1;
+        end else begin
+          seg_y <= seg_y + 10'd1;
+        end
+      end
+    end
+  end
+
+  // WRITE PERMISSION
+  // Activation row a may be written once passes 0..a-4 are issued, output-gradient
+  // row q once q < 4 or passes 0..q-3 are issued. The gaps count rows of the stream
+  // ahead of the issued passes.
+  logic       act_done;
+  logic       dy_done;
+  logic [2:0] act_gap_next;
+  logic [2:0] dy_gap_next;
+  logic [2:0] dy_rows_next;
+  logic       pos_act_next;
+  logic       permit_next;
+
+  assign act_done = accept & pos_act & act_row_end;
+  assign dy_done = accept & !pos_act & dy_row_end;
+  assign act_gap_next = act_gap + {2'd0, act_done} - {2'd0, pass_issued};
+  assign dy_gap_next = dy_gap + {2'd0, dy_done} - {2'd0, pass_issued};
+  assign dy_rows_next = dy_rows[2] ? dy_rows : dy_rows + {2'd0, dy_done};
+  assign pos_act_next = pos_act ? !(act_done & has_rows) : (dy_done & !second_due);
+  assign permit_next = pos_act_next ? (act_gap_next <= 3'd3) : ((dy_gap_next <= 3'd2) | !dy_rows_next[2]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n | job_start) begin
+      act_gap <= '0;
+      dy_gap <= '0;
+      dy_rows <= '0;
+    end else begin
+      act_gap <= act_gap_next;
+      dy_gap <= dy_gap_next;
+      dy_rows <= dy_rows_next;
+    end
+  end
+
+  // INPUT REGISTER
+  logic         in_valid;
+  logic         in_act;
+  logic [255:0] in_data;
+  logic [7:0]   in_address;
+  logic [7:0]   in_mask;
+  logic         in_row_end;
+  logic         in_clk;
+
+  // WRITE REGISTER
+  logic         hold_valid;
+  logic [255:0] hold_data;
+  logic [7:0]   hold_address;
+  logic [7:0]   hold_mask;
+  logic         hold_row_end;
+  logic         hold_clk;
+
+  // PORT ARBITRATION
+  // Reads go first. A beat that meets a read, or a waiting beat on its macros, moves
+  // to the write register; beats reach the macros in stream order.
+  logic [7:0] halo_onehot;
+  logic [7:0] busy_mask;
+  logic       hold_can;
+  logic       hold_clear;
+  logic       in_dy;
+  logic       in_direct;
+  logic       in_to_hold;
+  logic       in_stuck;
+  logic       act_write;
+  logic [7:0] write_hold;
+  logic [7:0] write_in;
+
+  assign halo_onehot = 8'd1 << read_address[4:2];
+  assign busy_mask = row_read ? 8'hFF : (halo_read ? halo_onehot : 8'h00);
+  assign hold_can = hold_valid & ((hold_mask & busy_mask) == 8'h00);
+  assign hold_clear = !hold_valid | (hold_can & ((hold_mask & in_mask) == 8'h00));
+  assign in_dy = in_valid & !in_act;
+  assign in_direct = in_dy & ((in_mask & busy_mask) == 8'h00) & hold_clear;
+  assign in_to_hold = in_dy & !in_direct & (!hold_valid | hold_can);
+  assign in_stuck = in_dy & !in_direct & hold_valid & !hold_can;
+  assign write_hold = hold_can ? hold_mask : 8'h00;
+  assign write_in = in_direct ? in_mask : 8'h00;
+
+  always_comb begin
+    for (int m = 0; m < TILES; m++) begin
+      row_ce[m] = busy_mask[m] | write_hold[m] | write_in[m];
+      row_we[m] = write_hold[m] | write_in[m];
+      if (busy_mask[m]) begin
+        row_addr[m] = {!row_read, read_address};
+      end else begin
+        row_addr[m] = write_hold[m] ? hold_address : in_address;
+      end
+      row_wd[m] = write_hold[m] ? hold_data[(m % 2) * 128 +: 128] : in_data[(m % 2) * 128 +: 128];
+    end
+  end
+
+  assign act_write = in_valid & in_act;
+  assign act_ce = act_write | act_read;
+  assign act_we = act_write;
+  assign act_addr = act_write ? in_address : act_read_address;
+  assign act_wd = in_data;
+
+  assign act_write_next = accept & pos_act;
+  assign act_row_written = act_write & in_row_end;
+  assign row_written = (hold_can & hold_row_end) | (in_direct & in_row_end);
+
+  // READY
+  // The beat in the input register during the next cycle must be able to leave it,
+  // so ready looks at the write register and at the reads of that cycle.
+  logic       in_valid_next;
+  logic       hold_valid_next;
+  logic [7:0] hold_mask_next;
+  logic [7:0] next_busy_mask;
+  logic       in_free_next;
+  logic       tready_next;
+
+  assign in_valid_next = accept | in_stuck;
+  assign hold_valid_next = in_to_hold | (hold_valid & !hold_can);
+  assign hold_mask_next = in_to_hold ? in_mask : hold_mask;
+  assign next_busy_mask = next_row_read ? 8'hFF : (next_halo_read ? (8'd1 << next_halo_macro) : 8'h00);
+  assign in_free_next = !in_valid_next | (accept & pos_act) | !hold_valid_next
+                      | ((hold_mask_next & next_busy_mask) == 8'h00);
+  assign tready_next = !job_start & stream_on & !(accept & expect_last) & permit_next & in_free_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_on <= 1'b0;
+      tready_q <= 1'b0;
+      in_valid <= 1'b0;
+      hold_valid <= 1'b0;
+      tlast_error <= 1'b0;
+    end else begin
+      if (job_start) begin
+        stream_on <= 1'b1;
+      end else if (accept & expect_last) begin
+        stream_on <= 1'b0;
+      end
+      tready_q <= tready_next;
+      in_valid <= in_valid_next;
+      hold_valid <= hold_valid_next;
+      tlast_error <= accept & (s_axis_tlast != expect_last);
+    end
+  end
+
+  clock_gate u_in_gate (
+    .clk       (clk),
+    .enable    (accept),
+    .scan_en   (scan_en),
+    .gated_clk (in_clk)
+  );
+
+  // The halo values of a beat 4 are copied to the upper half too, so that an odd
+  // macro takes them in its bits [31:0].
+  always_ff @(posedge in_clk) begin
+    in_act <= pos_act;
+    in_data[127:0] <= s_axis_tdata[127:0];
+    in_data[159:128] <= halo_beat ? s_axis_tdata[31:0] : s_axis_tdata[159:128];
+    in_data[255:160] <= s_axis_tdata[255:160];
+    in_address <= pos_act ? act_address : {halo_beat, dy_k, dy_slot};
+    in_mask <= halo_beat ? (8'd1 << dy_k[2:0]) : (8'd3 << {dy_beat[1:0], 1'b0});
+    in_row_end <= pos_act ? act_row_end : dy_row_end;
+  end
+
+  clock_gate u_hold_gate (
+    .clk       (clk),
+    .enable    (in_to_hold),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_data <= in_data;
+    hold_address <= in_address;
+    hold_mask <= in_mask;
+    hold_row_end <= in_row_end;
+  end
+
+  // CHECKS
+  a_input_register_free: assert property (@(posedge clk) disable iff (!rst_n) !(accept & in_stuck));
+  a_activation_port: assert property (@(posedge clk) disable iff (!rst_n) !(act_write & act_read));
+
+endmodule
