@@ -209,6 +209,34 @@ def spread_case(channels):
     return 8, 2, 1, activations, gradients
 
 
+# ROUNDING CARRY AND LONG SHIFTS BETWEEN TILES
+
+# Every activation is 1.0 (channel c negated when c is odd), so in each tap tile j sums the gradient columns of its
+# window. Channel k sets one pattern: tile 0 holds 1.0 - 2^-26, which fills all 26 fraction bits and carries into the
+# exponent when it is rounded, and tile 1 holds +-2^-40, which is 40 exponents below and aligns to 0 or -1.
+CARRY_PATTERNS = (
+    ((2, 1.0), (3, -2.0 ** -26)),
+    ((2, 1.0), (3, -2.0 ** -26), (12, -2.0 ** -40)),
+    ((2, 1.0), (12, -2.0 ** -40)),
+    ((2, 1.0), (12, 2.0 ** -40)),
+    ((2, -1.0), (3, 2.0 ** -26), (12, 2.0 ** -40)),
+    ((2, 1.5), (3, 2.0 ** -24), (12, -2.0 ** -45)),
+    ((2, 2.0 ** 100), (3, -2.0 ** 74)),
+    ((2, 2.0 ** -100), (3, -2.0 ** -126), (20, -2.0 ** -131)),
+)
+
+
+def carry_case(channels):
+    activations = images(channels, 1, 1)
+    gradients = images(8, 1, 1)
+    for c, image in enumerate(activations):
+        image[0][:] = [value(-1.0 if c % 2 else 1.0)] * model.LANES
+    for k, pattern in enumerate(CARRY_PATTERNS):
+        for column, number in pattern:
+            gradients[k][0][column] = value(number)
+    return 8, 1, 1, activations, gradients
+
+
 # CASE FILES
 
 CASES = {
@@ -216,9 +244,11 @@ CASES = {
     "k22": lambda c: random_case(f"k22-{c}", c, 22, 2, 1),
     "k9": lambda c: random_case(f"k9-{c}", c, 9, 3, 1),
     "k21": lambda c: random_case(f"k21-{c}", c, 21, 2, 1),
+    "k11": lambda c: random_case(f"k11-{c}", c, 11, 2, 1),
     "special": special_case,
     "taps": taps_case,
     "spread": spread_case,
+    "carry": carry_case,
     "small": lambda c: random_case(f"small-{c}", c, 8, 1, 1),
 }
 
