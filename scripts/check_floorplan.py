@@ -99,7 +99,15 @@ class Pin:
     name: str
     net: str
     use: str
+    direction: str = ""
     shapes: list = field(default_factory=list)
+
+
+@dataclass
+class Component:
+    master: str
+    place: tuple
+    orient: str
 
 
 @dataclass
@@ -110,7 +118,13 @@ class Layout:
     components: dict = field(default_factory=dict)
     pins: dict = field(default_factory=dict)
     nets: dict = field(default_factory=dict)
-    wire_layers: set = field(default_factory=set)
+    blockages: list = field(default_factory=list)
+    signal_layers: set = field(default_factory=set)
+    supply_layers: dict = field(default_factory=dict)
+
+    @property
+    def wire_layers(self):
+        return self.signal_layers.union(*self.supply_layers.values())
 
 
 def statements(text):
@@ -154,6 +168,8 @@ def read_pin(words):
             pin.net = words[i + 1]
         elif word == "USE":
             pin.use = words[i + 1]
+        elif word == "DIRECTION":
+            pin.direction = words[i + 1]
         elif word == "PORT":
             for layer, rect in shapes:
                 pin.shapes.append((layer, transform(rect, origin, orient)))
@@ -209,7 +225,7 @@ def read_def(path):
             elif head == "ROW":
                 x, y, count, step = int(words[3]), int(words[4]), int(words[7]), int(words[11])
                 layout.rows.append((words[2], x, y, count, step))
-            elif head in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+            elif head in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES"):
                 section = head
             continue
         if head == "END" and len(words) == 2 and words[1] == section:
@@ -218,18 +234,26 @@ def read_def(path):
             raise ReadError(f"unexpected statement in {section}: {' '.join(words[:6])}")
         elif section == "COMPONENTS":
             place = None
+            orient = "N"
             for i, word in enumerate(words):
                 if word in ("PLACED", "FIXED", "COVER"):
                     place = (int(words[i + 2]), int(words[i + 3]))
-            layout.components[words[1]] = (words[2], place)
+                    orient = words[i + 5]
+            layout.components[words[1]] = Component(words[2], place, orient)
         elif section == "PINS":
             pin = read_pin(words)
             layout.pins[pin.name] = pin
         elif section == "NETS":
             layout.nets[words[1]] = read_connections(words)
-            layout.wire_layers.update(routed_layers(words))
+            layout.signal_layers.update(routed_layers(words))
         elif section == "SPECIALNETS":
-            layout.wire_layers.update(routed_layers(words))
+            layout.supply_layers.setdefault(words[1], set()).update(routed_layers(words))
+        elif section == "BLOCKAGES" and words[1] == "PLACEMENT":
+            points = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+            if len(points) < 4:
+                raise ReadError(f"cannot read the blockage {' '.join(words)}")
+            hard = not ({"+SOFT", "+PARTIAL", "SOFT", "PARTIAL"} & set(words))
+            layout.blockages.append((tuple(points[-4:]), hard))
     if not layout.units or not layout.die:
         raise ReadError(f"{path} has no UNITS or DIEAREA")
     if not layout.rows or not layout.components or not layout.pins:
@@ -297,6 +321,48 @@ def core_box(layout, library):
     return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
 
 
+def margin_core(layout, settings):
+    # The top's rows are cut around the tiles and macros, so its core is the die less the settings' margin.
+    margin = round(float(setting(settings, "core_margin")) * layout.units)
+    x0, y0, x1, y1 = layout.die
+    return (x0 + margin, y0 + margin, x1 - margin, y1 - margin)
+
+
+def row_boxes(layout, library):
+    boxes = []
+    for site, x, y, count, step in layout.rows:
+        if site not in library.sites:
+            raise ReadError(f"no LEF holds the site {site} of the rows")
+        boxes.append((x, y, x + count * step, y + round(library.sites[site][1] * layout.units)))
+    return boxes
+
+
+def component_box(layout, library, name):
+    component = layout.components[name]
+    if component.master not in library.macros:
+        raise ReadError(f"component {name} is of cell {component.master}, which no LEF holds")
+    if component.place is None:
+        raise ReadError(f"component {name} is not placed")
+    macro = library.macros[component.master]
+    width, height = round(macro.width * layout.units), round(macro.height * layout.units)
+    if component.orient in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    x, y = component.place
+    return (x, y, x + width, y + height)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def contains(outer, inner):
+    return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
+
+
+def microns(layout, value):
+    return f"{value / layout.units:.3f}"
+
+
 def edge_of(layout, rect):
     x0, y0, x1, y1 = layout.die
     edges = []
@@ -324,23 +390,134 @@ def signal_pins(layout):
     return {name: pin for name, pin in layout.pins.items() if pin.use not in ("POWER", "GROUND")}
 
 
+def components_of(layout, master):
+    # Components of one master in index order, by the number that ends each name.
+    found = [name for name, component in layout.components.items() if component.master == master]
+    return sorted(found, key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)])
+
+
+# CONNECTIVITY
+
+
+class Connectivity:
+    def __init__(self, layout, library, scan_cell):
+        self.layout = layout
+        self.library = library
+        self.scan_cell = scan_cell
+        self.members = layout.nets
+        self.net_of = {}
+        for net, members in layout.nets.items():
+            for inst, pin in members:
+                self.net_of[(inst, pin)] = net
+
+    def master(self, inst):
+        component = self.layout.components[inst]
+        if component.master not in self.library.macros:
+            raise ReadError(f"component {inst} is of cell {component.master}, which no LEF holds")
+        return self.library.macros[component.master]
+
+    def is_scan(self, inst):
+        return inst in self.layout.components and re.match(self.scan_cell, self.layout.components[inst].master)
+
+    def is_repeater(self, inst):
+        cell = self.master(inst)
+        return len(cell.inputs) == 1 and len(cell.outputs) == 1 and not self.is_scan(inst)
+
+    def reach(self, net, blocks=()):
+        # Scan inputs, pins of the given blocks and ports that a net reaches directly or through buffers and
+        # inverters.
+        found_inputs, found_blocks, found_ports, seen, todo = [], [], [], set(), [net]
+        while todo:
+            current = todo.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in self.members.get(current, []):
+                if inst == "PIN":
+                    if pin not in self.layout.pins or self.layout.pins[pin].direction != "INPUT":
+                        found_ports.append(pin)
+                elif inst not in self.layout.components:
+                    continue
+                elif self.layout.components[inst].master in blocks:
+                    if pin in self.master(inst).inputs:
+                        found_blocks.append((inst, pin))
+                elif self.is_scan(inst) and pin == "SI":
+                    found_inputs.append(inst)
+                elif self.is_repeater(inst) and pin in self.master(inst).inputs:
+                    out = self.net_of.get((inst, self.master(inst).outputs[0]))
+                    if out:
+                        todo.append(out)
+        return found_inputs, found_blocks, found_ports
+
+    def clock_source(self, inst):
+        # The port that a flop's clock pin traces back to, through buffers, inverters and clock gates.
+        net = self.net_of.get((inst, "CLK"))
+        for _ in range(200):
+            if net is None:
+                return None
+            driver = None
+            for member, pin in self.members.get(net, []):
+                if member == "PIN":
+                    if self.layout.pins.get(pin) and self.layout.pins[pin].direction == "INPUT":
+                        return pin
+                elif member in self.layout.components and pin in self.master(member).outputs:
+                    driver = (member, pin)
+            if driver is None:
+                return None
+            cell = self.master(driver[0])
+            if self.is_repeater(driver[0]):
+                net = self.net_of.get((driver[0], cell.inputs[0]))
+            elif "CLK" in cell.inputs and driver[1] == "GCLK":
+                net = self.net_of.get((driver[0], "CLK"))
+            else:
+                return None
+        return None
+
+    def follow_chain(self, start, end, on_chain, chain, failures):
+        # Flops from a scan input port's net to a scan output port, in order.
+        net = start
+        members = []
+        while True:
+            inputs, _, ports = self.reach(net)
+            if len(inputs) > 1:
+                failures.append(f"chain {chain} forks after {len(members)} flops into {len(inputs)} scan inputs")
+                break
+            if inputs:
+                if end in ports:
+                    failures.append(f"chain {chain} reaches {end} after {len(members)} flops but goes on")
+                flop = inputs[0]
+                if flop in on_chain:
+                    failures.append(f"chain {chain} reaches {flop}, which is already on chain {on_chain[flop]}")
+                    break
+                on_chain[flop] = chain
+                members.append(flop)
+                net = self.net_of.get((flop, "QN")) or self.net_of.get((flop, "Q"))
+                if net is None:
+                    failures.append(f"chain {chain} ends at {flop}, whose output is open")
+                    break
+                continue
+            if end not in ports:
+                failures.append(f"chain {chain} stops after {len(members)} flops without reaching {end}")
+            break
+        return members
+
+
 # CHECKS
 # Each check returns what it found and a list of failures; an empty list passes.
 
 
-def check_utilization(layout, library, settings, tolerance):
-    core = core_box(layout, library)
+def check_utilization(layout, library, core, target, tolerance):
+    # Standard cells, taps and macros count; fillers do not.
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / layout.units**2
-    cell_area = 0.0
-    for name, (master, place) in layout.components.items():
-        if master not in library.macros:
-            raise ReadError(f"component {name} is of cell {master}, which no LEF holds")
-        macro = library.macros[master]
-        if macro.kind.startswith("CORE") and "SPACER" not in macro.kind:
-            cell_area += macro.width * macro.height
-    target = float(setting(settings, "core_utilization"))
-    utilization = 100.0 * cell_area / core_area
-    detail = f"{utilization:.1f}% of a core of {core_area:.0f} um2, target {target:.0f}% +- {tolerance:g}"
+    used = 0.0
+    for name, component in layout.components.items():
+        if component.master not in library.macros:
+            raise ReadError(f"component {name} is of cell {component.master}, which no LEF holds")
+        macro = library.macros[component.master]
+        if (macro.kind.startswith("CORE") and "SPACER" not in macro.kind) or macro.kind.startswith("BLOCK"):
+            used += macro.width * macro.height
+    utilization = 100.0 * used / core_area
+    detail = f"{utilization:.1f}% of a core of {core_area:.0f} um2, target {target:g}% +- {tolerance:g}"
     return detail, [f"utilization {detail}"] if abs(utilization - target) > tolerance else []
 
 
@@ -373,6 +550,24 @@ def check_pin_edges(layout, settings):
             if shape_layer != layer:
                 failures.append(f"port {name} is on {shape_layer}, not {layer}")
     return f"{len(signal_pins(layout))} ports", failures
+
+
+def check_north_pins(layout, settings):
+    # At the top every signal port stands on the north edge, on the settings' pin layer.
+    failures = []
+    layer = setting(settings, "pin_layer")
+    pins = signal_pins(layout)
+    for name, pin in sorted(pins.items()):
+        if not pin.shapes:
+            failures.append(f"port {name} is not placed")
+        for shape_layer, rect in pin.shapes:
+            if "north" not in edge_of(layout, rect):
+                failures.append(f"port {name} is not on the north edge")
+            if shape_layer != layer:
+                failures.append(f"port {name} is on {shape_layer}, not {layer}")
+    if not pins:
+        failures.append("the layout has no signal ports")
+    return f"{len(pins)} ports on the north edge on {layer}", failures
 
 
 def check_twin_offsets(layout, settings):
@@ -411,27 +606,40 @@ def check_clock_pin(layout, library, settings):
     return detail, [f"{detail}, more than one {layer} track"] if abs(center - die_center) > pitch else []
 
 
-def check_layers(layout, library, settings, limits):
+def check_layers(layout, library, settings, limits, signal_range):
     failures = []
     order = {layer: i for i, layer in enumerate(library.layers)}
     top = limits["top_layer"]
     supply = limits["top_supply_layer"]
+    low, high = signal_range or (library.layers[0], top)
+    for layer in (low, high):
+        if layer not in order:
+            failures.append(f"{layer} is no routing layer")
     for name in ("min_routing_layer", "max_routing_layer"):
         layer = setting(settings, name)
         if layer not in order:
             failures.append(f"{name} {layer} is no routing layer")
-    if not failures and order[setting(settings, "max_routing_layer")] > order[top]:
+        elif layer in order and low in order and high in order and not order[low] <= order[layer] <= order[high]:
+            failures.append(f"{name} is {layer}, outside {low} to {high}")
+    if failures:
+        return "", failures
+    if order[setting(settings, "max_routing_layer")] > order[top]:
         failures.append(f"signals are routed up to {setting(settings, 'max_routing_layer')}, above {top}")
-    highest = max(order[top], order[supply])
     for name, pin in layout.pins.items():
         allowed = supply if pin.use in ("POWER", "GROUND") else top
         for layer, _ in pin.shapes:
             if layer not in order or order[layer] > order[allowed]:
                 failures.append(f"pin {name} is on {layer}, above {allowed}")
-    for layer in sorted(layout.wire_layers):
-        if layer in order and order[layer] > highest:
-            failures.append(f"wires on {layer}, above {top} and {supply}")
-    return f"signals up to {top}, supplies up to {supply}", failures
+    for layer in sorted(layout.signal_layers):
+        if layer in order and not order[low] <= order[layer] <= min(order[high], order[top]):
+            failures.append(f"signal wires on {layer}, outside {low} to {high}")
+    for layer in sorted(set().union(*layout.supply_layers.values())):
+        if layer in order and order[layer] > order[supply]:
+            failures.append(f"supply wires on {layer}, above {supply}")
+    detail = (f"signals on {low} to {high}, settings {setting(settings, 'min_routing_layer')} to "
+              f"{setting(settings, 'max_routing_layer')}, supplies up to {supply}; signal wires on "
+              f"{' '.join(sorted(layout.signal_layers, key=lambda l: order.get(l, 99))) or 'no layer yet'}")
+    return detail, failures
 
 
 def check_supply_pins(layout, settings):
@@ -448,50 +656,137 @@ def check_supply_pins(layout, settings):
     return f"{' '.join(sorted(supplies))} on {layer}", failures
 
 
+def check_power_mesh(layout, limits, mesh_layers):
+    # The top's supplies reach the outside through a mesh on the upper layers, with pins on the topmost.
+    failures = []
+    supply = limits["top_supply_layer"]
+    supplies = {name: pin for name, pin in layout.pins.items() if pin.use in ("POWER", "GROUND")}
+    if {pin.use for pin in supplies.values()} != {"POWER", "GROUND"}:
+        return "", ["the layout lacks a power or a ground pin"]
+    for name, pin in sorted(supplies.items()):
+        layers = layout.supply_layers.get(pin.net, set())
+        missing = [layer for layer in mesh_layers if layer not in layers]
+        if missing:
+            failures.append(f"the supply net {pin.net} has no wires on {' '.join(missing)}")
+        if not pin.shapes or any(layer != supply for layer, _ in pin.shapes):
+            failures.append(f"supply pin {name} is not on {supply} alone")
+    nets = " ".join(sorted({pin.net for pin in supplies.values()}))
+    return f"{nets} meshed on {' '.join(mesh_layers)}, pins on {supply}", failures
+
+
+def check_tile_row(layout, library, settings, core):
+    failures = []
+    master = setting(settings, "tile_master")
+    tiles = components_of(layout, master)
+    if not tiles:
+        return "", [f"the layout has no {master}"]
+    boxes = [component_box(layout, library, name) for name in tiles]
+    for name, box in zip(tiles, boxes):
+        if layout.components[name].orient != "N":
+            failures.append(f"{name} is {layout.components[name].orient}, not R0")
+        if box[1] != core[1]:
+            failures.append(f"{name} stands at y {microns(layout, box[1])}, not on the core's south edge "
+                            f"{microns(layout, core[1])}")
+    if boxes[0][0] != core[0]:
+        failures.append(f"{tiles[0]} does not start the row at the core's west edge")
+    if boxes[-1][2] != core[2]:
+        failures.append(f"{tiles[-1]} does not end the row at the core's east edge")
+    for j in range(len(tiles) - 1):
+        if boxes[j + 1][0] != boxes[j][2]:
+            failures.append(f"{tiles[j + 1]} does not abut {tiles[j]} on its east side")
+
+    # Tile j's east inputs take tile j + 1's west outputs on two-pin nets, with nothing between.
+    cell = library.macros[master]
+    links = [pin for pin in cell.inputs if re.match(r"(sh_in|scan_in)\[", pin)]
+    if not links:
+        failures.append(f"{master} has no sh_in or scan_in pins")
+    net_of = {}
+    for net, members in layout.nets.items():
+        for member in members:
+            net_of[member] = net
+    for j in range(len(tiles) - 1):
+        for pin in links:
+            twin = pin.replace("_in[", "_out[")
+            net = net_of.get((tiles[j], pin))
+            members = set(layout.nets[net]) if net else None
+            if members != {(tiles[j], pin), (tiles[j + 1], twin)}:
+                failures.append(f"{tiles[j]} {pin} does not meet {tiles[j + 1]} {twin} alone")
+                break
+    return f"{len(tiles)} tiles, {tiles[0]} west, {len(links)} abutted pins between neighbours", failures
+
+
+def check_macro_orientation(layout, library, settings, core):
+    # Output-gradient macros face the center, MY on the west and R0 on the east; activation macros are MY and
+    # banks R0, both flush with the top of the core.
+    failures = []
+    center = (core[0] + core[2]) / 2
+    rows = components_of(layout, setting(settings, "row_buffer_master"))
+    activations = components_of(layout, setting(settings, "activation_master"))
+    banks = components_of(layout, setting(settings, "bank_master"))
+    if not rows or not activations or not banks:
+        return "", ["the layout lacks output-gradient, activation or bank macros"]
+    west = 0
+    for name in rows:
+        box = component_box(layout, library, name)
+        expected = "FN" if (box[0] + box[2]) / 2 < center else "N"
+        west += expected == "FN"
+        if layout.components[name].orient != expected:
+            failures.append(f"{name} is {layout.components[name].orient}, not {'MY' if expected == 'FN' else 'R0'}")
+    if 2 * west != len(rows):
+        failures.append(f"{west} of {len(rows)} output-gradient macros stand west of the center")
+    for names, expected in ((activations, "FN"), (banks, "N")):
+        for name in names:
+            box = component_box(layout, library, name)
+            if layout.components[name].orient != expected:
+                failures.append(f"{name} is {layout.components[name].orient}, not {'MY' if expected == 'FN' else 'R0'}")
+            if box[3] != core[3]:
+                failures.append(f"{name} ends at y {microns(layout, box[3])}, not at the core's top "
+                                f"{microns(layout, core[3])}")
+    return f"{len(rows)} output-gradient, {len(activations)} activation and {len(banks)} bank macros", failures
+
+
+def check_channels(layout, library, settings, limit):
+    # Between neighbouring macros along the top, all gaps but the widest, which holds the logic and the pins,
+    # are channels: each at most the limit wide, covered by a hard placement blockage, and without rows.
+    failures = []
+    tile_master = setting(settings, "tile_master")
+    macros = [name for name, component in layout.components.items()
+              if component.master != tile_master and library.macros.get(component.master, Macro("")).kind.startswith("BLOCK")]
+    if len(macros) < 2:
+        return "", ["the layout has fewer than two macros"]
+    boxes = sorted((component_box(layout, library, name), name) for name in macros)
+    gaps = [(boxes[i + 1][0][0] - boxes[i][0][2], i) for i in range(len(boxes) - 1)]
+    widest = max(gaps)[1]
+    rows = row_boxes(layout, library)
+    hard = [rect for rect, is_hard in layout.blockages if is_hard]
+    widths = []
+    for gap, i in gaps:
+        (west, west_name), (east, east_name) = boxes[i], boxes[i + 1]
+        if gap < 0:
+            failures.append(f"{west_name} and {east_name} overlap")
+            continue
+        if i == widest or gap == 0:
+            continue
+        widths.append(gap)
+        if gap > round(limit * layout.units):
+            failures.append(f"the channel between {west_name} and {east_name} is {microns(layout, gap)} um wide")
+        channel = (west[2], max(west[1], east[1]), east[0], min(west[3], east[3]))
+        if channel[1] >= channel[3]:
+            continue
+        if not any(contains(rect, channel) for rect in hard):
+            failures.append(f"no hard blockage fills the channel between {west_name} and {east_name}")
+        if any(overlaps(row, channel) for row in rows):
+            failures.append(f"a row runs through the channel between {west_name} and {east_name}")
+    detail = (f"{len(widths)} channels up to {max(widths) / layout.units if widths else 0:.3f} um, limit {limit:g} um; "
+              f"the center gap is {microns(layout, gaps[widest][0])} um")
+    return detail, failures
+
+
 def check_scan_chains(layout, library, settings, scan_cell, flop_cell):
     failures = []
     chains = int(setting(settings, "scan_chains"))
     pins = signal_pins(layout)
-    loads = {}
-    for net, members in layout.nets.items():
-        for inst, pin in members:
-            loads.setdefault(net, []).append((inst, pin))
-    net_of = {}
-    for net, members in layout.nets.items():
-        for inst, pin in members:
-            net_of[(inst, pin)] = net
-
-    def master(inst):
-        return library.macros[layout.components[inst][0]]
-
-    def is_scan(inst):
-        return inst in layout.components and re.match(scan_cell, layout.components[inst][0])
-
-    def is_repeater(inst):
-        cell = master(inst)
-        return len(cell.inputs) == 1 and len(cell.outputs) == 1 and not is_scan(inst)
-
-    def reach(net):
-        # Scan inputs and ports that a net reaches directly or through buffers and inverters.
-        found_inputs, found_ports, seen, todo = [], [], set(), [net]
-        while todo:
-            current = todo.pop()
-            if current in seen:
-                continue
-            seen.add(current)
-            for inst, pin in loads.get(current, []):
-                if inst == "PIN":
-                    found_ports.append(pin)
-                elif inst not in layout.components:
-                    continue
-                elif is_scan(inst) and pin == "SI":
-                    found_inputs.append(inst)
-                elif is_repeater(inst) and pin in master(inst).inputs:
-                    out = net_of.get((inst, master(inst).outputs[0]))
-                    if out:
-                        todo.append(out)
-        return found_inputs, found_ports
-
+    net = Connectivity(layout, library, scan_cell)
     on_chain = {}
     for chain in range(chains):
         start = pins.get(f"scan_in[{chain}]")
@@ -499,35 +794,12 @@ def check_scan_chains(layout, library, settings, scan_cell, flop_cell):
         if start is None or end not in pins:
             failures.append(f"chain {chain} has no scan_in[{chain}] or {end} port")
             continue
-        net = start.net
-        count = 0
-        while True:
-            inputs, ports = reach(net)
-            if len(inputs) > 1:
-                failures.append(f"chain {chain} forks after {count} flops into {len(inputs)} scan inputs")
-                break
-            if inputs:
-                if end in ports:
-                    failures.append(f"chain {chain} reaches {end} after {count} flops but goes on")
-                flop = inputs[0]
-                if flop in on_chain:
-                    failures.append(f"chain {chain} reaches {flop}, which is already on chain {on_chain[flop]}")
-                    break
-                on_chain[flop] = chain
-                count += 1
-                net = net_of.get((flop, "QN")) or net_of.get((flop, "Q"))
-                if net is None:
-                    failures.append(f"chain {chain} ends at {flop}, whose output is open")
-                    break
-                continue
-            if end not in ports:
-                failures.append(f"chain {chain} stops after {count} flops without reaching {end}")
-            break
-    flops = [inst for inst, (cell, _) in layout.components.items() if re.match(flop_cell, cell)]
-    plain = [inst for inst in flops if not is_scan(inst)]
+        net.follow_chain(start.net, end, on_chain, chain, failures)
+    flops = [inst for inst, component in layout.components.items() if re.match(flop_cell, component.master)]
+    plain = [inst for inst in flops if not net.is_scan(inst)]
     if plain:
         failures.append(f"{len(plain)} flops are no scan flops, such as {plain[0]}")
-    off_chain = [inst for inst in flops if is_scan(inst) and inst not in on_chain]
+    off_chain = [inst for inst in flops if net.is_scan(inst) and inst not in on_chain]
     if off_chain:
         failures.append(f"{len(off_chain)} scan flops are on no chain, such as {off_chain[0]}")
     if not flops:
@@ -536,17 +808,87 @@ def check_scan_chains(layout, library, settings, scan_cell, flop_cell):
     return f"{len(flops)} flops, chains of {' '.join(map(str, lengths))}", failures
 
 
+def check_top_scan(layout, library, settings, tile_chains, chain_clocks, off_chain_pattern, scan_cell, flop_cell):
+    # Chains of the tile row run from tile 7 to tile 0 with no flop of the top between; each of the top's own
+    # chains holds the flops of one clock domain.
+    failures = []
+    pins = signal_pins(layout)
+    net = Connectivity(layout, library, scan_cell)
+    master = setting(settings, "tile_master")
+    tiles = components_of(layout, master)
+    settings_clocks = {int(c): "clk" for c in setting(settings, "scan_clk_chains")}
+    settings_clocks[int(setting(settings, "scan_axil_chain"))] = "axil_clk"
+    if settings_clocks != chain_clocks:
+        failures.append(f"the settings give the chains {settings_clocks}, not {chain_clocks}")
+    for chain in tile_chains:
+        start = pins.get(f"scan_in[{chain}]")
+        end = f"scan_out[{chain}]"
+        if start is None or end not in pins:
+            failures.append(f"chain {chain} has no scan_in[{chain}] or {end} port")
+            continue
+        current = start.net
+        for tile in reversed(tiles):
+            inputs, blocks, ports = net.reach(current, (master,))
+            if inputs or ports or blocks != [(tile, f"scan_in[{chain}]")]:
+                failures.append(f"chain {chain} does not run straight into {tile} scan_in[{chain}]")
+                break
+            current = net.net_of.get((tile, f"scan_out[{chain}]"))
+        else:
+            inputs, blocks, ports = net.reach(current, (master,))
+            if inputs or blocks or ports != [end]:
+                failures.append(f"chain {chain} does not run from {tiles[0]} straight to {end}")
+    on_chain = {}
+    lengths = []
+    for chain, clock in sorted(chain_clocks.items()):
+        start = pins.get(f"scan_in[{chain}]")
+        end = f"scan_out[{chain}]"
+        if start is None or end not in pins:
+            failures.append(f"chain {chain} has no scan_in[{chain}] or {end} port")
+            continue
+        members = net.follow_chain(start.net, end, on_chain, chain, failures)
+        lengths.append(f"{chain}:{len(members)}")
+        if not members:
+            failures.append(f"chain {chain} holds no flop")
+        sources = [(flop, net.clock_source(flop)) for flop in members]
+        foreign = [(flop, source) for flop, source in sources if source != clock]
+        if foreign:
+            flop, source = foreign[0]
+            failures.append(f"{len(foreign)} flops of chain {chain} are not on {clock}, such as {flop} on {source}")
+    flops = [inst for inst, component in layout.components.items() if re.match(flop_cell, component.master)]
+    plain = [inst for inst in flops if not net.is_scan(inst) and not re.search(off_chain_pattern, inst)]
+    if plain:
+        failures.append(f"{len(plain)} flops are no scan flops, such as {plain[0]}")
+    left = [inst for inst in flops if net.is_scan(inst) and inst not in on_chain]
+    if left:
+        failures.append(f"{len(left)} scan flops are on no chain, such as {left[0]}")
+    kept_off = [inst for inst in flops if re.search(off_chain_pattern, inst)]
+    detail = (f"chains {' '.join(map(str, tile_chains))} through {len(tiles)} tiles; top chains of "
+              f"{' '.join(lengths)} flops; {len(kept_off)} synchronizer flops off the chains")
+    return detail, failures
+
+
 # MAIN
 
 
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed DEF to the floorplan and scan targets.")
+    parser.add_argument("--level", choices=("tile", "engine"), default="tile")
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--config", required=True, help="the flow settings of the level")
     parser.add_argument("--limits", required=True, help="the level's locked limits (TOML)")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cell LEFs")
+    parser.add_argument("--signal-layers", nargs=2, metavar=("LOWEST", "HIGHEST"),
+                        help="the range of signal layers; by default up to the limits' top layer")
+    parser.add_argument("--utilization", type=float, help="target in percent; by default the settings'")
     parser.add_argument("--utilization-tolerance", type=float, default=6.0, help="percentage points")
     parser.add_argument("--aspect-tolerance", type=float, default=0.05)
+    parser.add_argument("--channel", type=float, default=10.0, help="widest channel between macros, um")
+    parser.add_argument("--mesh-layers", nargs="+", default=["M8", "M9"], help="layers of the top's supply mesh")
+    parser.add_argument("--tile-chains", type=int, nargs="+", default=[0, 1, 2, 3])
+    parser.add_argument("--chain-clocks", nargs="+", default=["4:clk", "5:clk", "6:clk", "7:axil_clk"],
+                        help="the top's own chains as CHAIN:CLOCK")
+    parser.add_argument("--off-chain", default=r"^u_\w*reset\w*_sync\.",
+                        help="pattern of flop instances that stay off the chains at the top")
     parser.add_argument("--scan-cell", default=r"SDFH", help="pattern of scan flop cells")
     parser.add_argument("--flop-cell", default=r"(DFF|SDF)", help="pattern of all flop cells")
     args = parser.parse_args()
@@ -556,16 +898,37 @@ def main():
         settings = read_settings(args.config)
         limits = read_limits(args.limits)
         layout = read_def(args.def_file)
-        checks = {
-            "utilization": lambda: check_utilization(layout, library, settings, args.utilization_tolerance),
-            "aspect_ratio": lambda: check_aspect_ratio(layout, library, settings, args.aspect_tolerance),
-            "pin_edges": lambda: check_pin_edges(layout, settings),
-            "twin_offsets": lambda: check_twin_offsets(layout, settings),
-            "clock_pin": lambda: check_clock_pin(layout, library, settings),
-            "layers": lambda: check_layers(layout, library, settings, limits),
-            "supply_pins": lambda: check_supply_pins(layout, settings),
-            "scan_chains": lambda: check_scan_chains(layout, library, settings, args.scan_cell, args.flop_cell),
-        }
+        layers = tuple(args.signal_layers) if args.signal_layers else None
+        if args.level == "tile":
+            target = args.utilization or float(setting(settings, "core_utilization"))
+            checks = {
+                "utilization": lambda: check_utilization(layout, library, core_box(layout, library), target,
+                                                         args.utilization_tolerance),
+                "aspect_ratio": lambda: check_aspect_ratio(layout, library, settings, args.aspect_tolerance),
+                "pin_edges": lambda: check_pin_edges(layout, settings),
+                "twin_offsets": lambda: check_twin_offsets(layout, settings),
+                "clock_pin": lambda: check_clock_pin(layout, library, settings),
+                "layers": lambda: check_layers(layout, library, settings, limits, layers),
+                "supply_pins": lambda: check_supply_pins(layout, settings),
+                "scan_chains": lambda: check_scan_chains(layout, library, settings, args.scan_cell, args.flop_cell),
+            }
+        else:
+            if args.utilization is None:
+                raise ReadError("the top needs --utilization")
+            core = margin_core(layout, settings)
+            chain_clocks = {int(c): clock for c, _, clock in (entry.partition(":") for entry in args.chain_clocks)}
+            checks = {
+                "utilization": lambda: check_utilization(layout, library, core, args.utilization,
+                                                         args.utilization_tolerance),
+                "tile_row": lambda: check_tile_row(layout, library, settings, core),
+                "macro_orientation": lambda: check_macro_orientation(layout, library, settings, core),
+                "channels": lambda: check_channels(layout, library, settings, args.channel),
+                "north_pins": lambda: check_north_pins(layout, settings),
+                "layers": lambda: check_layers(layout, library, settings, limits, layers),
+                "power_mesh": lambda: check_power_mesh(layout, limits, args.mesh_layers),
+                "scan_chains": lambda: check_top_scan(layout, library, settings, args.tile_chains, chain_clocks,
+                                                      args.off_chain, args.scan_cell, args.flop_cell),
+            }
         results = {name: check() for name, check in checks.items()}
     except (ReadError, KeyError, IndexError, ValueError) as error:
         print(f"ERROR: {error}")

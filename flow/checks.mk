@@ -1,0 +1,66 @@
+include tools/equiv.mk
+
+CHECKS := $(BUILD)/ci_checks
+PENDING := signoff/pending
+
+.PHONY: tile-report engine-report tile-check engine-check tile-equiv engine-equiv
+
+# LATEST DATABASE
+# A level is checked on its routed database once the flow has reached it, and on its placement before. The choice
+# is made when make starts, so a run that routes first and checks after sets the stage to final.
+TILE_CHECK_STAGE ?= $(if $(wildcard $(TILE_BUILD)/final.odb),final,place)
+ENGINE_CHECK_STAGE ?= $(if $(wildcard $(ENGINE_BUILD)/final.odb),final,place)
+
+# REPORT STAGE
+# check_report: layout environment, stage, build folder, report folder
+# A routed stage brings its extracted parasitics and the router's DRC reports.
+define check_report
+@rm -rf $(4)
+@mkdir -p $(4)
+@start=$$(date +%s); \
+$(call run_pnr,$(1) INPUT_DB=$(3)/$(2).odb ROUTED=$(if $(filter final,$(2)),1,0) \
+	SPEF_FILE=$(if $(filter final,$(2)),$(3)/final.spef) \
+	DRC_REPORTS="$(if $(filter final,$(2)),$(3)/reports/route_drc.rpt $(3)/reports/final_drc.rpt)" \
+	CHECK_REPORTS=$(4) NETLIST_OUT=$(4)/netlist.v,flow/common/report.tcl,$(4)/report.log); \
+echo "report $$(( $$(date +%s) - start )) s" > $(4)/times.txt
+endef
+
+TILE_CHECKS := $(CHECKS)/$(TILE_TOP)
+ENGINE_CHECKS := $(CHECKS)/$(ENGINE_TOP)
+
+tile-report: $(TILE_BUILD)/$(TILE_CHECK_STAGE).odb flow/common/report.tcl
+	$(call check_report,$(TILE_PNR_ENV),$(TILE_CHECK_STAGE),$(TILE_BUILD),$(TILE_CHECKS)/report)
+
+engine-report: $(ENGINE_BUILD)/$(ENGINE_CHECK_STAGE).odb flow/common/report.tcl
+	$(call check_report,$(ENGINE_PNR_ENV),$(ENGINE_CHECK_STAGE),$(ENGINE_BUILD),$(ENGINE_CHECKS)/report)
+
+# FLOW AND FLOORPLAN CHECKS
+# Both checks run, and either one fails the target. Signals stay on M1 to M6 in the tile and on M2 to M7 at the
+# top. The top's target utilization of 62% is the one of Weight-gradient engine: specification, Main sizes and
+# margins.
+tile-check: tile-report
+	@status=0; \
+	python3 scripts/check_flow.py --design $(TILE_TOP) --reports $(TILE_CHECKS)/report --pending $(PENDING) \
+		|| status=1; \
+	python3 scripts/check_floorplan.py --level tile --def $(TILE_BUILD)/$(TILE_CHECK_STAGE).def \
+		--config $(TILE_CONFIG) --limits signoff/wgrad_tile.limits.toml --signal-layers M1 M6 \
+		--lef $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) || status=1; \
+	exit $$status
+
+engine-check: engine-report
+	@status=0; \
+	python3 scripts/check_flow.py --design $(ENGINE_TOP) --reports $(ENGINE_CHECKS)/report --pending $(PENDING) \
+		|| status=1; \
+	python3 scripts/check_floorplan.py --level engine --def $(ENGINE_BUILD)/$(ENGINE_CHECK_STAGE).def \
+		--config $(ENGINE_CONFIG) --limits signoff/wgrad_engine.limits.toml --signal-layers M2 M7 \
+		--utilization 62 --lef $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(ENGINE_SRAM_LEFS) $(TILE_LEF) || status=1; \
+	exit $$status
+
+# EQUIVALENCE
+# The netlist of the latest database against the RTL. At the top the tiles stand as black boxes on both sides,
+# and the SRAMs are compared at their pins.
+tile-equiv: tile-report
+	$(call run_equiv,$(TILE_TOP),$(TILE_RTL),,$(ASAP7_SS_LIBS),$(TILE_CHECKS)/report/netlist.v,$(TILE_CHECKS)/equiv,clk,scan_out)
+
+engine-equiv: engine-report
+	$(call run_equiv,$(ENGINE_TOP),$(ENGINE_RTL),wgrad_tile,$(ASAP7_SS_LIBS) $(ENGINE_SRAM_LIBS),$(ENGINE_CHECKS)/report/netlist.v,$(ENGINE_CHECKS)/equiv,clk axil_clk,scan_out)
