@@ -57,7 +57,23 @@
     ],
     "inc": [],
     "instance": "dut.u_tile_0",
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=k22",
+      "+test=odd_k",
+      "+test=special",
+      "+test=taps",
+      "+test=spread",
+      "+test=backpressure +seed=1",
+      "+test=start_busy",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_axil",
+      "+test=reset_start"
+    ],
+    "data": [
+      "tests/cases"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/wgrad_model.py",
