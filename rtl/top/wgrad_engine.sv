@@ -545,8 +545,11 @@ module wgrad_engine
 
   // TILE LATENCY CHECK
   for (genvar j = 0; j < TILES; j++) begin : g_latency_check
-    a_tile_latency: assert property (@(posedge clk) disable iff (tile_rst_n !== 1'b1)
-      tile_ps_valid[j] == $past(tile_op_ctrl[j][CTRL_VALID], TILE_LATENCY));
+    // Checked only once the tile's reset has been released for the whole latency. A reset shorter than the latency
+    // cannot fall between the two samples, because the minimum reset is six clk periods.
+    a_tile_latency: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+      (tile_rst_n === 1'b1 && $past(tile_rst_n, TILE_LATENCY) === 1'b1)
+        |-> tile_ps_valid[j] == $past(tile_op_ctrl[j][CTRL_VALID], TILE_LATENCY));
   end
 
 endmodule
