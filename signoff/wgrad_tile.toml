@@ -1,9 +1,14 @@
 include = "signoff/wgrad_tile.limits.toml"
 design = "designs/wgrad_tile.json"
 
+# The routed tile, or its ECO with -D layout=eco
+[vars]
+layout = "final"
+
 [files]
 synth = "build/wgrad_tile/synth/wgrad_tile.v"
-def = "build/wgrad_tile/place.def"
+def = "build/wgrad_tile/$layout.def"
+gds = "build/wgrad_tile/$layout.gds"
 
 [[mode]]
 name = "func"

@@ -24,3 +24,20 @@ set supply_pin_layer M6
 # SCAN
 set scan_enable_port scan_en
 set scan_chains 4
+
+# CLOCK TREE
+# The tree is estimated on M5, which carries its trunks, and built of strong buffers so that it stays short.
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_max_skew 40
+set clock_max_slew 60
+
+# TIMING REPAIR
+# Hold is repaired past zero because the tile reads a few picoseconds worse in flat timing of the top than alone.
+set hold_margin 10
+set setup_margin 5
+
+# FILL
+# Plain fillers only: decap cells placed after routing can break spacing to the wires beside them.
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

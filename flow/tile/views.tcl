@@ -1,8 +1,12 @@
-# VIEWS AT SS
-# The views are written from one corner and without port drivers: the driver of the clock port would count into
-# every arc, and a second corner's clock-to-output would leak into this one.
+# TIMING VIEW OF ONE CORNER
+# Each corner is written in a session of its own and without port drivers: a second corner's clock-to-output would
+# leak into this one, and the driver of the clock port would count into every arc. The flow's derates stay, so that
+# the view carries the tile's own variation.
 set port_drivers 0
+set ::clock_tree_built 1
 source [file join [file dirname [info script]] .. common load.tcl]
-estimate_parasitics -placement
-write_timing_model -library_name wgrad_tile_ss -cell_name wgrad_tile $::env(OUTPUT)_ss.lib
-write_abstract_lef -bloat_occupied_layers $::env(OUTPUT).lef
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF_FILE)
+
+set corner $::env(VIEW_CORNER)
+write_timing_model -library_name wgrad_tile_$corner -cell_name wgrad_tile $::env(OUTPUT)_$corner.lib
