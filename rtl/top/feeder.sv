@@ -66,6 +66,40 @@ module feeder
     fetch_halo_macro <= op_halo_macro;
   end
 
+  // ACTIVATION STAGE
+  // Activation words are registered once near their macros before they fan out to the
+  // operand registers of all eight tiles. Their load goes with the tap op issued a cycle
+  // after the read, which the sequencer keeps free of a row load.
+  logic         act_load;
+  logic [2:0]   act_chan;
+  logic [1:0]   act_pair;
+  logic [255:0] act_word;
+  logic         act_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      act_load <= 1'b0;
+    end else begin
+      act_load <= fetch_load_act;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    act_chan <= fetch_chan;
+    act_pair <= fetch_pair;
+  end
+
+  clock_gate u_act_gate (
+    .clk       (clk),
+    .enable    (fetch_load_act),
+    .scan_en   (scan_en),
+    .gated_clk (act_clk)
+  );
+
+  always_ff @(posedge act_clk) begin
+    act_word <= act_rd;
+  end
+
   // OPERAND REGISTERS
   logic [TILES-1:0] load_act_tile;
   logic [TILES-1:0] data_enable;
@@ -74,7 +108,7 @@ module feeder
   for (genvar j = 0; j < TILES; j++) begin : g_operand
     logic [127:0] operand;
 
-    assign load_act_tile[j] = fetch_load_act & (fetch_pair == 2'(j / 2));
+    assign load_act_tile[j] = act_load & (act_pair == 2'(j / 2));
     assign data_enable[j] = fetch_load_dy | load_act_tile[j];
 
     clock_gate u_data_gate (
@@ -88,7 +122,7 @@ module feeder
       if (fetch_load_dy) begin
         operand <= fetch_zero ? 128'd0 : row_rd[j];
       end else begin
-        operand <= act_rd[(j % 2) * 128 +: 128];
+        operand <= act_word[(j % 2) * 128 +: 128];
       end
     end
 
@@ -103,7 +137,7 @@ module feeder
         tile_op_ctrl[j][CTRL_SHIFT] <= fetch_shift;
         tile_op_ctrl[j][CTRL_LOAD_ACT] <= load_act_tile[j];
         tile_op_ctrl[j][CTRL_SWAP] <= fetch_swap;
-        tile_op_ctrl[j][CTRL_CHAN_LSB +: 3] <= fetch_chan;
+        tile_op_ctrl[j][CTRL_CHAN_LSB +: 3] <= act_chan;
       end
     end
   end
@@ -111,9 +145,14 @@ module feeder
   // EAST HALO
   // The halo word is read in the first shift cycle of a row. Tile 7 samples sh_in one
   // cycle after it samples the shift, so v[64] goes out while the first shift is at the
-  // pins and v[65] while the second is.
+  // pins and v[65] while the second is. Macros 0 to 3 and 4 to 7 stand on either side of
+  // the center, so each group's word is registered on its own and the group is picked
+  // on the way to the pins.
   logic        pins_halo_first;
   logic        pins_halo_second;
+  logic        halo_upper;
+  logic [31:0] halo_lower_word;
+  logic [31:0] halo_upper_word;
   logic [31:0] halo_word;
 
   always_ff @(posedge clk) begin
@@ -128,13 +167,23 @@ module feeder
 
   always_ff @(posedge clk) begin
     if (fetch_halo_first) begin
-      halo_word <= fetch_zero ? 32'd0 : row_rd[fetch_halo_macro][31:0];
+      halo_upper <= fetch_halo_macro[2];
+      halo_lower_word <= fetch_zero ? 32'd0 : row_rd[{1'b0, fetch_halo_macro[1:0]}][31:0];
+      halo_upper_word <= fetch_zero ? 32'd0 : row_rd[{1'b1, fetch_halo_macro[1:0]}][31:0];
     end
+  end
+
+  assign halo_word = halo_upper ? halo_upper_word : halo_lower_word;
+
+  always_ff @(posedge clk) begin
     if (pins_halo_first) begin
       halo_sh <= halo_word[15:0];
     end else if (pins_halo_second) begin
       halo_sh <= halo_word[31:16];
     end
   end
+
+  // CHECKS
+  a_operand_port: assert property (@(posedge clk) disable iff (!rst_n) !(fetch_load_dy & act_load));
 
 endmodule

@@ -179,40 +179,33 @@ module input_stream
 
   // PORT ARBITRATION
   // Reads go first. A beat that meets a read, or a waiting beat on its macros, moves
-  // to the write register; beats reach the macros in stream order.
-  logic [7:0] halo_onehot;
-  logic [7:0] busy_mask;
-  logic       hold_can;
-  logic       hold_clear;
-  logic       in_dy;
-  logic       in_direct;
-  logic       in_to_hold;
-  logic       in_stuck;
-  logic       act_write;
-  logic [7:0] write_hold;
-  logic [7:0] write_in;
+  // to the write register; beats reach the macros in stream order. Each cycle's
+  // decision is formed a cycle early from the announced reads and registered once for
+  // the write side and once beside each macro, so that no select crosses the floorplan.
+  logic             hold_can;
+  logic             in_direct;
+  logic             in_dy;
+  logic             in_to_hold;
+  logic             in_stuck;
+  logic             act_write;
+  logic [TILES-1:0] read_select;
+  logic [TILES-1:0] hold_select;
+  logic [TILES-1:0] write_select;
 
-  assign halo_onehot = 8'd1 << read_address[4:2];
-  assign busy_mask = row_read ? 8'hFF : (halo_read ? halo_onehot : 8'h00);
-  assign hold_can = hold_valid & ((hold_mask & busy_mask) == 8'h00);
-  assign hold_clear = !hold_valid | (hold_can & ((hold_mask & in_mask) == 8'h00));
   assign in_dy = in_valid & !in_act;
-  assign in_direct = in_dy & ((in_mask & busy_mask) == 8'h00) & hold_clear;
   assign in_to_hold = in_dy & !in_direct & (!hold_valid | hold_can);
   assign in_stuck = in_dy & !in_direct & hold_valid & !hold_can;
-  assign write_hold = hold_can ? hold_mask : 8'h00;
-  assign write_in = in_direct ? in_mask : 8'h00;
 
   always_comb begin
     for (int m = 0; m < TILES; m++) begin
-      row_ce[m] = busy_mask[m] | write_hold[m] | write_in[m];
-      row_we[m] = write_hold[m] | write_in[m];
-      if (busy_mask[m]) begin
+      row_ce[m] = read_select[m] | write_select[m];
+      row_we[m] = write_select[m];
+      if (read_select[m]) begin
         row_addr[m] = {!row_read, read_address};
       end else begin
-        row_addr[m] = write_hold[m] ? hold_address : in_address;
+        row_addr[m] = hold_select[m] ? hold_address : in_address;
       end
-      row_wd[m] = write_hold[m] ? hold_data[(m % 2) * 128 +: 128] : in_data[(m % 2) * 128 +: 128];
+      row_wd[m] = hold_select[m] ? hold_data[(m % 2) * 128 +: 128] : in_data[(m % 2) * 128 +: 128];
     end
   end
 
@@ -264,6 +257,52 @@ module input_stream
     end
   end
 
+  // NEXT DECISION
+  // accept comes late from the port, so the direct write is formed for both outcomes
+  // and accept picks one just ahead of the registers.
+  logic [7:0]       beat_mask;
+  logic [TILES-1:0] hold_write_next;
+  logic             hold_can_next;
+  logic             beat_direct;
+  logic             stuck_direct;
+  logic             in_direct_next;
+  logic [TILES-1:0] write_in_next;
+
+  assign beat_mask = halo_beat ? (8'd1 << dy_k[2:0]) : (8'd3 << {dy_beat[1:0], 1'b0});
+  assign hold_can_next = hold_valid_next & ((hold_mask_next & next_busy_mask) == 8'h00);
+  assign beat_direct = !pos_act & ((beat_mask & next_busy_mask) == 8'h00)
+                     & (!hold_valid_next | (hold_can_next & ((hold_mask_next & beat_mask) == 8'h00)));
+  assign stuck_direct = in_stuck & ((in_mask & next_busy_mask) == 8'h00)
+                      & (!hold_valid_next | (hold_can_next & ((hold_mask_next & in_mask) == 8'h00)));
+  assign in_direct_next = accept ? beat_direct : stuck_direct;
+  assign hold_write_next = hold_can_next ? hold_mask_next : 8'h00;
+
+  always_comb begin
+    for (int m = 0; m < TILES; m++) begin
+      if (accept) begin
+        write_in_next[m] = beat_direct & beat_mask[m];
+      end else begin
+        write_in_next[m] = stuck_direct & in_mask[m];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_can <= 1'b0;
+      in_direct <= 1'b0;
+      read_select <= '0;
+      hold_select <= '0;
+      write_select <= '0;
+    end else begin
+      hold_can <= hold_can_next;
+      in_direct <= in_direct_next;
+      read_select <= next_busy_mask;
+      hold_select <= hold_write_next;
+      write_select <= hold_write_next | write_in_next;
+    end
+  end
+
   clock_gate u_in_gate (
     .clk       (clk),
     .enable    (accept),
@@ -279,7 +318,7 @@ module input_stream
     in_data[159:128] <= halo_beat ? s_axis_tdata[31:0] : s_axis_tdata[159:128];
     in_data[255:160] <= s_axis_tdata[255:160];
     in_address <= pos_act ? act_address : {halo_beat, dy_k, dy_slot};
-    in_mask <= halo_beat ? (8'd1 << dy_k[2:0]) : (8'd3 << {dy_beat[1:0], 1'b0});
+    in_mask <= beat_mask;
     in_row_end <= pos_act ? act_row_end : dy_row_end;
   end
 
@@ -300,5 +339,8 @@ module input_stream
   // CHECKS
   a_input_register_free: assert property (@(posedge clk) disable iff (!rst_n) !(accept & in_stuck));
   a_activation_port: assert property (@(posedge clk) disable iff (!rst_n) !(act_write & act_read));
+  a_read_select: assert property (@(posedge clk) disable iff (!rst_n)
+    read_select == (row_read ? 8'hFF : (halo_read ? 8'(8'd1 << read_address[4:2]) : 8'h00)));
+  a_row_port: assert property (@(posedge clk) disable iff (!rst_n) (read_select & write_select) == 8'h00);
 
 endmodule

@@ -108,33 +108,58 @@ module sequencer
                     & (shadow_state == SHADOW_FULL) & (row_credit >= rows_needed);
 
   // TAP ORDER
+  logic       issue_valid_next;
+  logic [1:0] issue_tap_next;
+  logic [1:0] issue_row_next;
+  logic [4:0] issue_k_next;
+  logic       pass_first_next;
+  logic       pass_last_next;
+  logic       issue_zero_next;
+
+  assign issue_valid_next = start_pass | (issue_valid & !issue_last);
+
+  always_comb begin
+    issue_tap_next = issue_tap;
+    issue_row_next = issue_row;
+    issue_k_next = issue_k;
+    pass_first_next = pass_first;
+    pass_last_next = pass_last;
+    if (start_pass) begin
+      issue_tap_next = 2'd0;
+      issue_row_next = 2'd0;
+      issue_k_next = 5'd0;
+      pass_first_next = next_first;
+      pass_last_next = next_last_row;
+    end else if (issue_valid) begin
+      issue_tap_next = (issue_tap == 2'd2) ? 2'd0 : issue_tap + 2'd1;
+      if (issue_tap == 2'd2) begin
+        issue_row_next = (issue_row == 2'd2) ? 2'd0 : issue_row + 2'd1;
+      end
+      if ((issue_tap == 2'd2) & (issue_row == 2'd2)) begin
+        issue_k_next = issue_k + 5'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
       issue_swap <= 1'b0;
     end else begin
-      issue_valid <= start_pass | (issue_valid & !issue_last);
+      issue_valid <= issue_valid_next;
       issue_swap <= start_pass;
     end
   end
 
   always_ff @(posedge clk) begin
+    issue_tap <= issue_tap_next;
+    issue_row <= issue_row_next;
+    issue_k <= issue_k_next;
+    pass_first <= pass_first_next;
+    pass_last <= pass_last_next;
     if (start_pass) begin
-      issue_tap <= 2'd0;
-      issue_row <= 2'd0;
-      issue_k <= 5'd0;
-      pass_first <= next_first;
-      pass_last <= next_last_row;
       pass_final <= next_last_row & next_last_strip;
       pass_slot <= next_slot;
-    end else if (issue_valid) begin
-      issue_tap <= (issue_tap == 2'd2) ? 2'd0 : issue_tap + 2'd1;
-      if (issue_tap == 2'd2) begin
-        issue_row <= (issue_row == 2'd2) ? 2'd0 : issue_row + 2'd1;
-      end
-      if ((issue_tap == 2'd2) & (issue_row == 2'd2)) begin
-        issue_k <= issue_k + 5'd1;
-      end
     end
   end
 
@@ -195,15 +220,32 @@ module sequencer
   assign issue_slot = pass_slot + issue_row - 2'd1;
   assign issue_load = issue_valid & (issue_tap == 2'd0);
 
-  assign next_row_read = issue_load & !issue_zero;
-  assign next_halo_read = issue_valid & (issue_tap == 2'd1) & !issue_zero;
-  assign next_halo_macro = issue_k[2:0];
+  // The reads of the next cycle are decoded from the issue stage's next state, so that
+  // the buffer ports see them straight from registers.
+  assign issue_zero_next = ((issue_row_next == 2'd0) & pass_first_next)
+                         | ((issue_row_next == 2'd2) & pass_last_next);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_row_read <= 1'b0;
+      next_halo_read <= 1'b0;
+    end else begin
+      next_row_read <= issue_valid_next & (issue_tap_next == 2'd0) & !issue_zero_next;
+      next_halo_read <= issue_valid_next & (issue_tap_next == 2'd1) & !issue_zero_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    next_halo_macro <= issue_k_next[2:0];
+  end
 
   // SHADOW LOADER
-  // A load shares op_ctrl with the tap op, so it takes a cycle without a row load,
-  // and it yields the activation buffer to a stream write in the same cycle.
+  // A load shares op_ctrl with the tap op issued a cycle after it, so it takes a cycle
+  // before one without a row load, and it yields the activation buffer to a stream
+  // write in the same cycle.
   assign load_claim = (shadow_state == SHADOW_EMPTY) & (act_credit != 3'd0);
-  assign load_commit = (shadow_state == SHADOW_LOADING) & !issue_load & !act_write_next;
+  assign load_commit = (shadow_state == SHADOW_LOADING) & !(issue_valid_next & (issue_tap_next == 2'd0))
+                     & !act_write_next;
   assign load_last = (load_chan == 3'(CHANNELS - 1)) & (load_pair == 2'd3);
 
   always_ff @(posedge clk) begin
