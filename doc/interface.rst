@@ -9,46 +9,46 @@ Top level ports
 
 All ports are on the north edge. ``wgrad_engine`` has no parameters.
 
-======================  =====  ========  ==========================================================================
-Port                    Dir    Clock     Description
-======================  =====  ========  ==========================================================================
-clk                     in     clk       core clock, 900 ps
-rst_n                   in     (async)   core reset, active low, at least 3 axil_clk periods
-axil_clk                in     axil_clk  register clock, 1800 ps, divided by two from the core clock outside the engine
-axil_rst_n              in     (async)   register reset, active low, at least 3 axil_clk periods
-s_axis_tdata[255:0]     in     clk       input stream data, 16 BF16 values
-s_axis_tvalid           in     clk       input stream valid
-s_axis_tlast            in     clk       last beat of the job
-s_axis_tready           out    clk       input stream ready
-m_axis_tdata[127:0]     out    clk       gradient stream data, 4 FP32 values
-m_axis_tvalid           out    clk       gradient stream valid
-m_axis_tlast            out    clk       last beat of the drain
-m_axis_tready           in     clk       gradient stream ready
-s_axil_awaddr[7:0]      in     axil_clk write address (byte address)
-s_axil_awprot[2:0]      in     axil_clk ignored
+======================  =====  =========  ==========================================================================
+Port                    Dir    Clock      Description
+======================  =====  =========  ==========================================================================
+clk                     in     clk        core clock, 900 ps
+rst_n                   in     (async)    core reset, active low, at least 3 axil_clk periods
+axil_clk                in     axil_clk   register clock, 1800 ps, divided by two from the core clock outside the engine
+axil_rst_n              in     (async)    register reset, active low, at least 3 axil_clk periods
+s_axis_tdata[255:0]     in     clk        input stream data, 16 BF16 values
+s_axis_tvalid           in     clk        input stream valid
+s_axis_tlast            in     clk        last beat of the job
+s_axis_tready           out    clk        input stream ready
+m_axis_tdata[127:0]     out    clk        gradient stream data, 4 FP32 values
+m_axis_tvalid           out    clk        gradient stream valid
+m_axis_tlast            out    clk        last beat of the drain
+m_axis_tready           in     clk        gradient stream ready
+s_axil_awaddr[7:0]      in     axil_clk   write address (byte address)
+s_axil_awprot[2:0]      in     axil_clk   ignored
 s_axil_awvalid          in     axil_clk
 s_axil_awready          out    axil_clk
 s_axil_wdata[31:0]      in     axil_clk
-s_axil_wstrb[3:0]       in     axil_clk byte enables, honoured on read-write registers
+s_axil_wstrb[3:0]       in     axil_clk   byte enables, honoured on read-write registers
 s_axil_wvalid           in     axil_clk
 s_axil_wready           out    axil_clk
-s_axil_bresp[1:0]       out    axil_clk OKAY (0) or SLVERR (2)
+s_axil_bresp[1:0]       out    axil_clk   OKAY (0) or SLVERR (2)
 s_axil_bvalid           out    axil_clk
 s_axil_bready           in     axil_clk
-s_axil_araddr[7:0]      in     axil_clk read address (byte address)
-s_axil_arprot[2:0]      in     axil_clk ignored
+s_axil_araddr[7:0]      in     axil_clk   read address (byte address)
+s_axil_arprot[2:0]      in     axil_clk   ignored
 s_axil_arvalid          in     axil_clk
 s_axil_arready          out    axil_clk
 s_axil_rdata[31:0]      out    axil_clk
-s_axil_rresp[1:0]       out    axil_clk OKAY (0) or SLVERR (2)
+s_axil_rresp[1:0]       out    axil_clk   OKAY (0) or SLVERR (2)
 s_axil_rvalid           out    axil_clk
 s_axil_rready           in     axil_clk
-irq                     out    axil_clk  level, STATUS.DONE and IRQ_ENABLE.DONE
-scan_en                 in     (static)  scan shift enable, 0 in functional mode
-test_mode               in     (static)  bypasses the reset synchronizers, 0 in functional mode
-scan_in[7:0]            in     (shift)   chain inputs, chains 0 to 3 through the tile row
-scan_out[7:0]           out    (shift)   chain outputs
-======================  =====  ========  ==========================================================================
+irq                     out    axil_clk   level, STATUS.DONE and IRQ_ENABLE.DONE
+scan_en                 in     (static)   scan shift enable, 0 in functional mode
+test_mode               in     (static)   bypasses the reset synchronizers, 0 in functional mode
+scan_in[7:0]            in     (shift)    chain inputs, chains 0 to 3 through the tile row
+scan_out[7:0]           out    (shift)    chain outputs
+======================  =====  =========  ==========================================================================
 
 Both streams follow the AXI4-Stream handshake: a beat is transferred in a cycle in which valid and ready are both 1. The
 engine never withdraws ``m_axis_tvalid`` or changes the beat before it is taken, and its ``s_axis_tready`` does not depend
@@ -149,6 +149,7 @@ rst_n during any stream transfer                       tready and tvalid fall in
 axil_rst_n during an AXI4-Lite transfer                ready and valid fall in that cycle, the transfer does not happen
 rst_n during the start handshake                       the start is dropped in both domains, never delivered later
 axil_rst_n during the start handshake                  the start is either delivered once or not at all; BUSY is lost with the register reset
+START after axil_rst_n during an earlier job           OKAY; the new job starts once the earlier job has drained
 first cycle after a reset ends                         every port accepts transfers as in any other idle cycle
 =====================================================  ========================================================================
 
@@ -157,3 +158,4 @@ Both resets
 
 After ``rst_n`` or ``axil_rst_n`` is released the first access may come in the first cycle of the released domain. The
 minimum assertion of each reset is 3 axil_clk periods. Either reset may be asserted at any phase of either clock.
+

@@ -92,7 +92,7 @@ zero when the shift is 27 or more. The signed values T_i = ±A_i (28-bit two's c
 two's-complement S. The partial sum is the 40-bit word {E_max[8:0], S[30:0]} with value S · 2^(E_max - 280). If any
 product of the channel is non-finite, the word is {9'h1FF, 31'h0}, which stands for NaN.
 
-The bound follows from the format: each A_i < 2^27, so |S| < 8 · 2^27 = 2^30, and S fits 31 bits with no overflow.
+The bound follows from the format: each A_i < 2^27, so the magnitude of S is below 8 · 2^27 = 2^30, and S fits 31 bits with no overflow.
 
 Reduction, rounding and accumulation in the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

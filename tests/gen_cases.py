@@ -226,21 +226,31 @@ CARRY_PATTERNS = (
 )
 
 
+# Row 1 meets the sums of row 0 in the second pass. In channel 0, 1.0 + (1 - 2^-24) carries into the exponent of the
+# FP32 add. In channel 1, tile 1 sums eight values 27 exponents below tile 0's 4.0, close to 2^30, which aligns to 7.
+SECOND_ROW_PATTERNS = (
+    ((2, 1.0), (3, -2.0 ** -24)),
+    ((2, 4.0),) + tuple((column, 1.984375 * 2.0 ** -25) for column in range(7, 17)),
+)
+
+
 def carry_case(channels):
-    activations = images(channels, 1, 1)
-    gradients = images(8, 1, 1)
+    activations = images(channels, 2, 1)
+    gradients = images(8, 2, 1)
     for c, image in enumerate(activations):
-        image[0][:] = [value(-1.0 if c % 2 else 1.0)] * model.LANES
-    for k, pattern in enumerate(CARRY_PATTERNS):
-        for column, number in pattern:
-            gradients[k][0][column] = value(number)
-    return 8, 1, 1, activations, gradients
+        for line in image:
+            line[:] = [value(-1.0 if c % 2 else 1.0)] * model.LANES
+    for row, patterns in enumerate((CARRY_PATTERNS, SECOND_ROW_PATTERNS)):
+        for k, pattern in enumerate(patterns):
+            for column, number in pattern:
+                gradients[k][row][column] = value(number)
+    return 8, 2, 1, activations, gradients
 
 
 # CASE FILES
 
 CASES = {
-    "workload": lambda c: random_case(f"workload-{c}", c, 8, 6, 2),
+    "workload": lambda c: random_case(f"workload-{c}", c, 8, 9, 2),
     "k22": lambda c: random_case(f"k22-{c}", c, 22, 2, 1),
     "k9": lambda c: random_case(f"k9-{c}", c, 9, 3, 1),
     "k21": lambda c: random_case(f"k21-{c}", c, 21, 2, 1),
