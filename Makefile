@@ -11,9 +11,47 @@ include flow/engine.mk
 include tests/tests.mk
 include flow/checks.mk
 
-.PHONY: all test signoff clean
+.PHONY: all test signoff handoff clean ci ci-model ci-function ci-layout ci-checks
 
-all: tile-place engine-place
+SIGNOFF_CORES ?= 4
+
+all: handoff
+
+# HAND-OFF
+# The tile's GDS, abstract, netlist, SPEF, SDC and three Liberty views, and the top's GDS, netlist, SPEF and SDC.
+handoff: tile-views engine-handoff
+
+# SIGN-OFF
+# Every level from the RTL to GDS, then the whole sign-off of the tile before the top, which reads its views.
+signoff: handoff
+	signoff run signoff/wgrad_tile.toml -j $(SIGNOFF_CORES)
+	$(MAKE) tile-targets
+	signoff run signoff/wgrad_engine.toml -j $(SIGNOFF_CORES)
+
+# CONTINUOUS INTEGRATION
+# The function checks and the layout run side by side; the checks of the layouts follow.
+ci:
+	$(MAKE) ci-model
+	$(MAKE) -j 2 ci-function ci-layout
+	$(MAKE) ci-checks
+
+ci-model:
+	python3 -m pytest -p no:cacheprovider -q tests/test_model.py
+	python3 model/check_direct.py
+
+ci-function:
+	signoff run signoff/wgrad_engine.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES)
+	signoff run signoff/wgrad_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES)
+	$(MAKE) test-channels
+
+ci-layout:
+	$(MAKE) tile-route tile-views
+	$(MAKE) engine-route
+
+ci-checks:
+	$(MAKE) tile-early engine-early
+	$(MAKE) tile-check engine-check
+	$(MAKE) tile-equiv engine-equiv
 
 clean:
 	rm -rf $(BUILD)/*
