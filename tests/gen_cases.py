@@ -194,7 +194,7 @@ TILE_STEPS = (0, -2, -29, -30, -31, -32, -45, 3)
 def spread_case(channels):
     rng = random.Random(f"spread-{channels}")
     activations = images(channels, 2, 1)
-    gradients = images(8, 2, 1)
+    gradients = images(len(SECOND_ROW_PATTERNS), 2, 1)
     for image in activations:
         for line in image:
             for j in range(model.TILES):
@@ -228,15 +228,23 @@ CARRY_PATTERNS = (
 
 # Row 1 meets the sums of row 0 in the second pass. In channel 0, 1.0 + (1 - 2^-24) carries into the exponent of the
 # FP32 add. In channel 1, tile 1 sums eight values 27 exponents below tile 0's 4.0, close to 2^30, which aligns to 7.
+# Channels 2 to 8 repeat the second pattern with each other tile below and the 4.0 four tiles away, because the
+# reduction aligns each tile with its own subtractor.
+def low_tile_pattern(tile):
+    far = 8 * ((tile + 4) % model.TILES) + 3
+    low = tuple((column, 1.984375 * 2.0 ** -25) for column in range(max(8 * tile - 1, 0), min(8 * tile + 9, model.LANES)))
+    return ((far, 4.0),) + low
+
+
 SECOND_ROW_PATTERNS = (
     ((2, 1.0), (3, -2.0 ** -24)),
     ((2, 4.0),) + tuple((column, 1.984375 * 2.0 ** -25) for column in range(7, 17)),
-)
+) + tuple(low_tile_pattern(tile) for tile in (0, 2, 3, 4, 5, 6, 7))
 
 
 def carry_case(channels):
     activations = images(channels, 2, 1)
-    gradients = images(8, 2, 1)
+    gradients = images(len(SECOND_ROW_PATTERNS), 2, 1)
     for c, image in enumerate(activations):
         for line in image:
             line[:] = [value(-1.0 if c % 2 else 1.0)] * model.LANES
@@ -244,7 +252,7 @@ def carry_case(channels):
         for k, pattern in enumerate(patterns):
             for column, number in pattern:
                 gradients[k][row][column] = value(number)
-    return 8, 2, 1, activations, gradients
+    return len(SECOND_ROW_PATTERNS), 2, 1, activations, gradients
 
 
 # CASE FILES
