@@ -38,14 +38,14 @@ def random_value(rng, low, high, zero_chance=0.0):
     return model.bf16(rng.random() < 0.5, uniform(rng, low, high), uniform(rng, 0, 127))
 
 
-def random_case(seed, channels, outputs, rows, strips):
+def random_case(seed, channels, outputs, rows, strips, exponents=(121, 133)):
     rng = random.Random(seed)
     activations = images(channels, rows, strips)
     gradients = images(outputs, rows, strips)
     for image in activations + gradients:
         for line in image:
             for x in range(len(line)):
-                line[x] = random_value(rng, 121, 133, 0.02)
+                line[x] = random_value(rng, *exponents, 0.02)
     return outputs, rows, strips, activations, gradients
 
 
@@ -262,7 +262,8 @@ CASES = {
     "k22": lambda c: random_case(f"k22-{c}", c, 22, 2, 1),
     "k9": lambda c: random_case(f"k9-{c}", c, 9, 3, 1),
     "k21": lambda c: random_case(f"k21-{c}", c, 21, 2, 1),
-    "k11": lambda c: random_case(f"k11-{c}", c, 11, 2, 1),
+    # A wider exponent range, so that exponent sums carry between every group of bits.
+    "k11": lambda c: random_case(f"k11-{c}", c, 11, 2, 1, (100, 160)),
     "special": special_case,
     "taps": taps_case,
     "spread": spread_case,
