@@ -95,7 +95,29 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[7]}]
 
+# TEST CONTROLS
+# scan_en and test_mode hold still through functional operation and change only between modes, so their budget is
+# no real path: it sizes the trees that carry them to every scan flop, clock gate and reset bypass. They take the
+# scan ports' share, on each clock that they reach.
+set test_controls [get_ports {scan_en test_mode}]
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max [expr {$scan_share * $clk_period}] $test_controls
+set_input_delay {*}$outside -min 0 $test_controls
+set outside [at_mean_arrival axil_clk]
+set_input_delay {*}$outside -max [expr {$scan_share * $axil_period}] -add_delay $test_controls
+set_input_delay {*}$outside -min 0 -add_delay $test_controls
+# A test control is timed against the clock of the register that takes it, so its launch by the other clock is no
+# crossing. Only the flow leaves the controls free; the sign-off modes hold them.
+if {$sdc_mode eq "flow"} {
+    set_false_path -from [get_clocks clk] -through $test_controls -to [get_clocks axil_clk]
+    set_false_path -from [get_clocks axil_clk] -through $test_controls -to [get_clocks clk]
+}
+
 # RESETS
+# The resets are asynchronous inputs: each is launched at the edge of its own clock with no delay outside, and the
+# bounds below replace the clock relation.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock axil_clk 0 [get_ports axil_rst_n]
 # rst_n is asserted at any phase and reaches its synchronizers and the gated stream handshakes; one clk period
 # bounds it.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]

@@ -8,13 +8,15 @@ ENGINE_SDC := constraints/wgrad_engine.sdc
 ENGINE_CONFIG := flow/engine/settings.tcl
 ENGINE_NETLIST := $(ENGINE_BUILD)/synth/wgrad_engine.v
 
-.PHONY: engine-synth engine-floorplan engine-place engine-early FORCE
+.PHONY: engine-synth engine-floorplan engine-place engine-cts engine-route engine-gds engine-eco engine-early FORCE
 
 # MACRO VIEWS
 # The tile is a hardened block; its views come from the tile's flow.
 TILE_VIEWS ?= $(BUILD)/wgrad_tile/views
 TILE_LEF ?= $(TILE_VIEWS)/wgrad_tile.lef
 TILE_LIB_SLOW ?= $(TILE_VIEWS)/wgrad_tile_ss.lib
+TILE_LIB_FAST ?= $(TILE_VIEWS)/wgrad_tile_ff.lib
+TILE_GDS ?= $(TILE_VIEWS)/wgrad_tile.gds
 ENGINE_SRAMS := fakeram_256x64 fakeram_256x128 fakeregfile_128x64
 ENGINE_SRAM_LEFS := $(foreach sram,$(ENGINE_SRAMS),$(ASAP7_PLATFORM)/lef/$(sram).lef)
 ENGINE_SRAM_LIBS := $(foreach sram,$(ENGINE_SRAMS),$(ASAP7_LIB_DIR)/$(sram).lib)
@@ -64,15 +66,23 @@ ENGINE_PNR_ENV := DESIGN_TOP=$(ENGINE_TOP) \
 	FLOW_CONFIG=$(ENGINE_CONFIG) \
 	REPORTS=$(ENGINE_BUILD)/reports
 
-# engine_stage: stage, input, script
+# From the clock tree on, stages load the slow and the fast corner together, the tile and the SRAMs in both. The
+# SRAMs have one view, which serves both corners.
+ENGINE_CORNERS_ENV := $(ENGINE_PNR_ENV) \
+	LIB_FILES= \
+	SLOW_LIB_FILES="$(ASAP7_SS_LIBS) $(TILE_LIB_SLOW) $(ENGINE_SRAM_LIBS)" \
+	FAST_LIB_FILES="$(subst _SS_,_FF_,$(ASAP7_SS_LIBS)) $(TILE_LIB_FAST) $(ENGINE_SRAM_LIBS)" \
+	EXTRACTION_RULES=$(ASAP7_PLATFORM)/rcx_patterns.rules
+
+# engine_stage: stage, input, script, name of the environment (default ENGINE_PNR_ENV)
 define engine_stage
-$(ENGINE_BUILD)/$(1).md5: $(2:.odb=.md5) $(3) $(ENGINE_CONFIG) $(ENGINE_SDC) flow/common/load.tcl FORCE
-	$$(call engine_stamp,$$(ENGINE_PNR_ENV))
+$(ENGINE_BUILD)/$(1).md5: $(2:.odb=.md5) $(3) $(ENGINE_CONFIG) $(ENGINE_SDC) flow/common/load.tcl $(if $(4),flow/engine/corners.tcl $(TILE_LIB_FAST)) FORCE
+	$$(call engine_stamp,$$($(or $(4),ENGINE_PNR_ENV)))
 
 $(ENGINE_BUILD)/$(1).odb: $(ENGINE_BUILD)/$(1).md5 | $(2)
 	@mkdir -p $(ENGINE_BUILD)/logs $(ENGINE_BUILD)/reports
 	@start=$$$$(date +%s); \
-	$$(call run_pnr,$$(ENGINE_PNR_ENV) $(if $(filter %.v,$(2)),NETLIST,INPUT_DB)=$(2) OUTPUT=$(ENGINE_BUILD)/$(1),$(3),$(ENGINE_BUILD)/logs/$(1).log); \
+	$$(call run_pnr,$$($(or $(4),ENGINE_PNR_ENV)) $(if $(filter %.v,$(2)),NETLIST,INPUT_DB)=$(2) OUTPUT=$(ENGINE_BUILD)/$(1),$(3),$(ENGINE_BUILD)/logs/$(1).log); \
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(ENGINE_BUILD)/logs/times.txt
 endef
 
@@ -86,10 +96,44 @@ $(eval $(call engine_stage,global_place,$(ENGINE_BUILD)/scan_swap.odb,flow/engin
 $(eval $(call engine_stage,scan_stitch,$(ENGINE_BUILD)/global_place.odb,flow/engine/scan_stitch.tcl))
 $(eval $(call engine_stage,repair,$(ENGINE_BUILD)/scan_stitch.odb,flow/engine/repair.tcl))
 $(eval $(call engine_stage,place,$(ENGINE_BUILD)/repair.odb,flow/engine/place.tcl))
+$(eval $(call engine_stage,cts,$(ENGINE_BUILD)/place.odb,flow/engine/cts.tcl,ENGINE_CORNERS_ENV))
+$(eval $(call engine_stage,groute,$(ENGINE_BUILD)/cts.odb,flow/engine/groute.tcl,ENGINE_CORNERS_ENV))
+$(eval $(call engine_stage,route,$(ENGINE_BUILD)/groute.odb,flow/engine/route.tcl,ENGINE_CORNERS_ENV))
+$(eval $(call engine_stage,final,$(ENGINE_BUILD)/route.odb,flow/engine/finish.tcl,ENGINE_CORNERS_ENV))
 
 engine-floorplan: $(ENGINE_BUILD)/grid.odb
 
 engine-place: $(ENGINE_BUILD)/place.odb $(ENGINE_BUILD)/reports/place.png
+
+engine-cts: $(ENGINE_BUILD)/cts.odb
+
+engine-route: $(ENGINE_BUILD)/final.odb
+
+# ECO
+# Repairs what the routed top still misses on its extracted wires, with an incremental route.
+ENGINE_ECO_ENV := $(ENGINE_CORNERS_ENV) SPEF_FILE=$(ENGINE_BUILD)/final.spef
+
+$(eval $(call engine_stage,eco,$(ENGINE_BUILD)/final.odb,flow/engine/eco.tcl,ENGINE_ECO_ENV))
+
+engine-eco: $(ENGINE_BUILD)/eco.gds
+
+# GDS
+# The technology file names its LEFs relative to the DEF's folder, so a copy of it is made for that folder: from
+# anywhere else the vias of the DEF would be lost with only a warning. The kit has no layout for the SRAMs, which
+# stay empty cells, and the tile comes with its own GDS.
+ENGINE_CELL_GDS := $(foreach vt,$(ASAP7_VTS),$(ASAP7_PLATFORM)/gds/asap7sc7p5t_28_$(call asap7_tag,$(vt))_220121a.gds)
+
+$(ENGINE_BUILD)/klayout.lyt: $(ASAP7_PLATFORM)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(ENGINE_SRAM_LEFS) $(TILE_LEF) --reference-dir $(ENGINE_BUILD)
+
+$(ENGINE_BUILD)/%.gds: $(ENGINE_BUILD)/%.odb $(ENGINE_BUILD)/klayout.lyt $(TILE_GDS)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(ENGINE_TOP) -rd in_def=$(ENGINE_BUILD)/$*.def \
+		-rd in_files="$(ENGINE_CELL_GDS) $(TILE_GDS)" -rd seal_file= -rd layer_map= \
+		-rd tech_file=$(ENGINE_BUILD)/klayout.lyt -rd out_file=$@ \
+		-r $(FLOW_HOME)/util/def2stream.py > $(ENGINE_BUILD)/logs/$*_gds.log 2>&1 || { tail -20 $(ENGINE_BUILD)/logs/$*_gds.log; exit 1; }
+
+engine-gds: $(ENGINE_BUILD)/final.gds
 
 # PICTURE
 $(ENGINE_BUILD)/reports/place.png: $(ENGINE_BUILD)/place.odb flow/engine/picture.tcl

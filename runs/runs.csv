@@ -9,3 +9,9 @@ tile-route-2,b561f9d,tile,global_route,0.4,0.0,7.7,0,,3369
 tile-route-2,b561f9d,tile,detailed_route,2.4,0.0,5.2,0,0,3369
 tile-eco-1,b561f9d,tile,eco,12.0,0.0,9.0,0,0,3376
 tile-eco-1,b561f9d,tile,signoff,24.8,0.0,12.7,,,3376
+engine-route-1,076b5cf,top,cts,4.6,0.0,-3.8,,,7078
+engine-route-1,076b5cf,top,global_route,16.8,0.0,-7.2,0,,8908
+engine-route-1,076b5cf,top,detailed_route,29.1,0.0,-3.5,0,0,8908
+engine-route-2,076b5cf,top,cts,-0.1,-0.1,9.4,,,7168
+engine-route-2,076b5cf,top,global_route,-4.4,-6.9,6.6,0,,8985
+engine-route-2,076b5cf,top,detailed_route,2.9,0.0,11.6,0,0,8985

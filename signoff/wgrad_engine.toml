@@ -1,13 +1,15 @@
 include = "signoff/wgrad_engine.limits.toml"
 design = "designs/wgrad_engine.json"
 
+# The routed top, or its ECO with -D layout=eco
 [vars]
 tile_views = "build/wgrad_tile/views"
+layout = "final"
 
 [files]
 synth = "build/wgrad_engine/synth/wgrad_engine.v"
-def = "build/wgrad_engine/final.def"
-gds = "build/wgrad_engine/final.gds"
+def = "build/wgrad_engine/$layout.def"
+gds = "build/wgrad_engine/$layout.gds"
 
 # MODES
 [[mode]]
@@ -67,6 +69,21 @@ name = "wgrad_tile"
 lef = "$tile_views/wgrad_tile.lef"
 gds = "$tile_views/wgrad_tile.gds"
 lib = { slow = "$tile_views/wgrad_tile_ss.lib", typical = "$tile_views/wgrad_tile_tt.lib", fast = "$tile_views/wgrad_tile_ff.lib" }
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awprot", "s_axil_arprot"]
+reason = "the protection fields of the AXI4-Lite port are ignored (Weight-gradient engine: interface, Top level ports)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]",
+         "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]",
+         "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]",
+         "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]",
+         "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "no register holds write data above bit 9 (K, ROWS and STRIPS are the widest), so those bits and their byte enables are not read"
 
 # CROSSINGS
 [[crossing]]

@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] .. common load.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tiles [get_cells -filter "ref_name == $tile_master" *]
-set tile_width [[[ord::get_db] findMaster $tile_master] getWidth]
+set tile [[ord::get_db] findMaster $tile_master]
+set tile_width [$tile getWidth]
 foreach lib [[ord::get_db] getLibs] {
     if {[set found [$lib findSite $site_name]] ne "NULL"} {
         set site $found
@@ -15,10 +16,64 @@ set row_width [expr {[llength $tiles] * $tile_width}]
 if {$row_width % $site_width} {
     error "the tile row, [expr {$row_width / double($dbu)}] um, is no whole number of sites"
 }
-initialize_floorplan -site $site_name -rows $core_rows -sites [expr {$row_width / $site_width}] -core_space $core_margin
+
+# ROWS ON THE PIN TRACKS
+# The SRAMs stand flush with the top of the core and the tiles with its bottom, and both have their pins on M4
+# tracks. The core's height is rounded up to a whole number of that layer's track pitch, so that the same track
+# offset serves both edges.
+proc greatest_divisor {a b} {
+    while {$b} {
+        lassign [list $b [expr {$a % $b}]] a b
+    }
+    return $a
+}
+set pin_layers {}
+foreach mterm [$tile getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+            set layer [$shape getTechLayer]
+            if {[lsearch -exact $pin_layers $layer] < 0} {
+                lappend pin_layers $layer
+            }
+        }
+    }
+}
+set row_height [$site getHeight]
+set rows $core_rows
+foreach layer $pin_layers {
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        set pitch [$layer getPitchY]
+        set step [expr {$pitch / [greatest_divisor $row_height $pitch]}]
+        set rows [expr {$step * int(ceil($rows / double($step)))}]
+    }
+}
+if {$rows != $core_rows} {
+    puts "core of $rows rows in place of $core_rows, a whole number of pin track pitches high"
+}
+initialize_floorplan -site $site_name -rows $rows -sites [expr {$row_width / $site_width}] -core_space $core_margin
 
 # TRACKS
+# The tile's pins lie on its own tracks, which start from its corner. The pin layers' tracks are shifted by the
+# core's corner, where the tile row starts, so that the tiles' pins land on the top's tracks.
 source $::env(TRACKS_FILE)
+set core [$block getCoreArea]
+foreach layer $pin_layers {
+    set grid [$block findTrackGrid $layer]
+    set patterns {}
+    foreach axis {X Y} origin [list [$core xMin] [$core yMin]] {
+        lassign [$grid getGridPattern$axis 0] offset count pitch
+        lappend patterns [expr {($offset + $origin) % $pitch}] $pitch
+    }
+    odb::dbTrackGrid_destroy $grid
+    lassign $patterns x_offset x_pitch y_offset y_pitch
+    make_tracks [$layer getName] -x_offset [expr {$x_offset / double($dbu)}] -x_pitch [expr {$x_pitch / double($dbu)}] \
+        -y_offset [expr {$y_offset / double($dbu)}] -y_pitch [expr {$y_pitch / double($dbu)}]
+    puts [format "%s tracks from %.3f in x and %.3f in y" [$layer getName] [expr {$x_offset / double($dbu)}] \
+        [expr {$y_offset / double($dbu)}]]
+}
 align_tracks
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 

@@ -1,7 +1,10 @@
 source [file join [file dirname [info script]] .. common load.tcl]
 
-# DESIGN REPAIR
+# PORT BUFFERS
 set_dont_use $dont_use
+buffer_ports
+
+# DESIGN REPAIR
 estimate_parasitics -placement
 repair_design
 report_worst_slack -max -digits 1

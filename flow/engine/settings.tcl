@@ -1,5 +1,6 @@
 # FLOORPLAN
-# The core is as wide as the tile row and 852 rows (230.04 um) high.
+# The core is as wide as the tile row and at least 852 rows (230.04 um) high; the floorplan rounds the rows up to
+# a whole number of M4 track pitches.
 set site_name asap7sc7p5t
 set core_rows 852
 set core_margin 1.08
@@ -45,3 +46,22 @@ set scan_strip_height 10.8
 # PLACEMENT
 set place_density 0.60
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
+# CLOCK TREE
+# The SRAMs' clock pins stay out of the tree builder's view and join the register tree after it.
+set sram_clock_pins {clk rclk wclk}
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_max_skew 40
+set clock_max_slew 60
+
+# TIMING REPAIR
+# Hold is repaired 20 ps past zero: the routed top read its worst input paths 7 ps worse at sign-off than in the
+# flow's own report, which reads the extracted wires once for both corners.
+set hold_margin 20
+set setup_margin 5
+
+# FILL
+# Plain fillers only: decap cells placed after routing can break spacing to the wires beside them.
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
