@@ -11,7 +11,7 @@ include flow/engine.mk
 include tests/tests.mk
 include flow/checks.mk
 
-.PHONY: all test signoff handoff clean ci ci-model ci-function ci-layout ci-checks
+.PHONY: all test signoff handoff engine-handoff picture clean ci ci-model ci-function ci-layout ci-checks
 
 SIGNOFF_CORES ?= 4
 
@@ -20,6 +20,17 @@ all: handoff
 # HAND-OFF
 # The tile's GDS, abstract, netlist, SPEF, SDC and three Liberty views, and the top's GDS, netlist, SPEF and SDC.
 handoff: tile-views engine-handoff
+
+engine-handoff: engine-gds
+
+# README PICTURE
+# The committed picture doc/images/engine_layout.png is made here from the routed top.
+picture: $(ENGINE_BUILD)/final.odb
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(ENGINE_SRAM_LEFS) $(TILE_LEF)" \
+		PICTURE_DEF=$(ENGINE_BUILD)/final.def PICTURE_PNG=doc/images/engine_layout.png PICTURE_RESOLUTION=0.5 \
+		openroad -no_splash -exit flow/engine/picture.tcl > $(ENGINE_BUILD)/logs/readme_picture.log 2>&1 \
+		|| { tail -20 $(ENGINE_BUILD)/logs/readme_picture.log; exit 1; }
 
 # SIGN-OFF
 # Every level from the RTL to GDS, then the whole sign-off of the tile before the top, which reads its views.
