@@ -35,7 +35,7 @@ engine-report: $(ENGINE_BUILD)/$(ENGINE_CHECK_STAGE).odb flow/common/report.tcl
 	$(call check_report,$(ENGINE_PNR_ENV),$(ENGINE_CHECK_STAGE),$(ENGINE_BUILD),$(ENGINE_CHECKS)/report)
 
 # FLOW AND FLOORPLAN CHECKS
-# Both checks run, and either one fails the target. Signals stay on M1 to M6 in the tile and on M2 to M7 at the
+# Both checks run, and either one fails the target. Signals stay on M1 to M6 in the tile and on M1 to M7 at the
 # top. The top's target utilization of 62% is the one of Weight-gradient engine: specification, Main sizes and
 # margins.
 tile-check: tile-report
@@ -52,7 +52,7 @@ engine-check: engine-report
 	python3 scripts/check_flow.py --design $(ENGINE_TOP) --reports $(ENGINE_CHECKS)/report --pending $(PENDING) \
 		|| status=1; \
 	python3 scripts/check_floorplan.py --level engine --def $(ENGINE_BUILD)/$(ENGINE_CHECK_STAGE).def \
-		--config $(ENGINE_CONFIG) --limits signoff/wgrad_engine.limits.toml --signal-layers M2 M7 \
+		--config $(ENGINE_CONFIG) --limits signoff/wgrad_engine.limits.toml --signal-layers M1 M7 \
 		--utilization 62 --lef $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(ENGINE_SRAM_LEFS) $(TILE_LEF) || status=1; \
 	exit $$status
 

@@ -48,7 +48,8 @@ def number(path, words):
 
 # PENDING LIST
 # The sign-off reads the same list and refuses a row keyed by one of its designs with a check it does not know, so
-# the rows of this check are keyed 'flow:LEVEL' or 'flow:LEVEL:ITEM', with * allowed in LEVEL and ITEM, and a reason.
+# the rows of this check are keyed 'flow.LEVEL' or 'flow.LEVEL.ITEM', without a colon, with * allowed in LEVEL and ITEM,
+# and a reason.
 
 
 @dataclass
@@ -69,7 +70,7 @@ def read_pending(path, owner):
         if not line or line.startswith("#"):
             continue
         key, _, reason = line.partition(" ")
-        parts = key.split(":")
+        parts = key.split(".")
         if parts[0] != owner:
             continue
         if len(parts) not in (2, 3) or not all(parts):
@@ -126,7 +127,8 @@ def check_setup(reports):
     names = {item: [] for item in items}
     kind = None
     for line in read_lines(reports / "setup.txt"):
-        if not line.strip():
+        # Notes of the timer's wire estimate are no finding of the setup check.
+        if not line.strip() or line.startswith("[INFO"):
             continue
         match = re.fullmatch(r"Warning: There (?:is|are) (\d+) (.+?)\.?", line.strip())
         if match:
