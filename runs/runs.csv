@@ -15,3 +15,8 @@ engine-route-1,076b5cf,top,detailed_route,29.1,0.0,-3.5,0,0,8908
 engine-route-2,076b5cf,top,cts,-0.1,-0.1,9.4,,,7168
 engine-route-2,076b5cf,top,global_route,-4.4,-6.9,6.6,0,,8985
 engine-route-2,076b5cf,top,detailed_route,2.9,0.0,11.6,0,0,8985
+tile-place-1,e21b4d2,tile,place,-19.9,-2280.2,20.2,,,3280
+engine-place-1,b02bfb7,top,place,-94.0,-1089.0,,,,7163
+engine-place-2,076b5cf,top,place,-38.6,-132.4,,,,7297
+ci-dry-1,9ecb2ca,top,detailed_route,-0.1,-0.1,28.5,0,0,
+ci-dry-1,9ecb2ca,tile,detailed_route,11.6,0.0,13.1,0,0,

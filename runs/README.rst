@@ -1,0 +1,11 @@
+Runs
+====
+
+``runs.csv`` holds one row per stage of every run that decided something: the run, the commit of its inputs, the level,
+the stage reached, worst setup slack at SS and its total, worst hold slack, global-route overflow, router violations and
+cell area. Slack figures come from the flow's own reports unless the stage is ``signoff``. The tile runs of b561f9d were
+made from its working tree, whose layout scripts were committed in 9da78cd. The ``ci-dry`` rows are the CI run of a clean
+clone of 9ecb2ca at four threads, whose checks are the ones of ``make ci``.
+
+Each ``.rst`` file records one run: its failing paths or report lines, the diagnosis, the fix and the figures before and
+after.
