@@ -88,4 +88,4 @@ that is neither routed nor abutted (`scripts/check_flow.py`).
 
 The requirements estimate 34,000 cells per tile; the tile has 23,041 at C = 4 and 29,835 at C = 5, and C = 4 came
 nearest the estimate over both levels (`runs/synthesis_1.rst`). The locked limits give the tile a planned size of
-68,000 cells, twice the requirement's estimate; the size check has only an upper bound, so it does not bind here.
+68,000 cells, twice the requirement's estimate, and so does the top's; the size check has only an upper bound, so it does not bind here. Both stand in `signoff/pending`.
