@@ -77,7 +77,7 @@ ENGINE_CORNERS_ENV := $(ENGINE_PNR_ENV) \
 # engine_stage: stage, input, script, name of the environment (default ENGINE_PNR_ENV)
 define engine_stage
 $(ENGINE_BUILD)/$(1).md5: $(2:.odb=.md5) $(3) $(ENGINE_CONFIG) $(ENGINE_SDC) flow/common/load.tcl $(if $(4),flow/engine/corners.tcl $(TILE_LIB_FAST)) FORCE
-	$$(call engine_stamp,$$($(or $(4),ENGINE_PNR_ENV)))
+	$$(call engine_stamp,$$($(or $(4),ENGINE_PNR_ENV)) $$(THREADS))
 
 $(ENGINE_BUILD)/$(1).odb: $(ENGINE_BUILD)/$(1).md5 | $(2)
 	@mkdir -p $(ENGINE_BUILD)/logs $(ENGINE_BUILD)/reports

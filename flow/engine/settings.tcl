@@ -48,8 +48,6 @@ set place_density 0.60
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
 # CLOCK TREE
-# The SRAMs' clock pins stay out of the tree builder's view and join the register tree after it.
-set sram_clock_pins {clk rclk wclk}
 set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
