@@ -18,6 +18,7 @@ endef
 
 # SIMULATION AND EQUIVALENCE
 SIM := poppy sim
+VERILATE := poppy verilate
 EQUIV := eqcheck
 
 # run_sim: file list, top, seed, plusargs, log file
