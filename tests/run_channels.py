@@ -35,12 +35,12 @@ def copy_rtl(channels: int, work: Path) -> Path:
     return rtl
 
 
-def build(rtl: Path, work: Path, flags: list[str], threads: int) -> Path | None:
+def build(rtl: Path, work: Path, compiler: list[str], flags: list[str], threads: int) -> Path | None:
     objects = work / "obj"
     if objects.exists():
         shutil.rmtree(objects)
     log = work / "build.log"
-    command = ["verilator", *flags, "-j", str(threads), "-Mdir", str(objects), "-o", "wgrad_tb",
+    command = [*compiler, *flags, "-j", str(threads), "-Mdir", str(objects), "-o", "wgrad_tb",
                *[str(f) for f in source_list(rtl)]]
     with log.open("w") as out:
         result = subprocess.run(command, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT)
@@ -94,6 +94,7 @@ def main() -> int:
                         help="values of CHANNELS to build from a copy of the RTL; none builds the RTL as it is")
     parser.add_argument("--runs", nargs="+", required=True,
                         help="plusargs entries of the bench, with commas between the plusargs of one entry")
+    parser.add_argument("--compiler", required=True, help="command that builds the bench, with Verilator's options")
     parser.add_argument("--flags", required=True, help="Verilator options of the build")
     parser.add_argument("--build", default="build", help="build folder")
     parser.add_argument("--threads", type=int, default=4)
@@ -116,7 +117,7 @@ def main() -> int:
             work.mkdir(parents=True, exist_ok=True)
             rtl = copy_rtl(channels, work)
             label = f"C={channels}"
-        executable = build(rtl, work, flags, options.threads)
+        executable = build(rtl, work, options.compiler.split(), flags, options.threads)
         if executable is None:
             for entry in options.runs:
                 print(f"FAIL  {label:8} {entry:28} the build failed, see {work / 'build.log'}")

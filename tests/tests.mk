@@ -13,8 +13,8 @@ CHANNEL_VALUES := 2 3 4 5
 
 test:
 	python3 tests/run_channels.py --build $(BUILD) --threads $(THREADS) --seed $(BENCH_SEED) \
-	  --flags "$(BENCH_FLAGS)" --runs $(BENCH_RUNS)
+	  --compiler "$(VERILATE)" --flags "$(BENCH_FLAGS)" --runs $(BENCH_RUNS)
 
 test-channels:
 	python3 tests/run_channels.py --build $(BUILD) --threads $(THREADS) --seed $(BENCH_SEED) \
-	  --flags "$(BENCH_FLAGS)" --channels $(CHANNEL_VALUES) --runs $(CHANNEL_RUNS)
+	  --compiler "$(VERILATE)" --flags "$(BENCH_FLAGS)" --channels $(CHANNEL_VALUES) --runs $(CHANNEL_RUNS)
