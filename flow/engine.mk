@@ -22,11 +22,11 @@ ENGINE_SRAM_LEFS := $(foreach sram,$(ENGINE_SRAMS),$(ASAP7_PLATFORM)/lef/$(sram)
 ENGINE_SRAM_LIBS := $(foreach sram,$(ENGINE_SRAMS),$(ASAP7_LIB_DIR)/$(sram).lib)
 
 # CONTENT STAMPS
-# A stage reruns only when the content of its inputs changes, not their dates: its stamp is rewritten only when
-# the sums of its inputs differ from the last run's.
+# A stage reruns only when the content of its inputs changes, not their dates or names: its stamp holds their sums
+# and is rewritten only when these differ from the last run's.
 define engine_stamp
 @mkdir -p $(dir $@)
-@{ md5sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+@{ md5sum $(filter-out FORCE,$^) | cut -d' ' -f1; echo '$(1)'; } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -76,7 +76,7 @@ ENGINE_CORNERS_ENV := $(ENGINE_PNR_ENV) \
 
 # engine_stage: stage, input, script, name of the environment (default ENGINE_PNR_ENV)
 define engine_stage
-$(ENGINE_BUILD)/$(1).md5: $(2:.odb=.md5) $(3) $(ENGINE_CONFIG) $(ENGINE_SDC) flow/common/load.tcl $(if $(4),flow/engine/corners.tcl $(TILE_LIB_FAST)) FORCE
+$(ENGINE_BUILD)/$(1).md5: $(2:.odb=.md5) $(3) $(ENGINE_CONFIG) $(ENGINE_SDC) flow/common/load.tcl $(if $(4),flow/common/corners.tcl $(TILE_LIB_FAST)) FORCE
 	$$(call engine_stamp,$$($(or $(4),ENGINE_PNR_ENV)) $$(THREADS))
 
 $(ENGINE_BUILD)/$(1).odb: $(ENGINE_BUILD)/$(1).md5 | $(2)
@@ -97,9 +97,9 @@ $(eval $(call engine_stage,scan_stitch,$(ENGINE_BUILD)/global_place.odb,flow/eng
 $(eval $(call engine_stage,repair,$(ENGINE_BUILD)/scan_stitch.odb,flow/engine/repair.tcl))
 $(eval $(call engine_stage,place,$(ENGINE_BUILD)/repair.odb,flow/engine/place.tcl))
 $(eval $(call engine_stage,cts,$(ENGINE_BUILD)/place.odb,flow/engine/cts.tcl,ENGINE_CORNERS_ENV))
-$(eval $(call engine_stage,groute,$(ENGINE_BUILD)/cts.odb,flow/engine/groute.tcl,ENGINE_CORNERS_ENV))
-$(eval $(call engine_stage,route,$(ENGINE_BUILD)/groute.odb,flow/engine/route.tcl,ENGINE_CORNERS_ENV))
-$(eval $(call engine_stage,final,$(ENGINE_BUILD)/route.odb,flow/engine/finish.tcl,ENGINE_CORNERS_ENV))
+$(eval $(call engine_stage,groute,$(ENGINE_BUILD)/cts.odb,flow/common/groute.tcl,ENGINE_CORNERS_ENV))
+$(eval $(call engine_stage,route,$(ENGINE_BUILD)/groute.odb,flow/common/route.tcl,ENGINE_CORNERS_ENV))
+$(eval $(call engine_stage,final,$(ENGINE_BUILD)/route.odb,flow/common/finish.tcl,ENGINE_CORNERS_ENV))
 
 engine-floorplan: $(ENGINE_BUILD)/grid.odb
 
@@ -113,7 +113,7 @@ engine-route: $(ENGINE_BUILD)/final.odb
 # Repairs what the routed top still misses on its extracted wires, with an incremental route.
 ENGINE_ECO_ENV := $(ENGINE_CORNERS_ENV) SPEF_FILE=$(ENGINE_BUILD)/final.spef
 
-$(eval $(call engine_stage,eco,$(ENGINE_BUILD)/final.odb,flow/engine/eco.tcl,ENGINE_ECO_ENV))
+$(eval $(call engine_stage,eco,$(ENGINE_BUILD)/final.odb,flow/common/eco.tcl,ENGINE_ECO_ENV))
 
 engine-eco: $(ENGINE_BUILD)/eco.gds
 

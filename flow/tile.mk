@@ -12,11 +12,11 @@ TILE_NETLIST := $(TILE_BUILD)/synth/wgrad_tile.v
 	tile-targets tile-check-floorplan FORCE
 
 # CONTENT STAMPS
-# A stage reruns only when the content of its inputs changes, not their dates: its stamp is rewritten only when
-# the sums of its inputs differ from the last run's.
+# A stage reruns only when the content of its inputs changes, not their dates or names: its stamp holds their sums
+# and is rewritten only when these differ from the last run's.
 define content_stamp
 @mkdir -p $(dir $@)
-@{ md5sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+@{ md5sum $(filter-out FORCE,$^) | cut -d' ' -f1; echo '$(1)'; } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -61,7 +61,7 @@ TILE_CORNERS_ENV := $(TILE_PNR_ENV) \
 
 # tile_stage: stage, input, script, name of the environment (default TILE_PNR_ENV)
 define tile_stage
-$(TILE_BUILD)/$(1).md5: $(2) $(3) $(TILE_CONFIG) $(TILE_SDC) flow/common/load.tcl $(if $(4),flow/tile/corners.tcl) FORCE
+$(TILE_BUILD)/$(1).md5: $(2) $(3) $(TILE_CONFIG) $(TILE_SDC) flow/common/load.tcl $(if $(4),flow/common/corners.tcl) FORCE
 	$$(call content_stamp,$$($(or $(4),TILE_PNR_ENV)) $$(THREADS))
 
 $(TILE_BUILD)/$(1).odb: $(TILE_BUILD)/$(1).md5
@@ -80,9 +80,9 @@ $(eval $(call tile_stage,scan_stitch,$(TILE_BUILD)/global_place.odb,flow/common/
 $(eval $(call tile_stage,repair,$(TILE_BUILD)/scan_stitch.odb,flow/tile/repair.tcl))
 $(eval $(call tile_stage,place,$(TILE_BUILD)/repair.odb,flow/tile/place.tcl))
 $(eval $(call tile_stage,cts,$(TILE_BUILD)/place.odb,flow/tile/cts.tcl,TILE_CORNERS_ENV))
-$(eval $(call tile_stage,groute,$(TILE_BUILD)/cts.odb,flow/tile/groute.tcl,TILE_CORNERS_ENV))
-$(eval $(call tile_stage,route,$(TILE_BUILD)/groute.odb,flow/tile/route.tcl,TILE_CORNERS_ENV))
-$(eval $(call tile_stage,final,$(TILE_BUILD)/route.odb,flow/tile/finish.tcl,TILE_CORNERS_ENV))
+$(eval $(call tile_stage,groute,$(TILE_BUILD)/cts.odb,flow/common/groute.tcl,TILE_CORNERS_ENV))
+$(eval $(call tile_stage,route,$(TILE_BUILD)/groute.odb,flow/common/route.tcl,TILE_CORNERS_ENV))
+$(eval $(call tile_stage,final,$(TILE_BUILD)/route.odb,flow/common/finish.tcl,TILE_CORNERS_ENV))
 
 tile-floorplan: $(TILE_BUILD)/grid.odb
 
@@ -96,7 +96,7 @@ tile-route: $(TILE_BUILD)/final.odb
 # Repairs what the routed tile still misses on its extracted wires, with an incremental route.
 TILE_ECO_ENV := $(TILE_CORNERS_ENV) SPEF_FILE=$(TILE_BUILD)/final.spef
 
-$(eval $(call tile_stage,eco,$(TILE_BUILD)/final.odb,flow/tile/eco.tcl,TILE_ECO_ENV))
+$(eval $(call tile_stage,eco,$(TILE_BUILD)/final.odb,flow/common/eco.tcl,TILE_ECO_ENV))
 
 tile-eco: $(TILE_BUILD)/eco.gds
 

@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] .. common corners.tcl]
 source [file join [file dirname [info script]] .. common load.tcl]
 
 set reports $::env(REPORTS)

@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] corners.tcl]
-source [file join [file dirname [info script]] .. common load.tcl]
+source [file join [file dirname [info script]] load.tcl]
 set_propagated_clock [all_clocks]
 
 # TIMING BEFORE

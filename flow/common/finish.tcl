@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] corners.tcl]
-source [file join [file dirname [info script]] .. common load.tcl]
+source [file join [file dirname [info script]] load.tcl]
 set_propagated_clock [all_clocks]
 
 # FILL
@@ -32,7 +32,7 @@ report_tns -min -digits 1 >> $reports/final_timing.txt
 report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew cap fanout} -digits 1 >> $reports/final_timing.txt
 report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 >> $reports/final_timing.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
-# The tiles' own insertion delays count, so that latency and skew cover every register of the hierarchy.
+# Blocks' own insertion delays count, so that latency and skew cover every register of a hierarchy.
 report_clock_latency -include_internal_latency -corner slow -digits 1 > $reports/final_clock.txt
 report_clock_latency -include_internal_latency -corner fast -digits 1 >> $reports/final_clock.txt
 report_clock_skew -corner slow -digits 1 >> $reports/final_clock.txt
