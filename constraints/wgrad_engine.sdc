@@ -31,18 +31,13 @@ if {$sdc_mode eq "shift"} {
 }
 
 # DERATES
+# The tile instances take the 5% of every cell: the layout tool writes the tile's timing views without the tile's
+# own derates, and derated here the view's arcs come within 2 ps of flat timing at the tile's outputs.
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeregfile_128x64}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
-
-set tile_cells [get_lib_cells -quiet */wgrad_tile]
-if {[llength $tile_cells]} {
-    # The tile's timing views are written with the tile's own derates, so its instances are not derated a second time.
-    set_timing_derate -early 1.0 -cell_delay $tile_cells
-    set_timing_derate -late 1.0 -cell_delay $tile_cells
-}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

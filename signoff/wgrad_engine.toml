@@ -21,9 +21,6 @@ name = "shift"
 sdc = ["constraints/wgrad_engine_shift.sdc"]
 
 # TIMING
-[timing]
-depth_derates = "the tile's timing views carry the tile's own 5% derates, so its instances take none a second time"
-
 [[timing.port]]
 name = ["clk", "axil_clk", "rst_n", "axil_rst_n", "scan_en", "test_mode"]
 driver = "BUFx4_ASAP7_75t_R"

@@ -1,7 +1,7 @@
 # TIMING VIEW OF ONE CORNER
 # Each corner is written in a session of its own and without port drivers: a second corner's clock-to-output would
-# leak into this one, and the driver of the clock port would count into every arc. The flow's derates stay, so that
-# the view carries the tile's own variation.
+# leak into this one, and the driver of the clock port would count into every arc. The model leaves the flow's
+# derates out, so the top derates the tile instances as it does its own cells.
 set port_drivers 0
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] .. common load.tcl]
