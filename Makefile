@@ -8,6 +8,7 @@ THREADS ?= 4
 include tools/tools.mk
 include flow/tile.mk
 include flow/engine.mk
+include flow/hierarchy.mk
 include tests/tests.mk
 include flow/checks.mk
 
@@ -51,8 +52,10 @@ ci-model:
 	python3 model/check_direct.py
 
 ci-function:
-	signoff run signoff/wgrad_engine.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES)
-	signoff run signoff/wgrad_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES)
+	signoff run signoff/wgrad_engine.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+		--out $(BUILD)/ci_function/wgrad_engine
+	signoff run signoff/wgrad_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+		--out $(BUILD)/ci_function/wgrad_tile
 	$(MAKE) test-channels
 
 ci-layout:
@@ -63,6 +66,7 @@ ci-checks:
 	$(MAKE) tile-early engine-early
 	$(MAKE) tile-check engine-check
 	$(MAKE) tile-equiv engine-equiv
+	$(MAKE) hierarchy-timing hierarchy-bad
 
 clean:
 	rm -rf $(BUILD)/*
