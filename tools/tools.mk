@@ -25,3 +25,19 @@ EQUIV := eqcheck
 define run_sim
 $(SIM) -f $(1) --top $(2) --seed $(3) --timescale 1ns/1ps $(4) > $(5) 2>&1 || { tail -20 $(5); exit 1; }
 endef
+
+# Netlist and limited runs stop after SIM_SECONDS.
+SIM_SECONDS ?= 600
+
+# run_netlist_sim: file list, top, seed, plusargs, log file
+# Netlists run on the kit's cell models with their specify blocks off; the models' path delays are all zero.
+define run_netlist_sim
+timeout $(SIM_SECONDS) $(SIM) -f $(1) --top $(2) --seed $(3) --timescale 1ns/1ps -nospecify --threads $(THREADS) $(4) \
+	> $(5) 2>&1 || { status=$$?; tail -20 $(5); echo "simulation ended with status $$status"; exit 1; }
+endef
+
+# run_limited_sim: file list, top, seed, plusargs, log file
+define run_limited_sim
+timeout $(SIM_SECONDS) $(SIM) -f $(1) --top $(2) --seed $(3) --timescale 1ns/1ps $(4) \
+	> $(5) 2>&1 || { status=$$?; tail -20 $(5); echo "simulation ended with status $$status"; exit 1; }
+endef
