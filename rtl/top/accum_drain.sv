@@ -203,7 +203,8 @@ module accum_drain
 
   assign m_axis_tdata = queue_entry[0][127:0];
   assign m_axis_tvalid = queue_valid[0];
-  assign m_axis_tlast = queue_entry[0][128];
+  // The queue's entries have no reset, so the last flag is qualified by the valid: it is then known from reset on.
+  assign m_axis_tlast = queue_valid[0] & queue_entry[0][128];
 
   // STATUS
   always_ff @(posedge clk) begin

@@ -161,7 +161,9 @@ module engine_registers
   end
 
   always_ff @(posedge clk) begin
-    if (write_fire) begin
+    if (!rst_n) begin
+      bresp <= RESP_OKAY;
+    end else if (write_fire) begin
       bresp <= write_error ? RESP_SLVERR : RESP_OKAY;
     end
   end
@@ -292,6 +294,13 @@ module engine_registers
   always_ff @(posedge clk) begin
     if (read_fire) begin
       rdata <= read_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rresp <= RESP_OKAY;
+    end else if (read_fire) begin
       rresp <= read_known ? RESP_OKAY : RESP_SLVERR;
     end
   end
