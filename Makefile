@@ -10,6 +10,8 @@ include flow/tile.mk
 include flow/engine.mk
 include flow/hierarchy.mk
 include tests/tests.mk
+include tests/units.mk
+include tests/gates/gates.mk
 include flow/checks.mk
 
 .PHONY: all test signoff handoff engine-handoff picture clean ci ci-model ci-function ci-layout ci-checks
@@ -57,6 +59,7 @@ ci-function:
 	signoff run signoff/wgrad_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 		--out $(BUILD)/ci_function/wgrad_tile
 	$(MAKE) test-channels
+	$(MAKE) test-units
 
 ci-layout:
 	$(MAKE) tile-route tile-views
@@ -67,6 +70,7 @@ ci-checks:
 	$(MAKE) tile-check engine-check
 	$(MAKE) tile-equiv engine-equiv
 	$(MAKE) hierarchy-timing hierarchy-bad
+	$(MAKE) scan-shift scan-shift-bad reset-four-state reset-four-state-bad tile-latency-netlist
 
 clean:
 	rm -rf $(BUILD)/*

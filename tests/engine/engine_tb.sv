@@ -12,8 +12,8 @@ module engine_tb;
 
   logic         clk = 1'b0;
   logic         axil_clk = 1'b0;
-  logic         rst_n = 1'b0;
-  logic         axil_rst_n = 1'b0;
+  logic         rst_n = 1'b1;
+  logic         axil_rst_n = 1'b1;
   logic [255:0] s_axis_tdata = '0;
   logic         s_axis_tvalid = 1'b0;
   logic         s_axis_tlast = 1'b0;
@@ -321,6 +321,64 @@ module engine_tb;
     if (mismatches > 0) fail($sformatf("%s: %0d entries differ", name, mismatches));
   endtask
 
+  // TILE LATENCY IN EVERY INSTANCE
+  // Each tile's ps_valid is compared on every cycle with its operand valid bit d cycles earlier, for every d in the
+  // window; only the tile's own latency agrees throughout. Cycles within the window of a reset are left out.
+  localparam int LATENCY_WINDOW = 15;
+  localparam int LATENCY_LIMIT = 8;
+
+  wire [TILES-1:0] probe_op_valid = {dut.u_tile_7.op_ctrl[CTRL_VALID], dut.u_tile_6.op_ctrl[CTRL_VALID],
+                                     dut.u_tile_5.op_ctrl[CTRL_VALID], dut.u_tile_4.op_ctrl[CTRL_VALID],
+                                     dut.u_tile_3.op_ctrl[CTRL_VALID], dut.u_tile_2.op_ctrl[CTRL_VALID],
+                                     dut.u_tile_1.op_ctrl[CTRL_VALID], dut.u_tile_0.op_ctrl[CTRL_VALID]};
+  wire [TILES-1:0] probe_ps_valid = {dut.u_tile_7.ps_valid, dut.u_tile_6.ps_valid, dut.u_tile_5.ps_valid,
+                                     dut.u_tile_4.ps_valid, dut.u_tile_3.ps_valid, dut.u_tile_2.ps_valid,
+                                     dut.u_tile_1.ps_valid, dut.u_tile_0.ps_valid};
+  wire [TILES-1:0] probe_rst_n = {dut.u_tile_7.rst_n, dut.u_tile_6.rst_n, dut.u_tile_5.rst_n, dut.u_tile_4.rst_n,
+                                  dut.u_tile_3.rst_n, dut.u_tile_2.rst_n, dut.u_tile_1.rst_n, dut.u_tile_0.rst_n};
+
+  logic [LATENCY_WINDOW:1] op_valid_history [TILES];
+  logic [LATENCY_WINDOW:1] latency_agrees [TILES] = '{default: '1};
+  int released_cycles [TILES] = '{default: 0};
+  int partial_sums_seen [TILES] = '{default: 0};
+
+  always @(negedge clk) begin
+    for (int j = 0; j < TILES; j++) begin
+      if (probe_rst_n[j] !== 1'b1) begin
+        released_cycles[j] = 0;
+      end else if (released_cycles[j] <= LATENCY_WINDOW) begin
+        released_cycles[j]++;
+      end else begin
+        for (int d = 1; d <= LATENCY_WINDOW; d++)
+          if (probe_ps_valid[j] !== op_valid_history[j][d])
+            latency_agrees[j][d] = 1'b0;
+        partial_sums_seen[j] += int'(probe_ps_valid[j] === 1'b1);
+      end
+      op_valid_history[j] = {op_valid_history[j][LATENCY_WINDOW-1:1], probe_op_valid[j]};
+    end
+  end
+
+  task automatic check_tile_latency();
+    int expected_latency;
+    int latency;
+    if (!$value$plusargs("latency=%d", expected_latency))
+      expected_latency = TILE_LATENCY;
+    for (int j = 0; j < TILES; j++) begin
+      latency = 0;
+      for (int d = 1; d <= LATENCY_WINDOW; d++)
+        if (latency_agrees[j][d])
+          latency = latency == 0 ? d : -1;
+      if (partial_sums_seen[j] == 0)
+        fail($sformatf("tile %0d: no partial sum seen", j));
+      else if (latency <= 0)
+        fail($sformatf("tile %0d: no single latency within %0d cycles fits its partial sums", j, LATENCY_WINDOW));
+      else if (latency != expected_latency || latency > LATENCY_LIMIT)
+        fail($sformatf("tile %0d: latency %0d, expected %0d, limit %0d", j, latency, expected_latency, LATENCY_LIMIT));
+      else
+        $display("tile %0d: latency %0d cycles over %0d partial sums", j, latency, partial_sums_seen[j]);
+    end
+  endtask
+
   // JOBS
   task automatic wait_done(int limit_cycles, string name);
     logic [31:0] status;
@@ -377,6 +435,10 @@ module engine_tb;
     void'($urandom(value));
 
     // RESET
+    // Both resets fall just after time 0, so that the reset synchronizers see an edge whatever state they start in.
+    #1ps;
+    rst_n = 1'b0;
+    axil_rst_n = 1'b0;
     repeat (8) @(negedge clk);
     rst_n = 1'b1;
     axil_rst_n = 1'b1;
@@ -538,6 +600,7 @@ module engine_tb;
     check_drain(8, "register reset");
     expect_read(8'h0C, 32'h0, 32'h7);
     run_job(8, 1, 1, 20, "after register reset", 1);
+    check_tile_latency();
 
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -8,4 +8,3 @@ rtl/tile/lane_align.sv
 rtl/tile/channel_sum.sv
 rtl/tile/tile_channel.sv
 rtl/tile/wgrad_tile.sv
-tests/tile/tile_tb.sv
