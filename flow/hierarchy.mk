@@ -54,25 +54,28 @@ hierarchy-sessions: $(HIERARCHY_TABLES)
 # Flat timing is the reference. Each tile port's worst setup and hold slack on the tile's views stays within 10 ps
 # of it (Design review, finding R8). The tree of each clock reaches every register of the hierarchy and every SRAM
 # clock pin within 650 ps of its port, with 120 ps of skew (Weight-gradient engine: specification, Clock trees).
+# Port checks that a hierarchy.ports row of the pending list names stay open, and each such row must name one.
 HIERARCHY_LIMITS := --max-port-difference-ps 10 --max-insertion-ps 650 --max-skew-ps 120
 
 hierarchy-timing:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j $(HIERARCHY_JOBS) hierarchy-sessions
-	python3 scripts/check_hierarchy.py $(HIERARCHY_LIMITS) --out $(HIERARCHY_BUILD) \
+	python3 scripts/check_hierarchy.py $(HIERARCHY_LIMITS) --out $(HIERARCHY_BUILD) --pending $(PENDING) \
 		--sessions $(addprefix $(HIERARCHY_BUILD)/,$(HIERARCHY_SESSIONS))
 
 # BAD INPUTS
-# Every case but the good one must fail, with the line that its expected.txt holds.
+# The cases named good must pass and every other must fail, each with the line that its expected.txt holds, if
+# any. A case with a pending file is checked against it.
 hierarchy-bad:
 	@mkdir -p $(HIERARCHY_BUILD)/bad
 	@status=0; \
 	for case in $(HIERARCHY_CASES)/*/; do \
 		name=$$(basename $$case); \
 		python3 scripts/check_hierarchy.py $(HIERARCHY_LIMITS) --out $(HIERARCHY_BUILD)/bad --sessions $$case \
-			> $(HIERARCHY_BUILD)/bad/$$name.log 2>&1; \
+			$$([ -f $$case/pending ] && echo --pending $$case/pending) > $(HIERARCHY_BUILD)/bad/$$name.log 2>&1; \
 		code=$$?; \
-		if [ $$name = good ]; then \
-			if [ $$code -eq 0 ]; then echo "pass $$name: accepted"; else echo "FAIL $$name: refused (exit $$code)"; status=1; fi; \
+		if [ $${name%%_*} = good ]; then \
+			if [ $$code -eq 0 ] && { [ ! -f $$case/expected.txt ] || grep -qF -f $$case/expected.txt $(HIERARCHY_BUILD)/bad/$$name.log; }; \
+			then echo "pass $$name: accepted"; else echo "FAIL $$name: refused (exit $$code) or without its expected line"; status=1; fi; \
 		elif [ $$code -eq 1 ] && grep -qF -f $$case/expected.txt $(HIERARCHY_BUILD)/bad/$$name.log; then \
 			echo "pass $$name: refused with '$$(cat $$case/expected.txt)'"; \
 		else \

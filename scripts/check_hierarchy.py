@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import fnmatch
 import math
 import re
 import sys
@@ -17,6 +18,40 @@ HISTOGRAM_WIDTH = 40
 
 class ReadError(Exception):
     pass
+
+
+class Pending:
+    """Rows of the pending list keyed hierarchy.ports.PATTERN, where PATTERN matches instance/port."""
+
+    def __init__(self, path):
+        self.rows = {}
+        if path is None:
+            return
+        if not path.exists():
+            raise ReadError(f"{path} is missing")
+        for line_number, line in enumerate(path.read_text().splitlines(), 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            key, _, reason = line.partition(" ")
+            parts = key.split(".", 2)
+            if parts[0] != "hierarchy":
+                continue
+            if len(parts) != 3 or parts[1] != "ports" or not parts[2]:
+                raise ReadError(f"{path}:{line_number}: cannot read the key '{key}'")
+            if not reason.strip():
+                raise ReadError(f"{path}:{line_number}: the row {key} gives no reason")
+            self.rows[key] = {"pattern": parts[2], "reason": reason.strip(), "used": False}
+
+    def row(self, name):
+        for key, row in self.rows.items():
+            if fnmatch.fnmatchcase(name, row["pattern"]):
+                row["used"] = True
+                return key
+        return None
+
+    def unused(self):
+        return [key for key, row in self.rows.items() if not row["used"]]
 
 
 # READING
@@ -105,7 +140,7 @@ def bus(port):
     return re.sub(r"\[\d+\]$", "", port)
 
 
-def compare_ports(session, limit, out):
+def compare_ports(session, limit, out, pending):
     flat = read_ports(session / "flat_ports.csv")
     views = read_ports(session / "views_ports.csv")
     failures = []
@@ -147,7 +182,15 @@ def compare_ports(session, limit, out):
             table.writerow([*key, direction, check, text(reference), text(view), text(difference), verdict, pins])
 
     compared = [row for row in rows if row[5] is not None]
-    over = sorted((row for row in compared if abs(row[5]) > limit), key=lambda row: -abs(row[5]))
+    beyond = sorted((row for row in compared if abs(row[5]) > limit), key=lambda row: -abs(row[5]))
+    opened = {}
+    over = []
+    for row in beyond:
+        key = pending.row("/".join(row[0]))
+        if key:
+            opened.setdefault(key, []).append(row)
+        else:
+            over.append(row)
     if one_sided:
         failures.append(f"constrained in one analysis only: {', '.join(one_sided[:5])} ({len(one_sided)} checks)")
     if not compared:
@@ -158,6 +201,10 @@ def compare_ports(session, limit, out):
 
     lines = [f"tile ports: {len({row[0] for row in rows})} pins, {len(compared)} checks compared, "
              f"{len(over)} over {limit:.1f} ps, {len(one_sided)} constrained in one analysis only"]
+    for key, found in opened.items():
+        worst = found[0]
+        lines.append(f"  OPEN {len(found)} checks over {limit:.1f} ps (pending {key}); worst {'/'.join(worst[0])} "
+                     f"{worst[2]} flat {worst[3]:.1f} views {worst[4]:.1f} ({worst[5]:+.1f} ps)")
     for check in CHECKS:
         names = unconstrained[check]
         lines.append(f"  unconstrained {check} in both analyses: {len(names)} pins {summarize(names)}")
@@ -176,7 +223,7 @@ def compare_ports(session, limit, out):
             else:
                 fields += [f"{0:>7}", f"{'-':>6}", f"{'-':>6}"]
         lines.append(f"  {name:<12} {direction:<9} {' '.join(fields)}")
-    figures = {"compared": len(compared), "over": len(over),
+    figures = {"compared": len(compared), "over": len(over), "open": sum(len(found) for found in opened.values()),
                "largest": max((abs(row[5]) for row in compared), default=None),
                "unconstrained": sum(len(names) for names in unconstrained.values())}
     return failures, lines, figures
@@ -275,7 +322,8 @@ def check_session(session, out, arguments):
         failures.append(f"slack: {error}")
 
     try:
-        found, text_lines, figures["ports"] = compare_ports(session, arguments.max_port_difference_ps, out / name)
+        found, text_lines, figures["ports"] = compare_ports(session, arguments.max_port_difference_ps, out / name,
+                                                            arguments.pending_rows)
         failures += [f"ports: {failure}" for failure in found]
         lines += text_lines
     except ReadError as error:
@@ -336,7 +384,14 @@ def main():
     parser.add_argument("--max-port-difference-ps", type=float, required=True)
     parser.add_argument("--max-insertion-ps", type=float, required=True)
     parser.add_argument("--max-skew-ps", type=float, required=True)
+    parser.add_argument("--pending", type=Path, help="pending list: port checks that its hierarchy.ports rows match "
+                                                     "are open, not failed, and each row must match one")
     arguments = parser.parse_args()
+    try:
+        arguments.pending_rows = Pending(arguments.pending)
+    except ReadError as error:
+        print(f"FAIL pending: {error}")
+        return 1
 
     failures = []
     results = []
@@ -346,7 +401,11 @@ def main():
         failures += found
         results.append(figures)
 
-    lines = overview(results) + [""] + (failures or ["pass: every session"])
+    for key in arguments.pending_rows.unused():
+        failures.append(f"FAIL pending: the row {key} lists nothing that fails")
+    opened = sum((figures.get("ports") or {}).get("open", 0) for figures in results)
+    lines = overview(results) + [""] + ([f"{opened} port checks open on the pending list"] if opened else [])
+    lines += failures or ["pass: every session"]
     arguments.out.mkdir(parents=True, exist_ok=True)
     (arguments.out / "summary.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -34,6 +34,23 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# PORT BUDGET REFERENCES
+# The port budgets count from the register whose clock arrival lies nearest the mean: flat, the tiles' registers
+# take part in the mean, on views they do not. Each reference is written with its arrival, so that a difference
+# at a port that reaches the top's pins can be traced to it.
+set table [open $output/${analysis}_references.csv w]
+puts $table "clock,pin,early_ps,late_ps"
+foreach clock [all_clocks] {
+    set reference [at_mean_arrival [get_name $clock]]
+    set at [lsearch $reference -reference_pin]
+    if {$at < 0} {
+        error "no reference register for [get_name $clock]"
+    }
+    set pin [lindex $reference $at+1]
+    puts $table "[get_name $clock],[get_full_name $pin],[get_property $pin arrival_min_rise],[get_property $pin arrival_max_rise]"
+}
+close $table
+
 # The timer keeps the reduced wires of the arrivals that the SDC asked for, which miss its later port loads, so
 # the top's parasitics are read again.
 read_spef $::env(TOP_SPEF)
