@@ -63,14 +63,19 @@ same way. The last column names the test or run that covers each finding. Where 
        exceed.
      - medium
      - The flow's constraints leave scan_en and test_mode free. Only the sign-off modes set them by case analysis.
-     - shift-mode hold at FF in the first routed sign-off run at each level, and the scan shift simulation (not yet run).
+     - shift-mode hold at FF in the whole sign-off run of each level (tile: +5.5 ps, ``runs/tile_signoff_1.rst``; top:
+       ``runs/engine_signoff_2.rst``), the hierarchy timing sessions in shift mode (flat hold +9.0 ps at FF), and the
+       scan shift simulation of the routed netlists through all eight chains (``make scan-shift``).
    * - R8
      - A timing view holds the tile's 300 ps clock tree as one number. Flat timing derates it by 5% (15 ps) and the top on
        views does not, so the 10 ps window of the timing-model requirement is missed.
      - medium
-     - Views are written with the tile's own derates, the top does not derate the tile instances again (written reason),
-       and the tile tree aims at about 250 ps.
-     - flat-against-views comparison on the first routed tile and top, SS and FF (not yet run).
+     - The tile tree aims at about 250 ps (routed: 165 ps). The layout tool writes the views without the tile's own
+       derates (clock to ps_data 304.5 ps on the view, 319 ps flat), so the top derates the tile instances by the 5% of
+       every cell, once.
+     - ``make hierarchy-timing``: every tile port's slack on the views within 1.6 ps of flat timing at SS and FF in both
+       modes, except the paths between the top's scan pins and the ends of the tile row, which read up to 13.8 ps apart
+       because their port budgets count from a different reference register (pending, ``runs/engine_route_2.rst``).
    * - R9
      - K = 8, C = 4. Stream beats are written to the output-gradient buffer only in the two of three cycles with no row
        read, so 40 row beats take 60 cycles, and with 16 activation beats a pass needs 76 cycles of stream against 72.

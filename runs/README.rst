@@ -7,5 +7,8 @@ cell area. Slack figures come from the flow's own reports unless the stage is ``
 made from its working tree, whose layout scripts were committed in 9da78cd. The ``ci-dry`` rows are the CI run of a clean
 clone of 9ecb2ca at four threads, whose checks are the ones of ``make ci``.
 
+``signoff.csv`` holds the figures of the last whole sign-off run of each level; ``signoff run --record`` writes it, and
+sign-off's record check compares later runs with it.
+
 Each ``.rst`` file records one run: its failing paths or report lines, the diagnosis, the fix and the figures before and
 after.

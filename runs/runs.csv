@@ -20,3 +20,14 @@ engine-place-1,b02bfb7,top,place,-94.0,-1089.0,,,,7163
 engine-place-2,076b5cf,top,place,-38.6,-132.4,,,,7297
 ci-dry-1,9ecb2ca,top,detailed_route,-0.1,-0.1,28.5,0,0,
 ci-dry-1,9ecb2ca,tile,detailed_route,11.6,0.0,13.1,0,0,
+engine-route-3,3d84fb4,top,cts,-1.9,-1.9,6.7,,,
+engine-route-3,3d84fb4,top,global_route,-6.7,-15.8,4.5,2,,
+engine-route-3,3d84fb4,top,detailed_route,1.2,0.0,9.9,,0,
+tile-route-3,d15580e,tile,cts,0.7,0.0,10.0,,,
+tile-route-3,d15580e,tile,global_route,7.0,0.0,10.2,0,,
+tile-route-3,d15580e,tile,detailed_route,11.6,0.0,5.0,,0,3356
+tile-signoff-1,d15580e,tile,signoff,31.0,0.0,5.5,,0,3327
+engine-route-4,e497d4c,top,detailed_route,9.6,0.0,2.7,,0,
+engine-route-5,a7e8d2a,top,cts,-45.4,-149.2,4.7,,,
+engine-route-5,a7e8d2a,top,global_route,4.8,0.0,1.5,2,,
+engine-route-5,a7e8d2a,top,detailed_route,8.9,0.0,5.1,,0,
