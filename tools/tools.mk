@@ -41,3 +41,10 @@ define run_limited_sim
 timeout $(SIM_SECONDS) $(SIM) -f $(1) --top $(2) --seed $(3) --timescale 1ns/1ps $(4) \
 	> $(5) 2>&1 || { status=$$?; tail -20 $(5); echo "simulation ended with status $$status"; exit 1; }
 endef
+
+# TOOL CHECK
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(firstword $(SIM)) $(EQUIV); do \
+		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
