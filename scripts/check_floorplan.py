@@ -521,6 +521,25 @@ def check_utilization(layout, library, core, target, tolerance):
     return detail, [f"utilization {detail}"] if abs(utilization - target) > tolerance else []
 
 
+def check_threshold_share(layout, library, pattern, limit):
+    # Standard cells other than fillers and taps count; the kit's SLVT cells end in _SL.
+    cells = 0
+    matched = 0
+    for name, component in layout.components.items():
+        if component.master not in library.macros:
+            raise ReadError(f"component {name} is of cell {component.master}, which no LEF holds")
+        kind = library.macros[component.master].kind
+        if not kind.startswith("CORE") or "SPACER" in kind or "WELLTAP" in kind:
+            continue
+        cells += 1
+        matched += bool(re.search(pattern, component.master))
+    if not cells:
+        raise ReadError("the layout holds no standard cell")
+    share = 100.0 * matched / cells
+    detail = f"{matched} of {cells} cells, {share:.1f}%, at most {limit:g}%"
+    return detail, [f"SLVT share {detail}"] if share > limit else []
+
+
 def check_aspect_ratio(layout, library, settings, tolerance):
     core = core_box(layout, library)
     ratio = (core[3] - core[1]) / (core[2] - core[0])
@@ -882,6 +901,8 @@ def main():
     parser.add_argument("--utilization", type=float, help="target in percent; by default the settings'")
     parser.add_argument("--utilization-tolerance", type=float, default=6.0, help="percentage points")
     parser.add_argument("--aspect-tolerance", type=float, default=0.05)
+    parser.add_argument("--max-slvt", type=float, default=25.0, help="largest share of SLVT cells, in percent")
+    parser.add_argument("--slvt-cell", default=r"_SL$", help="pattern of SLVT cells")
     parser.add_argument("--channel", type=float, default=10.0, help="widest channel between macros, um")
     parser.add_argument("--mesh-layers", nargs="+", default=["M8", "M9"], help="layers of the top's supply mesh")
     parser.add_argument("--tile-chains", type=int, nargs="+", default=[0, 1, 2, 3])
@@ -904,6 +925,7 @@ def main():
             checks = {
                 "utilization": lambda: check_utilization(layout, library, core_box(layout, library), target,
                                                          args.utilization_tolerance),
+                "slvt_share": lambda: check_threshold_share(layout, library, args.slvt_cell, args.max_slvt),
                 "aspect_ratio": lambda: check_aspect_ratio(layout, library, settings, args.aspect_tolerance),
                 "pin_edges": lambda: check_pin_edges(layout, settings),
                 "twin_offsets": lambda: check_twin_offsets(layout, settings),
@@ -920,6 +942,7 @@ def main():
             checks = {
                 "utilization": lambda: check_utilization(layout, library, core, args.utilization,
                                                          args.utilization_tolerance),
+                "slvt_share": lambda: check_threshold_share(layout, library, args.slvt_cell, args.max_slvt),
                 "tile_row": lambda: check_tile_row(layout, library, settings, core),
                 "macro_orientation": lambda: check_macro_orientation(layout, library, settings, core),
                 "channels": lambda: check_channels(layout, library, settings, args.channel),
