@@ -92,9 +92,9 @@ reason = "asserted at any phase and released through a two-flop reset synchroniz
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "axil_rst_n"]
+from = ["axil_rst_n"]
 modes = ["func"]
-reason = "each raw reset gates its domain's ready and valid outputs (design review R6), and so the flops and clock gates that take those handshakes; all of them are cleared by the synchronized reset, which asserts at the same moment and releases two cycles later"
+reason = "synthesis folds the test_mode bypass of the axil_clk reset synchronizer into a compound gate (OA222) that keeps the raw reset on an input which case analysis of test_mode cannot disable; with test_mode at 0 the gate passes only the synchronized reset, which asserts at the same moment and releases two cycles later. The clk synchronizer's bypass maps to gates that case analysis cuts, so rst_n reaches only its synchronizers"
 
 [[crossing]]
 scheme = "other"
