@@ -36,11 +36,13 @@ picture: $(ENGINE_BUILD)/final.odb
 		|| { tail -20 $(ENGINE_BUILD)/logs/readme_picture.log; exit 1; }
 
 # SIGN-OFF
-# Every level from the RTL to GDS, then the whole sign-off of the tile before the top, which reads its views.
+# Every level from the RTL to GDS, then the whole sign-off of the tile before the top, which reads its views, and
+# the timing of the routed hierarchy.
 signoff: handoff
 	signoff run signoff/wgrad_tile.toml -j $(SIGNOFF_CORES)
 	$(MAKE) tile-targets
 	signoff run signoff/wgrad_engine.toml -j $(SIGNOFF_CORES)
+	$(MAKE) hierarchy-timing
 
 # CONTINUOUS INTEGRATION
 # The function checks and the layout run side by side; the checks of the layouts follow.
