@@ -31,3 +31,4 @@ engine-route-4,e497d4c,top,detailed_route,9.6,0.0,2.7,,0,
 engine-route-5,a7e8d2a,top,cts,-45.4,-149.2,4.7,,,
 engine-route-5,a7e8d2a,top,global_route,4.8,0.0,1.5,2,,
 engine-route-5,a7e8d2a,top,detailed_route,8.9,0.0,5.1,,0,
+engine-signoff-2,a7e8d2a,top,signoff,16.5,0.0,9.1,,0,8775

@@ -1,4 +1,20 @@
 name,figure,value
+wgrad_engine,bench_channels,4
+wgrad_engine,bench_macs_per_cycle,256
+wgrad_engine,cell_area_um2,8775.21
+wgrad_engine,core_area_um2,60436.3
+wgrad_engine,die_area_um2,103699
+wgrad_engine,excepted_endpoints,2292
+wgrad_engine,exceptions,11
+wgrad_engine,hold_slack_ns,0.009063
+wgrad_engine,mac_rate,1
+wgrad_engine,max_delays_ns,7.7
+wgrad_engine,period_ns,0.9
+wgrad_engine,power_mw,257.764
+wgrad_engine,setup_slack_ns,0.016482
+wgrad_engine,synth_cells,35914
+wgrad_engine,timed_endpoints,45705
+wgrad_engine,wire_length_um,933149
 wgrad_tile,bench_channels,4
 wgrad_tile,bench_macs_per_cycle,256
 wgrad_tile,cell_area_um2,3326.53

@@ -7,10 +7,15 @@ the top level (`wgrad_engine`), which holds 16 SRAM macros, the cross-tile reduc
 sequencer, a 256-bit input stream, a 128-bit gradient stream and an AXI4-Lite register file. C, the input channels per
 lane, is 4.
 
-![Top level after routing: tile row along the south edge, output-gradient macros in two groups facing the center,
+![Top level after routing (engine-route-5): tile row along the south edge, output-gradient macros in two groups facing the center,
 activation macros and banks beside the center logic](doc/images/engine_layout.png)
 
-**The design is not signed off.** Open items and their figures are listed in `signoff/pending` and below.
+**Both levels pass the whole sign-off (SIGNOFF PASS at the tile and at the top).** The project's own targets that are
+still missed or open stand in `signoff/pending` and below.
+
+The RTL is frozen at a7e8d2a: the last change reset the write and read responses and qualified the stream's last flag,
+after the four-state reset simulation found them unknown (`runs/engine_route_2.rst`). Later changes are to the layout,
+the checks and the documents.
 
 ## Targets and results
 
@@ -19,26 +24,29 @@ typical-only views and are estimates in that respect.
 
 | Target | Required | Tile | Top | Run |
 |---|---|---|---|---|
-| Setup slack at SS, 900 ps, both modes | >= 0 | +31.0 ps | passed (42 of 42 slack items); flow report -0.1 ps, pending | tile run 1 (9da78cd), top run 1 (e3c2b8f) |
-| Hold slack at SS, TT and FF | >= 0 | +5.5 ps (FF) | passed | same |
+| Setup slack at 900 ps, both modes, SS/TT/FF | >= 0 | +31.0 ps (SS) | +16.5 ps (SS) | tile sign-off 1, top sign-off 2 |
+| Hold slack, both modes, SS/TT/FF | >= 0 | +5.5 ps (FF, both modes) | +9.1 ps (FF, both modes) | same |
+| Shift-mode hold at FF (review R7) | >= 0 | +5.5 ps | +9.1 ps | same |
 | MACs per cycle (64·C) | 256 | 256 over two strips of nine rows | | bench `workload` |
-| Tile latency, operand to partial-sum pins | <= 8, equal in every tile | 6 cycles, asserted on all eight tiles | | every bench run |
-| Tile clock insertion / skew | <= 380 / 60 ps | 165 ps mean, 191 ps latest / 15 ps | | tile run 1 |
-| Top clock insertion / skew over the hierarchy | <= 650 / 120 ps | | 386 ps latest / about 100 ps midway, 148 ps on the derated report (open) | top run 1 |
-| SLVT share per level | <= 25% | 0% | 0% | tile run 1, top run 1 |
-| Static IR drop | 1% tile, 2% top | 0.36% | 1.56% | tile run 1, top run 1 |
-| Utilization | 68% tile, 62% top | 70.0% routed (68.4% placed) | 63.6% | tile run 1, top run 1 |
-| Tile aspect ratio | about 1.7 | 1.70 (53.1 x 90.2 um core) | | tile run 1 |
-| Channels between macros | <= 10 um | | 9.976 um | top run 1 |
-| Cells (estimate) | 34,000 each | 23,041 | 36,583 | synthesis 1 |
-| Router violations, DRC, LVS | none | 0, pass, pass | 0, not finished, pass | tile run 1, top run 1 |
-| Views against flat timing | within 10 ps | not run | not run | |
+| Tile latency, operand to partial-sum pins | <= 8, equal in every tile | 6 cycles on the RTL, the routed tile and all eight tiles of the engine bench | | `make tile-latency`, `tile-latency-netlist`, `test-engine-unit` |
+| Tile clock insertion / skew | <= 380 / 60 ps | 191 / 44 ps at SS (derated early against late) | | `make tile-targets` on tile-route-3 |
+| Top clock insertion / skew over every register of the hierarchy | <= 650 / 120 ps | | 364 / 109 ps at SS, 226 / 60 ps at FF | `make hierarchy-timing` on engine-route-5 |
+| Views against flat timing, each tile port | within 10 ps | | 5,346 of 5,362 checks at SS within 1.6 ps; 16 at the top's scan pins up to 13.8 ps (open) | same |
+| SLVT share per level | <= 25% | 0% | 0% | `make tile-check engine-check` |
+| Static IR drop | 1% tile, 2% top | 0.39% | 1.56% | tile sign-off 1, top sign-off 2 |
+| Utilization | 68% tile, 62% top | 70.0% | 63.5% | same |
+| Tile aspect ratio | about 1.7 | 1.70 (53.1 x 90.2 um core) | | tile-route-3 |
+| Channels between macros | <= 10 um | | 9.976 um | engine-route-5 |
+| Cells (estimate) | 34,000 each | 23,041 | 35,914 (220,110 over all levels) | sign-off runs |
+| Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | tile sign-off 1, top sign-off 2 |
+| Scan chains shifted through the routed netlists | all | 4 chains a tile, 6,896 to 6,920 flops through the row | 3,207, 3,207, 3,206 (clk) and 174 (axil_clk) flops | `make scan-shift` |
+| Control outputs known after reset, four states | all | | all 11, RTL and routed netlist | `make reset-four-state` |
 
-The tile's whole sign-off run passed every check but `gatesim`, fixed since (gate-level runs pass, `so_gatesim_tile`), and
-`record`. The top's whole run passed 22 checks; `structure` and `exceptions` failed on items fixed since, `parasitics` is
-a fault of the sign-off command (pending, `tool:`), and DRC, levels, goals, faults and record did not finish. Mutants:
-the benches catch 29 of 30 at the top and all but one of the control draw at the tile; the survivors are listed in
-`runs/mutants_1.rst`.
+Both whole runs passed: the tile with 26 checks (`runs/tile_signoff_1.rst`), the top with 29, levels among them
+(`runs/engine_signoff_2.rst`); their figures are in `runs/signoff.csv`. The top's first whole run failed crossings on
+one stale entry of the configuration, mended before the second. Mutants: the benches catch 30 of 30 and 19 of 20 of the
+control draw at the tile, 29 of 30 and 19 of 20 at the top; the survivors are explained in `runs/mutants_1.rst`. The top's routed figures are in
+`runs/engine_route_2.rst`.
 
 ## Layout of the repository
 
@@ -48,13 +56,13 @@ the benches catch 29 of 30 at the top and all but one of the control draw at the
 | `rtl/` | SystemVerilog RTL: package, tile, top, wrappers of clock gates, synchronizers and SRAMs |
 | `sim/models/` | simulation models of the three SRAM macros and of the kit's clock gate |
 | `model/` | bit-exact Python reference model and its check against a direct convolution |
-| `tb/`, `tests/` | self-checking top-level testbench, generated cases (`tests/cases/`, from `tests/gen_cases.py`), unit tests |
+| `tb/`, `tests/` | self-checking top-level testbench, generated cases (`tests/cases/`, from `tests/gen_cases.py`), unit benches (`tests/tile`, `tests/accumulate`, `tests/engine`), gate-level scan and reset benches (`tests/gates`) |
 | `constraints/` | SDC by level and mode: the flow's file and one per sign-off mode (`func`, `shift`) |
-| `flow/` | layout stages by level: floorplan, pins, power grid, scan, placement, clock tree, routing, ECO, views |
+| `flow/` | layout stages by level (`tile/`, `engine/`) and shared stages (`common/`): floorplan, pins, power grid, scan, placement, clock tree, routing, ECO, views; the hierarchy timing sessions (`hierarchy/`) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `scripts/` | the project's own checks: flow reports, floorplan and scan targets, tile clock and SLVT targets |
-| `runs/` | table of runs (`runs.csv`) and a record of each run that decided something |
+| `scripts/` | the project's own checks: flow reports, floorplan, SLVT and scan targets, hierarchy timing, tile clock targets |
+| `runs/` | table of runs (`runs.csv`), sign-off figures (`signoff.csv`) and a record of each run that decided something |
 
 ## Use
 
@@ -64,28 +72,35 @@ sign-off. Make `build/` a link to scratch space before the first build.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: model tests, sign-off's lock, design, bench and mutant checks at both levels, the RTL at C = 2 to 5, both levels synthesized, placed and routed at full size, the early sign-off, the flow and floorplan checks and equivalence at both levels |
+| `make ci` | the test command of CI: model tests; sign-off's lock, design, bench, coverage and mutant checks at both levels; the RTL at C = 2 to 5; the unit benches; both levels synthesized, placed and routed at full size; the early sign-off, the flow and floorplan checks and equivalence at both levels; hierarchy timing; scan shift, four-state reset and tile latency on the routed netlists, and the bad inputs of these checks |
 | `make test` | the testbench's twelve runs in the simulator at the package's C |
 | `make test-channels` | the RTL at C = 2, 3, 4 and 5 against the model's cases |
+| `make test-units` | the tile, accumulation and engine unit benches in two and four states, and the tile latency |
 | `make handoff` | the tile's GDS, LEF, netlist, SPEF, SDC and Liberty at SS, TT and FF, and the top's GDS, netlist, SPEF and SDC |
-| `make signoff` | every level from RTL to GDS, then the whole sign-off of the tile and of the top |
+| `make signoff` | every level from RTL to GDS, then the whole sign-off of the tile and of the top, and the hierarchy timing |
 | `make tile-route`, `make engine-route` | one level's flow up to the routed database |
+| `make hierarchy-timing` | flat timing of the routed hierarchy against the top on the tile's views, SS and FF, both modes, with clock insertion and skew over every register |
+| `make scan-shift`, `make reset-four-state` | the gate-level scan shift through every chain and the four-state reset run |
 
 ## Sign-off status
 
-Neither level is signed off. `signoff/pending` lists every open item with its figure:
+`signoff run` passes whole on `signoff/wgrad_tile.toml` and then on `signoff/wgrad_engine.toml`, in both modes at SS,
+TT and FF, with nothing on the pending list for either. The list holds the project's own open items:
 
-- the top's clock skew over the hierarchy reads 148 ps on the flow's derated report against 120 ps;
-- the flow's own timing of the routed top reads -0.1 ps at SS, where sign-off's slack check passed;
-- the flat-against-views comparison of the timing-model requirement, the scan shift simulation through every chain and
-  the four-state reset simulation have not been run;
-- the top's whole sign-off run did not finish DRC, levels, goals, faults and record, and the tile has no recorded run.
+- flat against views: the 16 checks at SS (4 at FF) on the paths between the top's scan pins and the ends of the tile
+  row read up to 13.8 ps apart, because flat timing and the views count the port budgets from different reference
+  registers; every other tile port is within 1.6 ps;
+- the flow's own check reports the 30 unread AXI4-Lite inputs as unconstrained endpoints; sign-off lists them as unread
+  inputs with a reason;
+- the locked cell plan (below).
 
-One item is a fault of the sign-off command, with its row starting with `tool:`: the 140 shift and scan links between
-abutted tiles are joined pin to pin with no wire, and the extractor reports them as nets without parasitics. The
-project's flow check stands in for it: its routing report counts two abutting pins as a joined net and fails on any net
-that is neither routed nor abutted (`scripts/check_flow.py`).
+Sign-off's DRC samples windows (216 of the top's 1,080, 36 of the tile's 60), its LVS traces metal to the cells' pins
+since the kit has no LVS deck, and the top's SRAM timing and power rest on typical-only views.
+
+Where the project's checks stand in for or add to sign-off, each is seen to fail on a bad input: `make hierarchy-bad`,
+`scan-shift-bad`, `reset-four-state-bad` and `tile-latency-bad` run in CI.
 
 The requirements estimate 34,000 cells per tile; the tile has 23,041 at C = 4 and 29,835 at C = 5, and C = 4 came
-nearest the estimate over both levels (`runs/synthesis_1.rst`). The locked limits give the tile a planned size of
-68,000 cells, twice the requirement's estimate, and so does the top's; the size check has only an upper bound, so it does not bind here. Both stand in `signoff/pending`.
+nearest the estimate over both levels (`runs/synthesis_1.rst`). The locked limits give each level a planned size of
+68,000 cells, twice the requirement's estimate; the size check has only an upper bound, so it does not bind here. This
+stands in `signoff/pending`.
