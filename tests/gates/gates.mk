@@ -23,7 +23,7 @@ $(GATES_BUILD)/lvt_cells.v: tests/gates/lvt_cells.py tests/gates/netlist.py $(GA
 # gates_file_list: top-level netlist, bench, file list
 define gates_file_list
 printf '%s\n' $(GATES_KIT_MODELS) $(GATES_PHYSICAL_MODELS) $(GATES_BUILD)/lvt_cells.v $(GATES_MACRO_MODELS) \
-	$(GATES_TILE) $(1) $(2) > $(3)
+	$(GATES_TILE) $(1) +incdir+tests/gates $(2) > $(3)
 endef
 
 # gates_result: target, log file, the bench's prefix, start in seconds, status
@@ -102,7 +102,7 @@ GATES_RESET_PORT ?= s_axil_bvalid
 
 $(GATES_BUILD)/reset_rtl.f: $(ENGINE_RTL) tests/gates/gates.mk
 	@mkdir -p $(@D)
-	printf '%s\n' $(ENGINE_RTL) sim/models/ICGx1_ASAP7_75t_R.v $(GATES_MACRO_MODELS) tests/gates/tb_reset.sv > $@
+	printf '%s\n' $(ENGINE_RTL) sim/models/ICGx1_ASAP7_75t_R.v $(GATES_MACRO_MODELS) +incdir+tests/gates tests/gates/tb_reset.sv > $@
 
 $(GATES_BUILD)/reset_gates.f: $(GATES_BUILD)/lvt_cells.v tests/gates/gates.mk
 	$(call gates_file_list,$(GATES_ENGINE),tests/gates/tb_reset.sv,$@)
