@@ -7,7 +7,8 @@ module handshake_crossing (
   input  logic dst_clk,
   input  logic dst_rst_n,
   input  logic dst_ready,
-  output logic dst_event
+  output logic dst_event,
+  output logic dst_request
 );
 
   logic request;
@@ -54,6 +55,7 @@ module handshake_crossing (
   // Gate with the clear as well: the synchronizer still shows a request in the
   // cycle in which a reset arrives, and that request must not be taken.
   assign dst_event = request_sync & !acknowledge & dst_ready & dst_rst_n;
+  assign dst_request = request_sync & !acknowledge;
 
   always_ff @(posedge dst_clk) begin
     if (!dst_rst_n) begin

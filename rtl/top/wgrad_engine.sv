@@ -146,43 +146,48 @@ module wgrad_engine
   // them stable from its request until the other side has taken the event.
   logic start_event;
   logic start_ready;
+  logic start_waiting;
   logic done_event;
   logic done_busy;
+  logic done_waiting;
   logic tlast_error;
   logic draining;
   logic draining_core;
 
   handshake_crossing u_start_crossing (
-    .src_clk   (axil_clk),
-    .src_rst_n (axil_clear_n),
-    .src_event (start_request),
-    .src_busy  (),
-    .dst_clk   (clk),
-    .dst_rst_n (core_clear_n),
-    .dst_ready (start_ready),
-    .dst_event (start_event)
+    .src_clk     (axil_clk),
+    .src_rst_n   (axil_clear_n),
+    .src_event   (start_request),
+    .src_busy    (),
+    .dst_clk     (clk),
+    .dst_rst_n   (core_clear_n),
+    .dst_ready   (start_ready),
+    .dst_event   (start_event),
+    .dst_request (start_waiting)
   );
 
   handshake_crossing u_done_crossing (
-    .src_clk   (clk),
-    .src_rst_n (core_clear_n),
-    .src_event (done_event),
-    .src_busy  (done_busy),
-    .dst_clk   (axil_clk),
-    .dst_rst_n (axil_clear_n),
-    .dst_ready (1'b1),
-    .dst_event (done_report)
+    .src_clk     (clk),
+    .src_rst_n   (core_clear_n),
+    .src_event   (done_event),
+    .src_busy    (done_busy),
+    .dst_clk     (axil_clk),
+    .dst_rst_n   (axil_clear_n),
+    .dst_ready   (1'b1),
+    .dst_event   (done_report),
+    .dst_request (done_waiting)
   );
 
   handshake_crossing u_tlast_crossing (
-    .src_clk   (clk),
-    .src_rst_n (core_clear_n),
-    .src_event (tlast_error),
-    .src_busy  (),
-    .dst_clk   (axil_clk),
-    .dst_rst_n (axil_clear_n),
-    .dst_ready (1'b1),
-    .dst_event (tlast_report)
+    .src_clk     (clk),
+    .src_rst_n   (core_clear_n),
+    .src_event   (tlast_error),
+    .src_busy    (),
+    .dst_clk     (axil_clk),
+    .dst_rst_n   (axil_clear_n),
+    .dst_ready   (1'b1),
+    .dst_event   (tlast_report),
+    .dst_request ()
   );
 
   always_ff @(posedge clk) begin
@@ -551,5 +556,16 @@ module wgrad_engine
       (tile_rst_n === 1'b1 && $past(tile_rst_n, TILE_LATENCY) === 1'b1)
         |-> tile_ps_valid[j] == $past(tile_op_ctrl[j][CTRL_VALID], TILE_LATENCY));
   end
+
+  // START COMMAND CHECK
+  // The command that crosses with a start must not change while the core's synchronizer shows the request untaken.
+  // The core's reset gate is left out on purpose: it asserts through an asynchronous path that races a clk edge
+  // shortly after an axil_clk edge, so only stable data makes the start safe at every phase.
+  a_start_command_held: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+    start_waiting |-> $stable({cfg_k, cfg_rows, cfg_strips}));
+
+  // The performance counts cross the same way with the done event.
+  a_done_counts_held: assert property (@(posedge axil_clk) disable iff (axil_rst_sync_n !== 1'b1)
+    done_waiting |-> $stable({taps_count, active_count}));
 
 endmodule
