@@ -110,8 +110,8 @@ reason = "request and acknowledge levels of the start, done and tlast handshakes
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_registers.cfg_k", "u_registers.cfg_rows", "u_registers.cfg_strips"]
-reason = "the job's configuration is held while BUSY and taken by the core with the synchronized start request"
+from = ["u_registers.command_k", "u_registers.command_rows", "u_registers.command_strips"]
+reason = "the start command has no reset and loads only with an accepted start, so it is stable from the request until the core has taken or dropped it, and the core takes it with the synchronized start request"
 
 [[crossing]]
 scheme = "qualified"

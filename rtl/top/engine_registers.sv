@@ -27,9 +27,9 @@ module engine_registers
   output logic        irq,
 
   output logic        start_event,
-  output logic [4:0]  cfg_k,
-  output logic [9:0]  cfg_rows,
-  output logic [9:0]  cfg_strips,
+  output logic [4:0]  command_k,
+  output logic [9:0]  command_rows,
+  output logic [9:0]  command_strips,
   input  logic        done_event,
   input  logic        tlast_event,
   input  logic        draining,
@@ -53,6 +53,10 @@ module engine_registers
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  logic [4:0]  cfg_k;
+  logic [9:0]  cfg_rows;
+  logic [9:0]  cfg_strips;
 
   logic        aw_full;
   logic [7:0]  aw_address;
@@ -206,6 +210,17 @@ module engine_registers
       if (select_strips & !busy & w_strb[1]) begin
         cfg_strips[9:8] <= w_data[9:8];
       end
+    end
+  end
+
+  // START COMMAND
+  // The command has no reset and loads only with an accepted start, so that it stays
+  // stable until the core has taken or dropped the request, through a register reset too.
+  always_ff @(posedge config_clk) begin
+    if (start_event) begin
+      command_k <= cfg_k;
+      command_rows <= cfg_rows;
+      command_strips <= cfg_strips;
     end
   end
 

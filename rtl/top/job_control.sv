@@ -7,9 +7,9 @@ module job_control (
 
   input  logic        start_event,
   output logic        start_ready,
-  input  logic [4:0]  cfg_k,
-  input  logic [9:0]  cfg_rows,
-  input  logic [9:0]  cfg_strips,
+  input  logic [4:0]  command_k,
+  input  logic [9:0]  command_rows,
+  input  logic [9:0]  command_strips,
   input  logic        done_busy,
   output logic        done_event,
 
@@ -85,12 +85,12 @@ module job_control (
   // The pass count S*H is formed by shift and add, one bit of S a cycle.
   always_ff @(posedge clk) begin
     if (start_event) begin
-      job_k <= cfg_k;
-      k_last <= cfg_k - 5'd1;
-      rows_last <= cfg_rows - 10'd1;
-      strips_last <= cfg_strips - 10'd1;
-      multiplicand <= {10'd0, cfg_rows};
-      multiplier <= cfg_strips;
+      job_k <= command_k;
+      k_last <= command_k - 5'd1;
+      rows_last <= command_rows - 10'd1;
+      strips_last <= command_strips - 10'd1;
+      multiplicand <= {10'd0, command_rows};
+      multiplier <= command_strips;
       job_passes <= '0;
     end else if (state == JOB_SETUP) begin
       if (multiplier[0]) begin

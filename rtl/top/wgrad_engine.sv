@@ -98,9 +98,9 @@ module wgrad_engine
   logic        axil_arready;
   logic        axil_rvalid;
   logic        start_request;
-  logic [4:0]  cfg_k;
-  logic [9:0]  cfg_rows;
-  logic [9:0]  cfg_strips;
+  logic [4:0]  command_k;
+  logic [9:0]  command_rows;
+  logic [9:0]  command_strips;
   logic        done_report;
   logic        tlast_report;
   logic        draining_sync;
@@ -108,41 +108,41 @@ module wgrad_engine
   logic [31:0] active_count;
 
   engine_registers u_registers (
-    .clk          (axil_clk),
-    .rst_n        (axil_rst_sync_n),
-    .scan_en      (scan_en),
-    .core_reset   (!core_reset_seen_n),
-    .awaddr       (s_axil_awaddr),
-    .awvalid      (s_axil_awvalid),
-    .awready      (axil_awready),
-    .wdata        (s_axil_wdata),
-    .wstrb        (s_axil_wstrb),
-    .wvalid       (s_axil_wvalid),
-    .wready       (axil_wready),
-    .bresp        (s_axil_bresp),
-    .bvalid       (axil_bvalid),
-    .bready       (s_axil_bready),
-    .araddr       (s_axil_araddr),
-    .arvalid      (s_axil_arvalid),
-    .arready      (axil_arready),
-    .rdata        (s_axil_rdata),
-    .rresp        (s_axil_rresp),
-    .rvalid       (axil_rvalid),
-    .rready       (s_axil_rready),
-    .irq          (irq),
-    .start_event  (start_request),
-    .cfg_k        (cfg_k),
-    .cfg_rows     (cfg_rows),
-    .cfg_strips   (cfg_strips),
-    .done_event   (done_report),
-    .tlast_event  (tlast_report),
-    .draining     (draining_sync),
-    .taps_count   (taps_count),
-    .active_count (active_count)
+    .clk            (axil_clk),
+    .rst_n          (axil_rst_sync_n),
+    .scan_en        (scan_en),
+    .core_reset     (!core_reset_seen_n),
+    .awaddr         (s_axil_awaddr),
+    .awvalid        (s_axil_awvalid),
+    .awready        (axil_awready),
+    .wdata          (s_axil_wdata),
+    .wstrb          (s_axil_wstrb),
+    .wvalid         (s_axil_wvalid),
+    .wready         (axil_wready),
+    .bresp          (s_axil_bresp),
+    .bvalid         (axil_bvalid),
+    .bready         (s_axil_bready),
+    .araddr         (s_axil_araddr),
+    .arvalid        (s_axil_arvalid),
+    .arready        (axil_arready),
+    .rdata          (s_axil_rdata),
+    .rresp          (s_axil_rresp),
+    .rvalid         (axil_rvalid),
+    .rready         (s_axil_rready),
+    .irq            (irq),
+    .start_event    (start_request),
+    .command_k      (command_k),
+    .command_rows   (command_rows),
+    .command_strips (command_strips),
+    .done_event     (done_report),
+    .tlast_event    (tlast_report),
+    .draining       (draining_sync),
+    .taps_count     (taps_count),
+    .active_count   (active_count)
   );
 
   // CROSSINGS
-  // The configuration and the performance counts cross as held data: each side keeps
+  // The start command and the performance counts cross as held data: each side keeps
   // them stable from its request until the other side has taken the event.
   logic start_event;
   logic start_ready;
@@ -224,9 +224,9 @@ module wgrad_engine
     .axil_reset_seen_n (axil_reset_seen_n),
     .start_event       (start_event),
     .start_ready       (start_ready),
-    .cfg_k             (cfg_k),
-    .cfg_rows          (cfg_rows),
-    .cfg_strips        (cfg_strips),
+    .command_k         (command_k),
+    .command_rows      (command_rows),
+    .command_strips    (command_strips),
     .done_busy         (done_busy),
     .done_event        (done_event),
     .job_start         (job_start),
@@ -562,7 +562,7 @@ module wgrad_engine
   // The core's reset gate is left out on purpose: it asserts through an asynchronous path that races a clk edge
   // shortly after an axil_clk edge, so only stable data makes the start safe at every phase.
   a_start_command_held: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
-    start_waiting |-> $stable({cfg_k, cfg_rows, cfg_strips}));
+    start_waiting |-> $stable({command_k, command_rows, command_strips}));
 
   // The performance counts cross the same way with the done event.
   a_done_counts_held: assert property (@(posedge axil_clk) disable iff (axil_rst_sync_n !== 1'b1)
