@@ -259,6 +259,9 @@ def carry_case(channels):
 
 CASES = {
     "workload": lambda c: random_case(f"workload-{c}", c, 8, 9, 2),
+    # Forty passes at the smallest K, so that a small shortfall of the input stream in each pass outgrows its lead of
+    # about two passes.
+    "rate": lambda c: random_case(f"rate-{c}", c, 8, 20, 2),
     "k22": lambda c: random_case(f"k22-{c}", c, 22, 2, 1),
     "k9": lambda c: random_case(f"k9-{c}", c, 9, 3, 1),
     "k21": lambda c: random_case(f"k21-{c}", c, 21, 2, 1),
