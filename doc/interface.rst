@@ -148,7 +148,7 @@ m_axis_tready low during the drain                     the drain stalls, the bea
 rst_n during any stream transfer                       tready and tvalid fall in that cycle, the transfer does not happen, the job is dropped
 axil_rst_n during an AXI4-Lite transfer                ready and valid fall in that cycle, the transfer does not happen
 rst_n during the start handshake                       the start is dropped in both domains, never delivered later
-axil_rst_n during the start handshake                  the start is either delivered once or not at all; BUSY is lost with the register reset
+axil_rst_n during the start handshake                  the start is delivered once, with the settings written before it, or not at all; BUSY is lost with the register reset
 START after axil_rst_n during an earlier job           OKAY; the new job starts once the earlier job has drained
 first cycle after a reset ends                         every port accepts transfers as in any other idle cycle
 =====================================================  ========================================================================

@@ -269,6 +269,13 @@ Each reset must stay asserted for at least 3 axil_clk periods (6 clk periods), s
   A running job continues and drains, but its completion is not reported, because ``DONE`` belongs to the reset domain.
   The core clears its half of the start handshake, so no start is half-delivered or repeated.
 
+The data that crosses with an event is held, not reset. An accepted START copies K, ROWS and STRIPS into command
+registers of the register file, which have no reset and change only with the next accepted START. The core takes the
+command with the synchronized request. A register reset may clear the request's flops while the core's synchronizer
+still shows it, and the core's gate on that request asserts through an asynchronous path that can lose the race against
+a clk edge that closely follows an axil_clk edge, so a start taken at that moment still carries the settings that were
+written. The performance counts likewise have no reset in the core and are cleared only by the next start.
+
 Modes are ``func`` and ``shift``. In shift mode both clocks run at 200 MHz (5 ns), ``scan_en`` is 1 and ``test_mode`` is 1.
 Clock gates take ``scan_en`` on their test enable, and ``test_mode`` bypasses the reset synchronizers. Sign-off holds
 ``scan_en`` and ``test_mode`` by case analysis in each mode. The flow's constraints leave both free, so that hold repair sees
@@ -334,7 +341,10 @@ Top area. Top utilization counts standard cells, taps and macros (SRAMs and tile
 115,000 um2, about 500 x 230 um.
 
 IR drop. The requirement of 3% per rail is shared as 1% inside the tile and 2% in the top, at SRAM powers of 3 mW per
-256x64, 5 mW per 256x128 and 4 mW per 128x64 macro (estimates).
+256x64, 5 mW per 256x128 and 4 mW per 128x64 macro (estimates). The tiles draw more than the SRAMs together, so the
+top's analysis counts each tile at the power of the tile's own sign-off run: the routed tile netlist with the activity
+of tile 0 in the workload run, taken over the window of sustained work between the first pass's last input beat and
+the first gradient beat.
 
 Latency. The tile's six cycles are within the allowed eight. The bank pipeline from read to write-back is held under 24
 cycles.

@@ -124,3 +124,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan flops are swapped in after the floorplan and stitched into chains 4 to 7 after global placement"
+
+# POWER
+# Activity of the workload run over its sustained part, from the first pass's last input beat to the first gradient beat
+[power]
+from_ns = "sustained_from_ns"
+to_ns = "sustained_to_ns"

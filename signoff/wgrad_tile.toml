@@ -90,3 +90,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into four chains by the layout"
+
+# POWER
+# Activity of the workload run over its sustained part, from the first pass's last input beat to the first gradient beat
+[power]
+from_ns = "sustained_from_ns"
+to_ns = "sustained_to_ns"
