@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work started, by reviewers who had no part in it and who
 received only the requirements and the plan. Each finding below was worked through as a concrete case, and the plan was
 changed as the fix column says. Findings R9 to R13 were found while the specification and the model were written, and were reviewed the
-same way. The last column names the test or run that covers each finding. Where it is not yet run, the row says so.
+same way. Findings R14 to R17 come from a second reading of the plan against the requirements after the first full pass. The last column names the test or run that covers each finding. Where it is not yet run, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -108,3 +108,45 @@ same way. The last column names the test or run that covers each finding. Where 
      - high
      - The label is corrected: entry i holds dW[k][c][2 - u][2 - t], so i = 9k + 3(2 - r) + (2 - s). No hardware change.
      - ``model/check_direct.py`` reads the drain with this label and fails with the old one (``tests/test_model.py``).
+   * - R14
+     - A view that carries the tile's 5% derates gives sh_out one clock-to-output value, the late one (about 315 ps at
+       SS), for hold as well. Hold into the next tile then reads 30 ps better than flat timing, so a shift path with
+       -20 ps of true hold slack reports +10 ps.
+     - medium
+     - Held by R8: the views are written without the tile's derates, one corner in each session and without port
+       drivers, and the top derates the tile instances early and late like its own cells. No change.
+     - ``make hierarchy-timing`` compares setup and hold at every tile port, flat against views, at SS and FF in both
+       modes (``runs/engine_signoff_3.rst``); ``make hierarchy-bad`` refuses a shift input whose hold reads 30 ps better
+       on the views (case ``hold_30ps``).
+   * - R15
+     - The top's IR analysis knows the SRAMs' 68 mW but no power of the tiles, which hold most of the cells. At 10 mW
+       a tile, 80 mW is missing, and both levels can pass while the summed drop exceeds 3%.
+     - medium
+     - Sign-off counts each hardened tile at the power of the tile's own sign-off run (the routed tile netlist with the
+       activity of tile 0 in the workload run). The workload's power window is now its sustained part, from the first
+       pass's last input beat to the first gradient beat, so the tiles count as computing every cycle.
+     - the top's whole sign-off run, ir check, with its note of the power applied to each tile
+       (``runs/engine_signoff_3.rst``).
+   * - R16
+     - K = 8, C = 4: a row read blocks all eight gradient macros every third cycle and a halo read one more macro in
+       between, so 40 gradient beats need 60 cycles and a pass about 76 to 88 against 72. A workload at K = 22 would
+       not show it.
+     - high
+     - Held by R9 and R10: an input register and a write register carry a beat past a read, and halos of channel k are
+       in macro k mod 8. No change.
+     - bench run ``rate`` (K = 8, 40 passes across a strip boundary, stream at one beat a cycle): ACTIVE equals TAPS at
+       C = 2 to 5, and the stream stalls only while it runs ahead. Taking one ready cycle in seven away from the engine
+       still passes at C = 4; one in six fails.
+   * - R17
+     - A START leaves axil_clk at 0 ps and ``axil_rst_n`` falls just before 1800 ps. The register reset clears K, ROWS
+       and STRIPS at 1800 ps while the core's synchronizer still shows the request, and the core read the settings
+       straight from the register file. The core's gate on the request, driven by the asynchronously asserted copy of
+       the reset, races a clk edge that closely follows the axil_clk edge, so the core can start a job with reset or
+       mixed settings.
+     - high
+     - The settings are copied with the accepted START into command registers without reset, which change only with the
+       next accepted START. An assertion requires the command to be stable while the core's synchronizer shows the
+       request untaken.
+     - bench run ``reset_start``: every cycle of the start handshake with each reset, also 0.02 clk periods after a clk
+       edge on a case whose settings differ from the reset values. The assertion fired there on the design before the
+       fix and holds after it (``runs/engine_signoff_3.rst``).
