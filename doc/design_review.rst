@@ -73,9 +73,10 @@ same way. Findings R14 to R17 come from a second reading of the plan against the
      - The tile tree aims at about 250 ps (routed: 165 ps). The layout tool writes the views without the tile's own
        derates (clock to ps_data 304.5 ps on the view, 319 ps flat), so the top derates the tile instances by the 5% of
        every cell, once.
-     - ``make hierarchy-timing``: every tile port's slack on the views within 1.6 ps of flat timing at SS and FF in both
-       modes, except the paths between the top's scan pins and the ends of the tile row, which read up to 13.8 ps apart
-       because their port budgets count from a different reference register (pending, ``runs/engine_route_2.rst``).
+     - ``make hierarchy-timing``: every tile port's setup and hold slack on the views within 5.3 ps of flat timing at SS
+       and 3.1 ps at FF in both modes on engine-route-6 (``runs/engine_signoff_3.rst``). On engine-route-5 the paths
+       between the top's scan pins and the ends of the tile row read up to 13.8 ps apart, because their port budgets
+       count from a reference register that differed between the two analyses (``runs/engine_route_2.rst``).
    * - R9
      - K = 8, C = 4. Stream beats are written to the output-gradient buffer only in the two of three cycles with no row
        read, so 40 row beats take 60 cycles, and with 16 activation beats a pass needs 76 cycles of stream against 72.

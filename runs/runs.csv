@@ -32,3 +32,8 @@ engine-route-5,a7e8d2a,top,cts,-45.4,-149.2,4.7,,,
 engine-route-5,a7e8d2a,top,global_route,4.8,0.0,1.5,2,,
 engine-route-5,a7e8d2a,top,detailed_route,8.9,0.0,5.1,,0,
 engine-signoff-2,a7e8d2a,top,signoff,16.5,0.0,9.1,,0,8775
+engine-route-6,67a9f91,top,cts,-0.2,-0.2,7.5,,,
+engine-route-6,67a9f91,top,global_route,0.3,0.0,9.0,2,,
+engine-route-6,67a9f91,top,detailed_route,6.2,0.0,11.6,,0,
+tile-signoff-2,8dd2a6a,tile,signoff,31.0,0.0,5.5,,0,3327
+engine-signoff-3,8dd2a6a,top,signoff,10.6,0.0,12.1,,0,8791

@@ -7,14 +7,15 @@ the top level (`wgrad_engine`), which holds 16 SRAM macros, the cross-tile reduc
 sequencer, a 256-bit input stream, a 128-bit gradient stream and an AXI4-Lite register file. C, the input channels per
 lane, is 4.
 
-![Top level after routing (engine-route-5): tile row along the south edge, output-gradient macros in two groups facing the center,
+![Top level after routing (engine-route-6): tile row along the south edge, output-gradient macros in two groups facing the center,
 activation macros and banks beside the center logic](doc/images/engine_layout.png)
 
 **Both levels pass the whole sign-off (SIGNOFF PASS at the tile and at the top).** The project's own targets that are
 still missed or open stand in `signoff/pending` and below.
 
-The RTL is frozen at a7e8d2a: the last change reset the write and read responses and qualified the stream's last flag,
-after the four-state reset simulation found them unknown (`runs/engine_route_2.rst`). Later changes are to the layout,
+The RTL is frozen at 67a9f91. The freeze of a7e8d2a was reopened once, for design review R17: a register reset in the
+cycle of a start could clear the settings that the core was about to take, so the start command now crosses in
+registers without reset (`runs/engine_signoff_3.rst`). The tile's RTL is unchanged since a7e8d2a. Later changes are to
 the checks and the documents.
 
 ## Targets and results
@@ -24,29 +25,30 @@ typical-only views and are estimates in that respect.
 
 | Target | Required | Tile | Top | Run |
 |---|---|---|---|---|
-| Setup slack at 900 ps, both modes, SS/TT/FF | >= 0 | +31.0 ps (SS) | +16.5 ps (SS) | tile sign-off 1, top sign-off 2 |
-| Hold slack, both modes, SS/TT/FF | >= 0 | +5.5 ps (FF, both modes) | +9.1 ps (FF, both modes) | same |
-| Shift-mode hold at FF (review R7) | >= 0 | +5.5 ps | +9.1 ps | same |
-| MACs per cycle (64·C) | 256 | 256 over two strips of nine rows | | bench `workload` |
+| Setup slack at 900 ps, both modes, SS/TT/FF | >= 0 | +31.0 ps (SS) | +10.6 ps (SS) | tile sign-off 2, top sign-off 3 |
+| Hold slack, both modes, SS/TT/FF | >= 0 | +5.5 ps (FF, both modes) | +12.1 ps (FF, both modes) | same |
+| Shift-mode hold at FF (review R7) | >= 0 | +5.5 ps | +12.1 ps | same |
+| MACs per cycle (64·C) | 256 | 256 over two strips of nine rows, and over 40 passes at K = 8 | | bench `workload`, `rate` |
 | Tile latency, operand to partial-sum pins | <= 8, equal in every tile | 6 cycles on the RTL, the routed tile and all eight tiles of the engine bench | | `make tile-latency`, `tile-latency-netlist`, `test-engine-unit` |
 | Tile clock insertion / skew | <= 380 / 60 ps | 191 / 44 ps at SS (derated early against late) | | `make tile-targets` on tile-route-3 |
-| Top clock insertion / skew over every register of the hierarchy | <= 650 / 120 ps | | 364 / 109 ps at SS, 226 / 60 ps at FF | `make hierarchy-timing` on engine-route-5 |
-| Views against flat timing, each tile port | within 10 ps | | 5,346 of 5,362 checks at SS within 1.6 ps; 16 at the top's scan pins up to 13.8 ps (open) | same |
+| Top clock insertion / skew over every register of the hierarchy | <= 650 / 120 ps | | 384 / 106 ps at SS, 237 / 56 ps at FF | `make hierarchy-timing` on engine-route-6 |
+| Views against flat timing, each tile port, setup and hold | within 10 ps | | all 5,362 checks within 5.3 ps at SS and 3.1 ps at FF | same |
 | SLVT share per level | <= 25% | 0% | 0% | `make tile-check engine-check` |
-| Static IR drop | 1% tile, 2% top | 0.39% | 1.56% | tile sign-off 1, top sign-off 2 |
+| Static IR drop | 1% tile, 2% top | 0.48% | 1.56%, each tile at 13.17 mW | tile sign-off 2, top sign-off 3 |
 | Utilization | 68% tile, 62% top | 70.0% | 63.5% | same |
 | Tile aspect ratio | about 1.7 | 1.70 (53.1 x 90.2 um core) | | tile-route-3 |
-| Channels between macros | <= 10 um | | 9.976 um | engine-route-5 |
-| Cells (estimate) | 34,000 each | 23,041 | 35,914 (220,110 over all levels) | sign-off runs |
-| Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | tile sign-off 1, top sign-off 2 |
-| Scan chains shifted through the routed netlists | all | 4 chains a tile, 6,896 to 6,920 flops through the row | 3,207, 3,207, 3,206 (clk) and 174 (axil_clk) flops | `make scan-shift` |
+| Channels between macros | <= 10 um | | 9.976 um | engine-route-6 |
+| Cells (estimate) | 34,000 each | 23,041 | 36,094 (220,269 over all levels) | sign-off runs |
+| Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | tile sign-off 2, top sign-off 3 |
+| Scan chains shifted through the routed netlists | all | 4 chains a tile, 6,896 to 6,920 flops through the row | 3,207, 3,207, 3,206 (clk) and 199 (axil_clk) flops | `make scan-shift` |
 | Control outputs known after reset, four states | all | | all 11, RTL and routed netlist | `make reset-four-state` |
 
-Both whole runs passed: the tile with 26 checks (`runs/tile_signoff_1.rst`), the top with 29, levels among them
-(`runs/engine_signoff_2.rst`); their figures are in `runs/signoff.csv`. The top's first whole run failed crossings on
-one stale entry of the configuration, mended before the second. Mutants: the benches catch 30 of 30 and 19 of 20 of the
-control draw at the tile, 29 of 30 and 19 of 20 at the top; the survivors are explained in `runs/mutants_1.rst`. The top's routed figures are in
-`runs/engine_route_2.rst`.
+Both whole runs passed after the start-command fix: the tile with 26 checks and the top with 29, levels among them
+(`runs/engine_signoff_3.rst`). Their figures are in `runs/signoff.csv`. Power is taken over the workload's sustained
+part (13.17 mW a tile, 283.3 mW at the top with the tiles), and the top's IR analysis counts every tile at its own
+run's power. Mutants: the benches catch 30 of 30 and 19 of 20 of the control draw at the tile, 29 of 30 and 19 of 20
+at the top. The survivors are explained in `runs/mutants_1.rst`. The earlier runs are in `runs/tile_signoff_1.rst`,
+`runs/engine_signoff_2.rst` and `runs/engine_route_2.rst`.
 
 ## Layout of the repository
 
@@ -73,7 +75,7 @@ sign-off. Make `build/` a link to scratch space before the first build.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of CI: model tests; sign-off's lock, design, bench, coverage and mutant checks at both levels; the RTL at C = 2 to 5; the unit benches; both levels synthesized, placed and routed at full size; the early sign-off, the flow and floorplan checks and equivalence at both levels; hierarchy timing; scan shift, four-state reset and tile latency on the routed netlists, and the bad inputs of these checks |
-| `make test` | the testbench's twelve runs in the simulator at the package's C |
+| `make test` | the testbench's runs in the simulator at the package's C: sign-off's twelve and the 40-pass stream rate run |
 | `make test-channels` | the RTL at C = 2, 3, 4 and 5 against the model's cases |
 | `make test-units` | the tile, accumulation and engine unit benches in two and four states, and the tile latency |
 | `make handoff` | the tile's GDS, LEF, netlist, SPEF, SDC and Liberty at SS, TT and FF, and the top's GDS, netlist, SPEF and SDC |
@@ -87,9 +89,6 @@ sign-off. Make `build/` a link to scratch space before the first build.
 `signoff run` passes whole on `signoff/wgrad_tile.toml` and then on `signoff/wgrad_engine.toml`, in both modes at SS,
 TT and FF, with nothing on the pending list for either. The list holds the project's own open items:
 
-- flat against views: the 16 checks at SS (4 at FF) on the paths between the top's scan pins and the ends of the tile
-  row read up to 13.8 ps apart, because flat timing and the views count the port budgets from different reference
-  registers; every other tile port is within 1.6 ps;
 - the flow's own check reports the 30 unread AXI4-Lite inputs as unconstrained endpoints; sign-off lists them as unread
   inputs with a reason;
 - the locked cell plan (below).
