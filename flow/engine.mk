@@ -74,9 +74,9 @@ ENGINE_CORNERS_ENV := $(ENGINE_PNR_ENV) \
 	FAST_LIB_FILES="$(subst _SS_,_FF_,$(ASAP7_SS_LIBS)) $(TILE_LIB_FAST) $(ENGINE_SRAM_LIBS)" \
 	EXTRACTION_RULES=$(ASAP7_PLATFORM)/rcx_patterns.rules
 
-# engine_stage: stage, input, script, name of the environment (default ENGINE_PNR_ENV)
+# engine_stage: stage, input, script, name of the environment (default ENGINE_PNR_ENV), files that the script sources
 define engine_stage
-$(ENGINE_BUILD)/$(1).md5: $(2:.odb=.md5) $(3) $(ENGINE_CONFIG) $(ENGINE_SDC) flow/common/load.tcl $(if $(4),flow/common/corners.tcl $(TILE_LIB_FAST)) FORCE
+$(ENGINE_BUILD)/$(1).md5: $(2:.odb=.md5) $(3) $(5) $(ENGINE_CONFIG) $(ENGINE_SDC) flow/common/load.tcl $(if $(4),flow/common/corners.tcl $(TILE_LIB_FAST)) FORCE
 	$$(call engine_stamp,$$($(or $(4),ENGINE_PNR_ENV)) $$(THREADS))
 
 $(ENGINE_BUILD)/$(1).odb: $(ENGINE_BUILD)/$(1).md5 | $(2)
@@ -93,10 +93,10 @@ $(eval $(call engine_stage,pins,$(ENGINE_BUILD)/macros.odb,flow/engine/pins.tcl)
 $(eval $(call engine_stage,grid,$(ENGINE_BUILD)/pins.odb,flow/engine/grid.tcl))
 $(eval $(call engine_stage,scan_swap,$(ENGINE_BUILD)/grid.odb,flow/common/scan_swap.tcl))
 $(eval $(call engine_stage,global_place,$(ENGINE_BUILD)/scan_swap.odb,flow/engine/global_place.tcl))
-$(eval $(call engine_stage,scan_stitch,$(ENGINE_BUILD)/global_place.odb,flow/engine/scan_stitch.tcl))
+$(eval $(call engine_stage,scan_stitch,$(ENGINE_BUILD)/global_place.odb,flow/engine/scan_stitch.tcl,,flow/common/scan_chain.tcl))
 $(eval $(call engine_stage,repair,$(ENGINE_BUILD)/scan_stitch.odb,flow/engine/repair.tcl))
 $(eval $(call engine_stage,place,$(ENGINE_BUILD)/repair.odb,flow/engine/place.tcl))
-$(eval $(call engine_stage,cts,$(ENGINE_BUILD)/place.odb,flow/engine/cts.tcl,ENGINE_CORNERS_ENV))
+$(eval $(call engine_stage,cts,$(ENGINE_BUILD)/place.odb,flow/common/cts.tcl,ENGINE_CORNERS_ENV))
 $(eval $(call engine_stage,groute,$(ENGINE_BUILD)/cts.odb,flow/common/groute.tcl,ENGINE_CORNERS_ENV))
 $(eval $(call engine_stage,route,$(ENGINE_BUILD)/groute.odb,flow/common/route.tcl,ENGINE_CORNERS_ENV))
 $(eval $(call engine_stage,final,$(ENGINE_BUILD)/route.odb,flow/common/finish.tcl,ENGINE_CORNERS_ENV))

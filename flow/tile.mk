@@ -59,9 +59,9 @@ TILE_CORNERS_ENV := $(TILE_PNR_ENV) \
 	FAST_LIB_FILES="$(TILE_FAST_LIBS)" \
 	EXTRACTION_RULES=$(ASAP7_PLATFORM)/rcx_patterns.rules
 
-# tile_stage: stage, input, script, name of the environment (default TILE_PNR_ENV)
+# tile_stage: stage, input, script, name of the environment (default TILE_PNR_ENV), files that the script sources
 define tile_stage
-$(TILE_BUILD)/$(1).md5: $(2) $(3) $(TILE_CONFIG) $(TILE_SDC) flow/common/load.tcl $(if $(4),flow/common/corners.tcl) FORCE
+$(TILE_BUILD)/$(1).md5: $(2) $(3) $(5) $(TILE_CONFIG) $(TILE_SDC) flow/common/load.tcl $(if $(4),flow/common/corners.tcl) FORCE
 	$$(call content_stamp,$$($(or $(4),TILE_PNR_ENV)) $$(THREADS))
 
 $(TILE_BUILD)/$(1).odb: $(TILE_BUILD)/$(1).md5
@@ -76,10 +76,10 @@ $(eval $(call tile_stage,pins,$(TILE_BUILD)/floorplan.odb,flow/tile/pins.tcl))
 $(eval $(call tile_stage,grid,$(TILE_BUILD)/pins.odb,flow/tile/grid.tcl))
 $(eval $(call tile_stage,scan_swap,$(TILE_BUILD)/grid.odb,flow/common/scan_swap.tcl))
 $(eval $(call tile_stage,global_place,$(TILE_BUILD)/scan_swap.odb,flow/tile/global_place.tcl))
-$(eval $(call tile_stage,scan_stitch,$(TILE_BUILD)/global_place.odb,flow/common/scan_stitch.tcl))
+$(eval $(call tile_stage,scan_stitch,$(TILE_BUILD)/global_place.odb,flow/common/scan_stitch.tcl,,flow/common/scan_chain.tcl))
 $(eval $(call tile_stage,repair,$(TILE_BUILD)/scan_stitch.odb,flow/tile/repair.tcl))
 $(eval $(call tile_stage,place,$(TILE_BUILD)/repair.odb,flow/tile/place.tcl))
-$(eval $(call tile_stage,cts,$(TILE_BUILD)/place.odb,flow/tile/cts.tcl,TILE_CORNERS_ENV))
+$(eval $(call tile_stage,cts,$(TILE_BUILD)/place.odb,flow/common/cts.tcl,TILE_CORNERS_ENV))
 $(eval $(call tile_stage,groute,$(TILE_BUILD)/cts.odb,flow/common/groute.tcl,TILE_CORNERS_ENV))
 $(eval $(call tile_stage,route,$(TILE_BUILD)/groute.odb,flow/common/route.tcl,TILE_CORNERS_ENV))
 $(eval $(call tile_stage,final,$(TILE_BUILD)/route.odb,flow/common/finish.tcl,TILE_CORNERS_ENV))

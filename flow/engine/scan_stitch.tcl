@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. common load.tcl]
+source [file join [file dirname [info script]] .. common scan_chain.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -91,35 +92,6 @@ proc serpentine {flops} {
     return [lmap one $keyed {lindex $one 2}]
 }
 
-# CONSTANT DRIVERS
-# The RTL ties the top's scan outputs low through buffers; those cells go before a chain takes the port.
-proc remove_constant_driver {net} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-        return
-    }
-    set inst [$driver getInst]
-    if {![regexp {^(TIE|BUF|HB)} [[$inst getMaster] getName]]} {
-        error "[$net getName] is driven by [$inst getName], which is no constant"
-    }
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend inputs [$iterm getNet]
-        }
-    }
-    odb::dbInst_destroy $inst
-    foreach input $inputs {
-        set loads [llength [$input getITerms]]
-        if {$loads == 0 && [llength [$input getBTerms]] == 0} {
-            odb::dbNet_destroy $input
-        } elseif {$loads == 1 && [$input getFirstOutput] ne "NULL"} {
-            remove_constant_driver $input
-            odb::dbNet_destroy $input
-        }
-    }
-}
-
 # CHAINS
 # The clk flops are cut into west, middle and east thirds of equal count, one chain each.
 set chains {}
@@ -142,33 +114,7 @@ dict for {chain entry} $chains {
     if {$last < [llength $members] - 1} {
         set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
     }
-    set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
-        error "no ports scan_in\[$chain\] and scan_out\[$chain\]"
-    }
-    set net [$scan_in getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "scan_in\[$chain\]"]
-        $scan_in connect $net
-    }
-    foreach inst $members {
-        [$inst findITerm SI] connect $net
-        set net [[$inst findITerm QN] getNet]
-        if {$net eq "NULL"} {
-            set net [odb::dbNet_create $block "[$inst getName]_scan"]
-            [$inst findITerm QN] connect $net
-        }
-    }
-    set port_net [$scan_out getNet]
-    if {$port_net ne "NULL"} {
-        remove_constant_driver $port_net
-        $scan_out disconnect
-        if {[llength [$port_net getITerms]] == 0} {
-            odb::dbNet_destroy $port_net
-        }
-    }
-    $scan_out connect $net
+    connect_scan_chain $block $chain $members
     puts "scan chain $chain on $domain: [llength $members] flops, ending at [[lindex $members end] getName]"
 }
 

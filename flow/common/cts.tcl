@@ -1,7 +1,11 @@
 source [file join [file dirname [info script]] .. common corners.tcl]
 source [file join [file dirname [info script]] .. common load.tcl]
 
+set reports $::env(REPORTS)
+
 # CLOCK TREE
+# At the top, the tiles' clock pins are sinks that the builder balances by the insertion delay of the tile's timing
+# view. The SRAMs' clock pins, whose views give no insertion delay, are balanced with the registers.
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
@@ -21,7 +25,6 @@ detailed_placement
 check_placement -verbose
 
 # REPORTS
-set reports $::env(REPORTS)
 estimate_parasitics -placement
 report_clock_latency -digits 1 > $reports/cts_clock.txt
 report_clock_skew -digits 1 >> $reports/cts_clock.txt
