@@ -158,3 +158,6 @@ Not run or not changed
 - The sign-off bench runs are still the twelve of ``designs/wgrad_engine.json``, its maximum. ``rate`` runs in
   ``make test`` and ``make test-channels`` only, so sign-off's gate-level and mutant runs do not include it.
 - The longer start trials make ``reset_start`` about four times as long in simulation (23 s in the simulator at C = 4).
+- After these runs the clock tree script and the scan-chain connection of both levels moved to ``flow/common``
+  (88d3fc6). Both levels rebuilt from synthesis at four threads in a fresh build folder gave the same scan-stitched and
+  final DEFs, netlists, SPEF, LEF and Liberty views, byte for byte, so the sign-off runs above stand for that commit.
