@@ -1,4 +1,4 @@
-// Input stream: beat order, write register and the write side of both buffers.
+// Input stream: beat order, write queue and the write side of both buffers.
 module input_stream
   import wgrad_pkg::*;
 (
@@ -168,33 +168,51 @@ module input_stream
   logic [7:0]   in_mask;
   logic         in_row_end;
   logic         in_clk;
+  logic [7:0]   beat_mask;
 
-  // WRITE REGISTER
-  logic         hold_valid;
-  logic [255:0] hold_data;
-  logic [7:0]   hold_address;
-  logic [7:0]   hold_mask;
-  logic         hold_row_end;
-  logic         hold_clk;
+  assign beat_mask = halo_beat ? (8'd1 << dy_k[2:0]) : (8'd3 << {dy_beat[1:0], 1'b0});
+
+  // WRITE QUEUE
+  // Output-gradient beats pass from the input register into a queue of two, and the
+  // macros are written from its head and tail only. A beat may wait there through a
+  // row read and a halo read on its macros while the stream keeps one beat a cycle.
+  logic         head_valid;
+  logic [255:0] head_data;
+  logic [7:0]   head_address;
+  logic [7:0]   head_mask;
+  logic         head_clk;
+  logic         tail_valid;
+  logic [255:0] tail_data;
+  logic [7:0]   tail_address;
+  logic [7:0]   tail_mask;
+  logic         tail_clk;
 
   // PORT ARBITRATION
-  // Reads go first. A beat that meets a read, or a waiting beat on its macros, moves
-  // to the write register; beats reach the macros in stream order. Each cycle's
-  // decision is formed a cycle early from the announced reads and registered once for
-  // the write side and once beside each macro, so that no select crosses the floorplan.
-  logic             hold_can;
-  logic             in_direct;
+  // Reads go first. The tail may write while the head waits, since no two beats share a
+  // macro address. Each cycle's decision is formed a cycle early from the announced reads
+  // and registered once for the write side and once beside each macro, so that no select
+  // crosses the floorplan.
+  logic             head_go;
+  logic             tail_go;
+  logic             head_keep;
+  logic             tail_keep;
   logic             in_dy;
-  logic             in_to_hold;
   logic             in_stuck;
+  logic             head_from_tail;
+  logic             head_load;
+  logic             tail_load;
   logic             act_write;
   logic [TILES-1:0] read_select;
-  logic [TILES-1:0] hold_select;
+  logic [TILES-1:0] head_select;
   logic [TILES-1:0] write_select;
 
+  assign head_keep = head_valid & !head_go;
+  assign tail_keep = tail_valid & !tail_go;
   assign in_dy = in_valid & !in_act;
-  assign in_to_hold = in_dy & !in_direct & (!hold_valid | hold_can);
-  assign in_stuck = in_dy & !in_direct & hold_valid & !hold_can;
+  assign in_stuck = in_dy & head_keep & tail_keep;
+  assign head_from_tail = !head_keep & tail_keep;
+  assign head_load = !head_keep & (tail_keep | in_dy);
+  assign tail_load = in_dy & !in_stuck & (head_keep | tail_keep);
 
   always_comb begin
     for (int m = 0; m < TILES; m++) begin
@@ -203,9 +221,9 @@ module input_stream
       if (read_select[m]) begin
         row_addr[m] = {!row_read, read_address};
       end else begin
-        row_addr[m] = hold_select[m] ? hold_address : in_address;
+        row_addr[m] = head_select[m] ? head_address : tail_address;
       end
-      row_wd[m] = hold_select[m] ? hold_data[(m % 2) * 128 +: 128] : in_data[(m % 2) * 128 +: 128];
+      row_wd[m] = head_select[m] ? head_data[(m % 2) * 128 +: 128] : tail_data[(m % 2) * 128 +: 128];
     end
   end
 
@@ -217,24 +235,46 @@ module input_stream
 
   assign act_write_next = accept & pos_act;
   assign act_row_written = act_write & in_row_end;
-  assign row_written = (hold_can & hold_row_end) | (in_direct & in_row_end);
+
+  // A row counts as written once its last beat is taken, so that a pass start does not
+  // wait on the write ports. The pass reads the row's last channel 9(K - 1) + 3 cycles
+  // after its start at the earliest, long after the queue has drained.
+  assign row_written = dy_done;
+
+  // NEXT DECISION
+  // The queue's next state and writes do not depend on accept, which comes late from the
+  // port; only ready does.
+  logic             head_valid_next;
+  logic             tail_valid_next;
+  logic [7:0]       head_mask_next;
+  logic [7:0]       tail_mask_next;
+  logic [7:0]       next_busy_mask;
+  logic             head_go_next;
+  logic             tail_go_next;
+  logic [TILES-1:0] head_write_next;
+  logic [TILES-1:0] tail_write_next;
+  logic             in_valid_next;
+  logic             in_dy_next;
+  logic             in_free_next;
+  logic             tready_next;
+
+  assign head_valid_next = head_keep | tail_keep | in_dy;
+  assign tail_valid_next = (head_keep & tail_keep) | tail_load;
+  assign head_mask_next = head_keep ? head_mask : (tail_keep ? tail_mask : in_mask);
+  assign tail_mask_next = tail_load ? in_mask : tail_mask;
+  assign next_busy_mask = next_row_read ? 8'hFF : (next_halo_read ? (8'd1 << next_halo_macro) : 8'h00);
+  assign head_go_next = head_valid_next & ((head_mask_next & next_busy_mask) == 8'h00);
+  assign tail_go_next = tail_valid_next & ((tail_mask_next & next_busy_mask) == 8'h00)
+                      & (!head_go_next | ((tail_mask_next & head_mask_next) == 8'h00));
+  assign head_write_next = head_go_next ? head_mask_next : 8'h00;
+  assign tail_write_next = tail_go_next ? tail_mask_next : 8'h00;
 
   // READY
-  // The beat in the input register during the next cycle must be able to leave it,
-  // so ready looks at the write register and at the reads of that cycle.
-  logic       in_valid_next;
-  logic       hold_valid_next;
-  logic [7:0] hold_mask_next;
-  logic [7:0] next_busy_mask;
-  logic       in_free_next;
-  logic       tready_next;
-
+  // The beat in the input register during the next cycle must be able to leave it: it
+  // stays only when the queue is full and neither entry writes.
   assign in_valid_next = accept | in_stuck;
-  assign hold_valid_next = in_to_hold | (hold_valid & !hold_can);
-  assign hold_mask_next = in_to_hold ? in_mask : hold_mask;
-  assign next_busy_mask = next_row_read ? 8'hFF : (next_halo_read ? (8'd1 << next_halo_macro) : 8'h00);
-  assign in_free_next = !in_valid_next | (accept & pos_act) | !hold_valid_next
-                      | ((hold_mask_next & next_busy_mask) == 8'h00);
+  assign in_dy_next = (accept & !pos_act) | in_stuck;
+  assign in_free_next = !in_dy_next | !tail_valid_next | head_go_next | tail_go_next;
   assign tready_next = !job_start & stream_on & !(accept & expect_last) & permit_next & in_free_next;
 
   always_ff @(posedge clk) begin
@@ -242,7 +282,8 @@ module input_stream
       stream_on <= 1'b0;
       tready_q <= 1'b0;
       in_valid <= 1'b0;
-      hold_valid <= 1'b0;
+      head_valid <= 1'b0;
+      tail_valid <= 1'b0;
       tlast_error <= 1'b0;
     end else begin
       if (job_start) begin
@@ -252,54 +293,25 @@ module input_stream
       end
       tready_q <= tready_next;
       in_valid <= in_valid_next;
-      hold_valid <= hold_valid_next;
+      head_valid <= head_valid_next;
+      tail_valid <= tail_valid_next;
       tlast_error <= accept & (s_axis_tlast != expect_last);
-    end
-  end
-
-  // NEXT DECISION
-  // accept comes late from the port, so the direct write is formed for both outcomes
-  // and accept picks one just ahead of the registers.
-  logic [7:0]       beat_mask;
-  logic [TILES-1:0] hold_write_next;
-  logic             hold_can_next;
-  logic             beat_direct;
-  logic             stuck_direct;
-  logic             in_direct_next;
-  logic [TILES-1:0] write_in_next;
-
-  assign beat_mask = halo_beat ? (8'd1 << dy_k[2:0]) : (8'd3 << {dy_beat[1:0], 1'b0});
-  assign hold_can_next = hold_valid_next & ((hold_mask_next & next_busy_mask) == 8'h00);
-  assign beat_direct = !pos_act & ((beat_mask & next_busy_mask) == 8'h00)
-                     & (!hold_valid_next | (hold_can_next & ((hold_mask_next & beat_mask) == 8'h00)));
-  assign stuck_direct = in_stuck & ((in_mask & next_busy_mask) == 8'h00)
-                      & (!hold_valid_next | (hold_can_next & ((hold_mask_next & in_mask) == 8'h00)));
-  assign in_direct_next = accept ? beat_direct : stuck_direct;
-  assign hold_write_next = hold_can_next ? hold_mask_next : 8'h00;
-
-  always_comb begin
-    for (int m = 0; m < TILES; m++) begin
-      if (accept) begin
-        write_in_next[m] = beat_direct & beat_mask[m];
-      end else begin
-        write_in_next[m] = stuck_direct & in_mask[m];
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hold_can <= 1'b0;
-      in_direct <= 1'b0;
+      head_go <= 1'b0;
+      tail_go <= 1'b0;
       read_select <= '0;
-      hold_select <= '0;
+      head_select <= '0;
       write_select <= '0;
     end else begin
-      hold_can <= hold_can_next;
-      in_direct <= in_direct_next;
+      head_go <= head_go_next;
+      tail_go <= tail_go_next;
       read_select <= next_busy_mask;
-      hold_select <= hold_write_next;
-      write_select <= hold_write_next | write_in_next;
+      head_select <= head_write_next;
+      write_select <= head_write_next | tail_write_next;
     end
   end
 
@@ -322,25 +334,54 @@ module input_stream
     in_row_end <= pos_act ? act_row_end : dy_row_end;
   end
 
-  clock_gate u_hold_gate (
+  clock_gate u_head_gate (
     .clk       (clk),
-    .enable    (in_to_hold),
+    .enable    (head_load),
     .scan_en   (scan_en),
-    .gated_clk (hold_clk)
+    .gated_clk (head_clk)
   );
 
-  always_ff @(posedge hold_clk) begin
-    hold_data <= in_data;
-    hold_address <= in_address;
-    hold_mask <= in_mask;
-    hold_row_end <= in_row_end;
+  always_ff @(posedge head_clk) begin
+    if (head_from_tail) begin
+      head_data <= tail_data;
+      head_address <= tail_address;
+      head_mask <= tail_mask;
+    end else begin
+      head_data <= in_data;
+      head_address <= in_address;
+      head_mask <= in_mask;
+    end
+  end
+
+  clock_gate u_tail_gate (
+    .clk       (clk),
+    .enable    (tail_load),
+    .scan_en   (scan_en),
+    .gated_clk (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
+    tail_data <= in_data;
+    tail_address <= in_address;
+    tail_mask <= in_mask;
   end
 
   // CHECKS
+  logic [7:0] read_row_address;
+
+  assign read_row_address = {!row_read, read_address};
+
   a_input_register_free: assert property (@(posedge clk) disable iff (!rst_n) !(accept & in_stuck));
+  a_queue_packed: assert property (@(posedge clk) disable iff (!rst_n) !tail_valid | head_valid);
   a_activation_port: assert property (@(posedge clk) disable iff (!rst_n) !(act_write & act_read));
   a_read_select: assert property (@(posedge clk) disable iff (!rst_n)
     read_select == (row_read ? 8'hFF : (halo_read ? 8'(8'd1 << read_address[4:2]) : 8'h00)));
   a_row_port: assert property (@(posedge clk) disable iff (!rst_n) (read_select & write_select) == 8'h00);
+  a_head_before_read: assert property (@(posedge clk) disable iff (!rst_n)
+    !(head_valid & ((head_mask & read_select) != 8'h00) & (head_address == read_row_address)));
+  a_tail_before_read: assert property (@(posedge clk) disable iff (!rst_n)
+    !(tail_valid & ((tail_mask & read_select) != 8'h00) & (tail_address == read_row_address)));
+  a_input_before_read: assert property (@(posedge clk) disable iff (!rst_n)
+    !(in_dy & ((in_mask & read_select) != 8'h00) & (in_address == read_row_address)));
 
 endmodule

@@ -179,8 +179,8 @@ module sequencer
     end
   end
 
-  // Rows count as arrived a cycle after their last write, which keeps the buffers'
-  // port arbitration out of the credit adders.
+  // Rows count as arrived a cycle after their last beat is taken, which keeps the stream
+  // port out of the credit adders.
   always_ff @(posedge clk) begin
     if (!rst_n | job_start) begin
       row_arrived <= 1'b0;
