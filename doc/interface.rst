@@ -54,6 +54,27 @@ Both streams follow the AXI4-Stream handshake: a beat is transferred in a cycle 
 engine never withdraws ``m_axis_tvalid`` or changes the beat before it is taken, and its ``s_axis_tready`` does not depend
 on ``s_axis_tvalid``.
 
+Input stream rate
+-----------------
+
+A pass takes 9K cycles and uses 4C activation beats and 5K output-gradient beats, so passes follow each other without
+idle cycles only if the source sustains (5K + 4C) / 9K beats a cycle. The need is highest at the smallest K:
+
+=====  =====  =====  =====  =====
+K      C = 2  C = 3  C = 4  C = 5
+=====  =====  =====  =====  =====
+8      0.667  0.722  0.778  0.833
+11     0.636  0.677  0.717  0.758
+16     0.611  0.639  0.667  0.694
+22     0.596  0.616  0.636  0.657
+=====  =====  =====  =====  =====
+
+The engine takes output-gradient rows at most one pass ahead of their first use, so the rate must hold over every
+stretch of 9K cycles from the first beat of a job on, not only on average. The bench's ``rate`` runs (K = 8, 40 passes
+over two strips) see no idle cycle at C = 2 to 5 with the source idle one cycle in N, for N = 8 to 16, and with 5% random
+gaps. A slower source stretches the passes: results stay exact, ACTIVE exceeds TAPS and the MAC rate falls with the
+source's rate.
+
 Tile ports
 ----------
 
@@ -139,7 +160,7 @@ START written as 0                                     OKAY, no effect
 write and read pending in the same cycle               the write is served first, so a read of the same register returns the new value
 write of STATUS bits that are 0 or read-only           no effect, OKAY
 DONE set in the cycle of a write of 1 to DONE          DONE stays set (the new event wins)
-stream write and row read on one buffer macro          the read goes first, the beat waits in the write register or in the stream
+stream write and row read on one buffer macro          the read goes first, the beat waits in the write queue or in the stream
 stream write and shadow-load read on the activations   the write goes first, the shadow load waits
 s_axis beat while no job runs                          not accepted (tready 0)
 beats beyond the job's count                           not accepted until the next job starts

@@ -22,17 +22,40 @@ def source_list(rtl: Path) -> list[Path]:
     return files
 
 
-def copy_rtl(channels: int, work: Path) -> Path:
+def copy_rtl(channels: int | None, work: Path, patch: Path | None = None) -> Path:
     rtl = work / "rtl"
     if rtl.exists():
         shutil.rmtree(rtl)
     shutil.copytree(ROOT / "rtl", rtl)
-    package = rtl / "wgrad_pkg.sv"
-    text, count = CHANNELS_LINE.subn(rf"\g<1>{channels}", package.read_text())
-    if count != 1:
-        raise SystemExit(f"{package}: expected one CHANNELS constant, found {count}")
-    package.write_text(text)
+    if channels is not None:
+        package = rtl / "wgrad_pkg.sv"
+        text, count = CHANNELS_LINE.subn(rf"\g<1>{channels}", package.read_text())
+        if count != 1:
+            raise SystemExit(f"{package}: expected one CHANNELS constant, found {count}")
+        package.write_text(text)
+    if patch is not None:
+        command = ["patch", "-p1", "--forward", "--batch", "--no-backup-if-mismatch", "-d", str(work), "-i",
+                   str(patch.resolve())]
+        result = subprocess.run(command, capture_output=True, text=True)
+        if result.returncode != 0:
+            raise SystemExit(f"{patch}: does not apply to the RTL\n{result.stdout}{result.stderr}")
     return rtl
+
+
+def read_bad_case(path: Path) -> tuple[list[str], list[str]]:
+    """Returns the runs and the expected failure messages named in the lines above the patch."""
+    runs = []
+    expected = []
+    for line in path.read_text().splitlines():
+        if line.startswith(("--- ", "diff ")):
+            break
+        if line.startswith("Run: "):
+            runs.append(line[len("Run: "):].strip())
+        elif line.startswith("Expect: "):
+            expected.append(line[len("Expect: "):].strip())
+    if not runs or not expected:
+        raise SystemExit(f"{path}: needs a 'Run:' and an 'Expect:' line above the patch")
+    return runs, expected
 
 
 def build(rtl: Path, work: Path, compiler: list[str], flags: list[str], threads: int) -> Path | None:
@@ -65,7 +88,19 @@ def judge(returncode: int, lines: list[str]) -> str:
     return ""
 
 
-def run(executable: Path, label: str, entry: str, work: Path, period_ns: str, seed: int) -> bool:
+def judge_bad(verdict: str, lines: list[str], expected: list[str]) -> str:
+    """A bad case passes when the bench failed with every expected message."""
+    if not verdict:
+        return "the bench passed, expected it to fail"
+    failures = [line for line in lines if line.startswith("BENCH FAIL")]
+    missing = [text for text in expected if not any(text in line for line in failures)]
+    if missing:
+        return f"failed ({verdict}), but without: {'; '.join(missing)}"
+    return ""
+
+
+def run(executable: Path, label: str, entry: str, work: Path, period_ns: str, seed: int,
+        expected: list[str] | None = None) -> bool:
     plusargs = ["+" + item for item in entry.split(",")]
     name = re.sub(r"[^A-Za-z0-9.-]+", "_", entry)
     log = work / f"{name}.log"
@@ -76,14 +111,21 @@ def run(executable: Path, label: str, entry: str, work: Path, period_ns: str, se
         result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=RUN_SECONDS)
         output = result.stdout + result.stderr
         verdict = judge(result.returncode, output.splitlines())
+        if expected is not None:
+            verdict = judge_bad(verdict, output.splitlines(), expected)
     except subprocess.TimeoutExpired as timeout:
         output = timeout.stdout or ""
         if isinstance(output, bytes):
             output = output.decode(errors="replace")
         verdict = f"timed out after {RUN_SECONDS} s"
+        if expected is not None:
+            verdict = f"timed out after {RUN_SECONDS} s, expected a failure with its messages"
     seconds = time.monotonic() - start
     log.write_text(output)
-    status = "PASS" if not verdict else "FAIL"
+    if expected is None:
+        status = "PASS" if not verdict else "FAIL"
+    else:
+        status = "CAUGHT" if not verdict else "MISSED"
     print(f"{status}  {label:8} {' '.join(plusargs):28} {seconds:6.2f} s  {verdict}")
     return not verdict
 
@@ -92,8 +134,11 @@ def main() -> int:
     parser = argparse.ArgumentParser(description="Builds the engine bench and runs it at one or more values of C.")
     parser.add_argument("--channels", nargs="*", type=int, default=[],
                         help="values of CHANNELS to build from a copy of the RTL; none builds the RTL as it is")
-    parser.add_argument("--runs", nargs="+", required=True,
+    parser.add_argument("--runs", nargs="+", default=[],
                         help="plusargs entries of the bench, with commas between the plusargs of one entry")
+    parser.add_argument("--bad", nargs="+", type=Path, default=[],
+                        help="patches that each mutate a copy of the RTL, with the runs that must fail and the "
+                             "messages they must fail with in 'Run:' and 'Expect:' lines above the patch")
     parser.add_argument("--compiler", required=True, help="command that builds the bench, with Verilator's options")
     parser.add_argument("--flags", required=True, help="Verilator options of the build")
     parser.add_argument("--build", default="build", help="build folder")
@@ -101,30 +146,38 @@ def main() -> int:
     parser.add_argument("--period-ns", default="0.9")
     parser.add_argument("--seed", type=int, default=1)
     options = parser.parse_args()
+    if bool(options.runs) == bool(options.bad):
+        parser.error("give either --runs or --bad")
+    if options.bad and options.channels:
+        parser.error("--bad builds the RTL at the package's C")
+
+    # Each variant: label, work folder, RTL, runs, expected messages
+    variants = []
+    for patch in options.bad:
+        runs, expected = read_bad_case(patch)
+        work = ROOT / options.build / "bench_bad" / patch.stem
+        variants.append((patch.stem, work, lambda work=work, patch=patch: copy_rtl(None, work, patch), runs, expected))
+    for channels in options.channels:
+        work = ROOT / options.build / "channels" / f"c{channels}"
+        variants.append((f"C={channels}", work, lambda work=work, channels=channels: copy_rtl(channels, work),
+                         options.runs, None))
+    if not variants:
+        variants.append(("package", ROOT / options.build / "bench", lambda: ROOT / "rtl", options.runs, None))
 
     flags = options.flags.split()
     passed = 0
     failed = 0
-    variants = options.channels or [None]
-    for channels in variants:
-        if channels is None:
-            work = ROOT / options.build / "bench"
-            work.mkdir(parents=True, exist_ok=True)
-            rtl = ROOT / "rtl"
-            label = "package"
-        else:
-            work = ROOT / options.build / "channels" / f"c{channels}"
-            work.mkdir(parents=True, exist_ok=True)
-            rtl = copy_rtl(channels, work)
-            label = f"C={channels}"
+    for label, work, make_rtl, runs, expected in variants:
+        work.mkdir(parents=True, exist_ok=True)
+        rtl = make_rtl()
         executable = build(rtl, work, options.compiler.split(), flags, options.threads)
         if executable is None:
-            for entry in options.runs:
+            for entry in runs:
                 print(f"FAIL  {label:8} {entry:28} the build failed, see {work / 'build.log'}")
-            failed += len(options.runs)
+            failed += len(runs)
             continue
-        for entry in options.runs:
-            if run(executable, label, entry, work, options.period_ns, options.seed):
+        for entry in runs:
+            if run(executable, label, entry, work, options.period_ns, options.seed, expected):
                 passed += 1
             else:
                 failed += 1
