@@ -106,6 +106,10 @@ set_input_delay {*}$outside -min 0 -add_delay $test_controls
 if {$sdc_mode eq "flow"} {
     set_false_path -from [get_clocks clk] -through $test_controls -to [get_clocks axil_clk]
     set_false_path -from [get_clocks axil_clk] -through $test_controls -to [get_clocks clk]
+    # test_mode reaches outputs only through the reset gating of the ready, valid and response outputs. Both sign-off
+    # modes hold it by case analysis above, so no mode has such a path; timed in the flow, its input and output
+    # budgets together leave 225 ps and its hold repair padded it past that (s_axis_tready, -25.8 ps at C = 5).
+    set_false_path -from [get_ports test_mode] -to [all_outputs]
 }
 
 # RESETS

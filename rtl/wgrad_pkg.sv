@@ -1,7 +1,7 @@
 // Sizes shared by the tile and the top of the weight-gradient engine.
 package wgrad_pkg;
 
-  localparam int CHANNELS = 4;          // input channels per lane, 2 to 5
+  localparam int CHANNELS = 5;          // input channels per lane, 2 to 5
   localparam int TILES = 8;
   localparam int LANES = 8;             // lanes per tile
   localparam int TILE_LATENCY = 6;      // op_ctrl sampled to ps_valid, in cycles

@@ -41,8 +41,29 @@ foreach mterm [$tile getMTerms] {
         }
     }
 }
+# CORE HEIGHT
+# The core is as wide as the tile row. Its height gives the target utilization to the synthesized cells, grown by
+# the share that scan, the clock tree and repair add, together with the tiles and the SRAMs.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
 set row_height [$site getHeight]
-set rows $core_rows
+set core_target [expr {($cell_area * (1 + $cell_growth / 100.0) + $macro_area) / ($core_utilization / 100.0)}]
+set rows [expr {int(ceil($core_target * $dbu * $dbu / $row_width / $row_height))}]
+if {$rows % 2} {
+    incr rows
+}
+puts [format "cells %.1f um2, macros %.1f um2, core %.3f um wide, %d rows for %.1f um2" $cell_area $macro_area \
+    [expr {$row_width / double($dbu)}] $rows $core_target]
+set target_rows $rows
 foreach layer $pin_layers {
     if {[$layer getDirection] eq "HORIZONTAL"} {
         set pitch [$layer getPitchY]
@@ -50,8 +71,8 @@ foreach layer $pin_layers {
         set rows [expr {$step * int(ceil($rows / double($step)))}]
     }
 }
-if {$rows != $core_rows} {
-    puts "core of $rows rows in place of $core_rows, a whole number of pin track pitches high"
+if {$rows != $target_rows} {
+    puts "core of $rows rows in place of $target_rows, a whole number of pin track pitches high"
 }
 initialize_floorplan -site $site_name -rows $rows -sites [expr {$row_width / $site_width}] -core_space $core_margin
 

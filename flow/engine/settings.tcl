@@ -1,13 +1,19 @@
 # FLOORPLAN
-# The core is as wide as the tile row and at least 852 rows (230.04 um) high; the floorplan rounds the rows up to
-# a whole number of M4 track pitches.
+# The core is as wide as the tile row, and high enough for 62% utilization once the synthesized cells have grown
+# by the share for scan, clock tree, hold and repair buffers (74% on the routed top at C = 4, engine-route-6). The
+# floorplan rounds the rows up to a whole number of M4 track pitches.
 set site_name asap7sc7p5t
-set core_rows 852
+set core_utilization 62
+set cell_growth 74
 set core_margin 1.08
 
 # ROUTING
+# At C = 5 the band under the activation macros and gradient banks carries the buses of the west macro group to the
+# center. Global routing counted M2 free under its rails, left no overflow, and detailed routing stopped with 725
+# violations there, on M2 and M4 (engine-route-7).
 set min_routing_layer M2
 set max_routing_layer M7
+set routing_adjustments {M2 0.35 M3 0.1 M4 0.25 M5 0.1 M6 0.15}
 
 # TILE ROW
 set tile_master wgrad_tile
@@ -46,6 +52,19 @@ set scan_strip_height 10.8
 # PLACEMENT
 set place_density 0.60
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
+# SPARES
+# A cluster holds the given count of each kind, and one tie cell. The kit has no two-input mux, so an AO22 with
+# a spare inverter on its select stands in for one.
+# Grid cells over the tiles, macros and channels hold no row, so only 66 of the 200 get a cluster.
+set spare_prefix spare_
+set spare_rows 10
+set spare_columns 20
+set spare_kinds {inv nand nor ao flop}
+set spare_masters {INVx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AO22x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R}
+set spare_counts {2 2 2 1 1}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_clock_net clk
 
 # CLOCK TREE
 set clock_wire_layer M5

@@ -1,13 +1,14 @@
 # FLOORPLAN
 # The synthesized cells fill 68% of the core once they have grown by the share for scan, clock tree and repair.
 set core_utilization 68
-set cell_growth 15
+set cell_growth 18
 set aspect_ratio 1.7
 set core_margin 1.08
 
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M6
+set routing_adjustments {}
 
 # PINS
 # Each east port has its west twin at the same place in the list, at the same height.
@@ -25,6 +26,18 @@ set supply_pin_layer M6
 set scan_enable_port scan_en
 set scan_chains 4
 
+# SPARES
+# A cluster holds the given count of each kind, and one tie cell. The kit has no two-input mux, so an AO22 with
+# a spare inverter on its select stands in for one.
+set spare_prefix spare_
+set spare_rows 8
+set spare_columns 4
+set spare_kinds {inv nand nor ao flop}
+set spare_masters {INVx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AO22x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R}
+set spare_counts {2 2 2 1 1}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_clock_net clk
+
 # CLOCK TREE
 # The tree is estimated on M5, which carries its trunks, and built of strong buffers so that it stays short.
 set clock_wire_layer M5
@@ -34,8 +47,9 @@ set clock_max_skew 40
 set clock_max_slew 60
 
 # TIMING REPAIR
-# Hold is repaired past zero because the tile reads a few picoseconds worse in flat timing of the top than alone.
-set hold_margin 10
+# Hold is repaired 20 ps past zero: the tile reads a few picoseconds worse in flat timing of the top than alone, and
+# sign-off read the input hold at FF 15 ps below the flow's own report at C = 5 (op_data to capture_data).
+set hold_margin 20
 set setup_margin 5
 
 # FILL
