@@ -3,7 +3,7 @@ include tools/equiv.mk
 CHECKS := $(BUILD)/ci_checks
 PENDING := signoff/pending
 
-.PHONY: tile-report engine-report tile-check engine-check tile-equiv engine-equiv
+.PHONY: tile-report engine-report tile-check engine-check tile-equiv engine-equiv checks-bad
 
 # LATEST DATABASE
 # A level is checked on its routed database once the flow has reached it, and on its placement before. The choice
@@ -50,10 +50,43 @@ tile-check: tile-report
 engine-check: engine-report
 	@status=0; \
 	python3 scripts/check_flow.py --design $(ENGINE_TOP) --reports $(ENGINE_CHECKS)/report --pending $(PENDING) \
-		|| status=1; \
+		--config signoff/wgrad_engine.toml || status=1; \
 	python3 scripts/check_floorplan.py --level engine --def $(ENGINE_BUILD)/$(ENGINE_CHECK_STAGE).def \
 		--config $(ENGINE_CONFIG) --limits signoff/wgrad_engine.limits.toml --signal-layers M1 M7 \
 		--utilization 62 --lef $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(ENGINE_SRAM_LEFS) $(TILE_LEF) || status=1; \
+	exit $$status
+
+# BAD INPUTS
+# The flow check must refuse an unconstrained endpoint that the sign-off configuration does not list as unread, and
+# the floorplan check an outline 2.5% taller than the placed one, which is 1.7 points below the tile's target.
+FLOW_CASES := tests/cases/flow
+
+checks-bad: $(TILE_BUILD)/place.odb
+	@mkdir -p $(CHECKS)/bad
+	@status=0; \
+	for case in $(FLOW_CASES)/*/; do \
+		name=$$(basename $$case); \
+		python3 scripts/check_flow.py --design $(ENGINE_TOP) --reports $$case --pending /dev/null \
+			--config signoff/wgrad_engine.toml > $(CHECKS)/bad/flow_$$name.log 2>&1; \
+		code=$$?; \
+		if [ $${name%%_*} = good ]; then \
+			if [ $$code -eq 0 ]; then echo "pass $$name: accepted"; else echo "FAIL $$name: refused (exit $$code)"; status=1; fi; \
+		elif [ $$code -eq 1 ] && grep -qF -f $$case/expected.txt $(CHECKS)/bad/flow_$$name.log; then \
+			echo "pass $$name: refused with '$$(cat $$case/expected.txt)'"; \
+		else \
+			echo "FAIL $$name: exit $$code without '$$(cat $$case/expected.txt)'"; status=1; \
+		fi; \
+	done; \
+	python3 tests/cases/floorplan/widen_outline.py --grow 0.025 $(TILE_BUILD)/place.def $(CHECKS)/bad/tall_outline.def; \
+	python3 scripts/check_floorplan.py --level tile --def $(CHECKS)/bad/tall_outline.def --config $(TILE_CONFIG) \
+		--limits signoff/wgrad_tile.limits.toml --signal-layers M1 M6 --lef $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) \
+		> $(CHECKS)/bad/tall_outline.log 2>&1; \
+	code=$$?; \
+	if [ $$code -eq 1 ] && grep -q '^FAIL utilization' $(CHECKS)/bad/tall_outline.log; then \
+		echo "pass tall_outline: refused with '$$(grep '^FAIL utilization' $(CHECKS)/bad/tall_outline.log)'"; \
+	else \
+		echo "FAIL tall_outline: exit $$code without a utilization failure"; status=1; \
+	fi; \
 	exit $$status
 
 # EQUIVALENCE

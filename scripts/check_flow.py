@@ -3,6 +3,7 @@ import argparse
 import fnmatch
 import re
 import sys
+import tomllib
 from dataclasses import dataclass, field
 from pathlib import Path
 
@@ -88,6 +89,44 @@ def pending_row(rows, design, item):
     return None
 
 
+# UNREAD INPUTS
+# The sign-off configuration lists the inputs that the design does not read, each entry with its reason. Their input
+# delays end at no register, so the setup check reports them as unconstrained endpoints; an endpoint passes only if
+# it is one of them, a bus name covering each of its bits.
+
+
+@dataclass
+class UnreadInput:
+    name: str
+    reason: str
+
+
+def read_unread_inputs(path):
+    if path is None:
+        return []
+    try:
+        config = tomllib.loads(Path(path).read_text())
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise ReadError(f"cannot read {path}: {error}") from error
+    inputs = []
+    for entry in config.get("allow", []):
+        if entry.get("what") != "unread_input":
+            continue
+        if not str(entry.get("reason", "")).strip():
+            raise ReadError(f"{path}: an unread_input entry gives no reason")
+        inputs.extend(UnreadInput(name, entry["reason"]) for name in entry.get("names", []))
+    if not inputs:
+        raise ReadError(f"{path} lists no unread inputs")
+    return inputs
+
+
+def unread_input(endpoint, inputs):
+    for entry in inputs:
+        if endpoint == entry.name or (endpoint.startswith(entry.name + "[") and "[" not in entry.name):
+            return entry
+    return None
+
+
 # CONSTRAINTS
 
 
@@ -120,7 +159,7 @@ SETUP_KINDS = [
 ]
 
 
-def check_setup(reports):
+def check_setup(reports, inputs):
     # The setup check warns with a count for each kind of gap and lists the objects behind it, indented.
     items = [item for item, _ in SETUP_KINDS] + ["constraints"]
     counts = {item: [] for item in items}
@@ -139,7 +178,20 @@ def check_setup(reports):
         else:
             counts["constraints"].append(f"unread line of the setup check: {line.strip()}")
             kind = None
-    return [Result(item, "; ".join(counts[item]) or "none", names[item] or counts[item]) for item in items]
+    results = []
+    for item in items:
+        failures = names[item] or counts[item]
+        detail = "; ".join(counts[item]) or "none"
+        if item == "unconstrained" and names[item]:
+            unread = [name for name in names[item] if unread_input(name, inputs)]
+            failures = [name for name in names[item] if name not in unread]
+            if len(names[item]) != sum(int(count.split()[0]) for count in counts[item]):
+                failures.append(f"the setup check counts {detail} and lists {len(names[item])}")
+            detail = f"{len(unread)} unread inputs listed by the sign-off configuration"
+            if failures:
+                detail += f", {len(failures)} other endpoints"
+        results.append(Result(item, detail, failures))
+    return results
 
 
 # TIMING
@@ -279,14 +331,15 @@ def main():
     parser.add_argument("--design", required=True, help="the level's name, as the pending list keys it")
     parser.add_argument("--reports", required=True, help="folder of the report stage")
     parser.add_argument("--pending", required=True, help="the pending list; a missing file lists nothing")
+    parser.add_argument("--config", help="the level's sign-off configuration, whose unread inputs may stay unconstrained")
     args = parser.parse_args()
 
     reports = Path(args.reports)
     try:
         rows = read_pending(args.pending, "flow")
-        results = []
-        for check in (check_sdc, check_setup, check_timing, check_placement, check_macros, check_supply,
-                      check_routing):
+        inputs = read_unread_inputs(args.config)
+        results = check_setup(reports, inputs)
+        for check in (check_sdc, check_timing, check_placement, check_macros, check_supply, check_routing):
             results.extend(check(reports))
     except ReadError as error:
         print(f"ERROR: {error}")
