@@ -53,21 +53,20 @@ Routed pictures
 The routed pictures are OpenROAD's view of the routed DEF with the power and ground nets and the tracks hidden
 (``flow/common/picture.tcl``, which ``flow/engine/picture.tcl`` sources for the top's placement report). OpenROAD blends
 its layer colours into some hundred thousand shades, so ``picture.py palette`` writes the picture again with 64
-colours. In the run below this took the routed tile from 2.18 MB to 0.39 MB and the routed top from 1.16 MB to 0.19 MB,
+colours. On the layouts at C = 4 this took the routed tile from 2.18 MB to 0.39 MB and the routed top from 1.16 MB to 0.19 MB,
 with no change that we could see.
 
 Current pictures
 ----------------
 
-The committed pictures come from the layouts at C = 4 of commit 88d3fc6, rebuilt from synthesis at four threads. The
-run record of sign-off 3 (section "Not run or not changed") found their final DEFs equal to those of engine-route-6 and
-tile-route-3. ``make pictures`` took 43 s for all four at four threads.
+The committed pictures come from the layouts at C = 5 that sign-off passed: tile-route-4 and engine-route-9 (see
+``runs/engine_signoff_4.rst``). ``make pictures`` took 53 s for all four at four threads.
 
 ========================  ============  =======
 Picture                   Pixels        Size
 ========================  ============  =======
-``engine_placement.png``  1600 x 999    90 kB
-``engine_layout.png``     1597 x 873    193 kB
-``tile_placement.png``    795 x 1400    80 kB
-``tile_layout.png``       790 x 1258    390 kB
+``engine_placement.png``  1600 x 976    86 kB
+``engine_layout.png``     1594 x 849    209 kB
+``tile_placement.png``    793 x 1400    92 kB
+``tile_layout.png``       787 x 1259    402 kB
 ========================  ============  =======
