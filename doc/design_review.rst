@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work started, by reviewers who had no part in it and who
 received only the requirements and the plan. Each finding below was worked through as a concrete case, and the plan was
 changed as the fix column says. Findings R9 to R13 were found while the specification and the model were written, and were reviewed the
-same way. Findings R14 to R17 come from a second reading of the plan against the requirements after the first full pass. The last column names the test or run that covers each finding. Where it is not yet run, the row says so.
+same way. Findings R14 to R17 come from a second reading of the plan against the requirements after the first full pass.
+Findings F1 to F6 come from a reading of the signed-off engine at C = 4 (README, run records, constraints, floorplan
+scripts, pending list and pictures). The last column names the test or run that covers each finding. Where it is not yet run, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +153,52 @@ same way. Findings R14 to R17 come from a second reading of the plan against the
      - bench run ``reset_start``: every cycle of the start handshake with each reset, also 0.02 clk periods after a clk
        edge on a case whose settings differ from the reset values. The assertion fired there on the design before the
        fix and holds after it (``runs/engine_signoff_3.rst``).
+   * - F1
+     - The engine held 220,269 cells over all levels at C = 4, 29% under the requirements' 310,000. Synthesis 1 chose C by
+       summing one distance per level, so one tile weighed as much as the top, although the engine holds eight.
+     - high
+     - C = 5, the largest value the requirements accept. The specification's planned size takes the counts measured at
+       C = 5, and both outlines are sized again from the cell area at 68% and 62%. Nothing is padded or cut.
+     - ``runs/synthesis_2.rst`` (273,792 synthesized cells over all levels); the whole sign-off runs of both levels at
+       C = 5 (``runs/engine_signoff_4.rst``) with the routed counts.
+   * - F2
+     - K = 8, C = 5 needs 60 beats in 72 cycles (0.83 a cycle). The rate run failed with the source idle one cycle in 10
+       (0.90 offered) and passed at one in 8. A halo read held the one write register, so the beat behind it stalled
+       the stream, and a row counted as received only once written, so a late last beat started the next pass late.
+     - medium
+     - A two-entry write queue takes output-gradient beats from the input register and writes around blocked macros, and
+       a row counts as received when its last beat is taken. The interface gives the sustained rate, (5K + 4C) / 9K.
+     - bench runs ``rate`` with the source idle one cycle in N for N = 8 to 16, each at every phase of the pattern, and
+       with 5% random gaps, at C = 2 to 5 (``make test``, ``make test-channels``); ACTIVE equals TAPS in all.
+   * - F3
+     - Three mutants survive as known weaknesses: the core reset synchronizer's first stage stuck at 1, tile 4's product
+       valid stuck at 1 and the output-gradient clock gate held open. A fourth appeared at C = 5: the low-word load of
+       an accumulator channel taken for the unpaired last entry.
+     - medium
+     - None of the four changes the engine's ports. The bench gained internal probes: the release edge of each reset
+       synchronizer, every tile's ps_valid against tile 0's, the gated clock pulses against load and shift, and the
+       low-word loads against the paired entries. The design and the draw are unchanged.
+     - ``make bench-bad`` applies each mutant and sees its probe fail (``runs/mutants_2.rst``). Sign-off's mutant runs
+       build the bench without probes, so they still count these survivors, within the bars.
+   * - F4
+     - The committed picture of the top is the routed layout, whose wires hide the macros, the tile row and the units.
+     - low
+     - ``make pictures`` draws both levels' placements, the top's cells coloured by unit and the tile's by channel,
+       beside the routed views, from the signed-off layouts.
+     - ``doc/images/`` and its README, shown in the README.
+   * - F5
+     - The 30 unread AXI4-Lite inputs are listed with a reason in the sign-off configuration, and the flow check reported
+       them again as unconstrained under a pending row.
+     - low
+     - The flow check passes an unconstrained endpoint only if the sign-off configuration lists it as an unread input.
+       The pending row is gone.
+     - ``make checks-bad`` (case ``read_input_unconstrained`` refused, ``good_unread_inputs`` accepted); the flow check
+       of both routed levels in CI.
+   * - F6
+     - No level has spare cells, so a functional fix after tape-out would need new base layers.
+     - medium
+     - A placement stage puts clusters of spare gates and a scan flop (inverters, NAND2, NOR2, AO22, SDFH) on a grid over
+       each level's free rows, about 1% of its cells, inputs tied low, named ``spare_*`` and off the scan chains.
+     - ``runs/spares_1.rst``; the floorplan check and the scan shift count them apart from the chains; the whole
+       sign-off runs at C = 5 include them.
+

@@ -18,15 +18,16 @@ Ports and registers are specified in :doc:`interface`. The review findings of th
 Sizing parameter
 ----------------
 
-C is the package constant ``CHANNELS`` in ``rtl/wgrad_pkg.sv``. It is planned at 4 and the RTL accepts 2 to 5. It is a
-package constant, not a module parameter, because the hardened tile is instantiated with no parameter override. The
-number of output channels K is a run-time value from 8 to 22.
+C is the package constant ``CHANNELS`` in ``rtl/wgrad_pkg.sv``. The requirements plan it at 4 and accept 2 to 5, and the
+RTL accepts the same range. This design builds C = 5, the value whose size comes nearest the requirements' 310,000
+placed cells (see Size). It is a package constant, not a module parameter, because the hardened tile is instantiated
+with no parameter override. The number of output channels K is a run-time value from 8 to 22.
 
 ========================  =========================================================================
 Quantity                  Value
 ========================  =========================================================================
 lanes                     64 (8 tiles of 8 lanes), lane p = 8j + l is lane l of tile j, tile 0 at the west end
-products per cycle        64·C (256 at C = 4)
+products per cycle        64·C (320 at C = 5)
 cycles per pass           9K
 gradient entries          9·K·C per job, at most 990 (K = 22, C = 5)
 tile latency              6 cycles from operand pins to partial-sum pins, equal in every instance
@@ -132,8 +133,16 @@ go to address 128 + 4k + (q mod 4) of macro (k mod 8), bits [31:0], with v[64] i
 the 128 lower addresses.
 
 A row load reads all eight macros at one address, at most once every three cycles. A halo read uses one macro in a cycle
-with no row load. Stream writes use the remaining cycles, two macros a beat (one for a halo beat). A write register holds
-one beat that meets a read in its cycle, so that the stream can run at one beat a cycle.
+with no row load. Stream writes use the remaining cycles, two macros a beat (one for a halo beat). Each output-gradient
+beat passes from the input register into a write queue of two beats, and the macros are written from the queue alone.
+An entry writes in any cycle in which its macros are free, the older one first when both want the same macro, so a beat
+can wait through a row load and the halo read after it while the stream goes on at one beat a cycle. The stream stops
+only when both entries and the input register are held.
+
+A row counts as received when its last beat is taken from the stream, not when the queue has written it. The next pass
+reads that row's last channel 9(K - 1) + 3 cycles after its start at the earliest, and the queue drains within a few
+cycles, so the pass need not wait for the write ports. An assertion of the input stream checks that no read meets a queued
+beat of its own address.
 
 Three slots of a channel are read in a pass and the fourth takes the next row in stream order, which near a strip boundary
 is the next strip's row 0 or 1 (R4). Row q may be written once q < 4 or once passes 0 to q - 3 have all been issued, because
@@ -305,7 +314,7 @@ Top
 ~~~
 
 The tile row abuts along the south edge, tile 0 at the west. Above it a band carries the operand and partial-sum buses
-(8 x 298 bits at C = 4) from the center to each tile's north pins. The feeders, reduction, FP32 add, banks and sequencer sit
+(8 x 338 bits at C = 5) from the center to each tile's north pins. The feeders, reduction, FP32 add, banks and sequencer sit
 over the center. The eight output-gradient macros stand in two groups of four on either side of the center with their pins
 facing it (R0 on the east, MY on the west). The four activation macros and four banks stand beside the logic that reads
 them. Channels between macros are at most 10 um. Streams and AXI4-Lite pins are on the north edge over the center. Signals
@@ -333,12 +342,13 @@ Shift and scan ports between tiles. These run from a flop of one tile to a flop 
 and ``scan_in`` needing 200 ps of setup and 20 ps of hold at the pin. Between abutted tiles the adjacent clock pins differ by
 at most 20 ps, so hold holds with 40 - 20 - 20 = 0 ps or more at FF, and setup holds with 900 - 250 - 200 - 27 - 20 > 0.
 
-Tile area. At about 0.11 um2 a cell and 15% for scan, clock tree and repair, 34,000 cells need about 6,300 um2 at 68%,
-so the tile core is about 61 x 104 um. The outline is fixed from the measured cell area.
+Tile area. The tile's floorplan sizes the core from the synthesized cell area, grown by 18% for scan, clock tree and
+repair, at 68% and 1.7 times as tall as wide. At C = 5, 3,524 um2 of cells give a core of 60.0 x 102.1 um.
 
-Top area. Top utilization counts standard cells, taps and macros (SRAMs and tiles) over the core. At 62% with about
-4,300 um2 of cells, 15,169 um2 of SRAM (4 x 702 + 8 x 1,404 + 4 x 281 um2) and eight tiles of about 6,500 um2 the core is about
-115,000 um2, about 500 x 230 um.
+Top area. Top utilization counts standard cells, taps and macros (SRAMs and tiles) over the core. The core is as
+wide as the tile row, and the floorplan sizes its height for 62% from the synthesized cells grown by 74% (the growth
+measured at C = 4), 15,169 um2 of SRAM (4 x 702 + 8 x 1,404 + 4 x 281 um2) and the eight tiles. At C = 5 this gives
+6,065 um2 of cells, 67,035 um2 of macros and a core of 497.7 x 252.7 um.
 
 IR drop. The requirement of 3% per rail is shared as 1% inside the tile and 2% in the top, at SRAM powers of 3 mW per
 256x64, 5 mW per 256x128 and 4 mW per 128x64 macro (estimates). The tiles draw more than the SRAMs together, so the
@@ -352,18 +362,22 @@ cycles.
 Size
 ----
 
-The first synthesis counted cells at each level (SS corner, RVT and LVT cells, 900 ps), and C is set to the value whose
-counts come nearest 34,000 cells per tile and 34,000 in the top, summing the two distances.
+The requirements give the engine as about 310,000 placed cells, and estimate 34,000 cells a tile and 34,000 at the
+top for C = 4. The planned size of this design is the count measured at C = 5 (``runs/synthesis_2.rst``):
 
-===  ===========  ========================  ====================
-C    tile cells   top cells (tiles apart)   summed distance
-===  ===========  ========================  ====================
-4    23,985       36,444                    12,459
-5    29,835       about 43,000              about 13,200
-===  ===========  ========================  ====================
+=====================  ===========================================
+Level                  planned size, synthesized cells at C = 5
+=====================  ===========================================
+tile                   28,833
+top, tiles apart       43,128
+all levels             273,792
+=====================  ===========================================
 
-The top at C = 5 is estimated from the measured top at C = 4 and the accumulation unit measured alone at both values
-(28,659 and 35,221 cells), since the rest of the top does not depend on C. C therefore stays at 4. The tile is then about
-10,000 cells (30%) below the estimate of the requirements, because the 8 x 8 significand multipliers and the carry-save
-trees of exact BF16 products are smaller than that estimate assumed. The top is about 2,400 cells (7%) above it. Neither
-level is padded or cut to reach the estimate.
+Placement adds scan, clock tree, hold and repair buffers, and the spare cells, so that the routed levels hold more
+cells than these netlists. The routed counts are in the whole sign-off runs. C = 4 gave 220,269 cells over all
+routed levels, 29% under the requirements' figure, because the exact 8 x 8 significand products and their carry-save
+trees are smaller than the estimate assumed. C = 5 is the largest value that the requirements accept and comes
+nearest. Neither level is padded or cut to reach a count.
+
+The cells entry of the locked limits (68,000 at each level) is a ceiling at twice the requirements' estimate, not a
+plan.
