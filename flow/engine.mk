@@ -96,7 +96,8 @@ $(eval $(call engine_stage,global_place,$(ENGINE_BUILD)/scan_swap.odb,flow/engin
 $(eval $(call engine_stage,scan_stitch,$(ENGINE_BUILD)/global_place.odb,flow/engine/scan_stitch.tcl,,flow/common/scan_chain.tcl))
 $(eval $(call engine_stage,repair,$(ENGINE_BUILD)/scan_stitch.odb,flow/engine/repair.tcl))
 $(eval $(call engine_stage,place,$(ENGINE_BUILD)/repair.odb,flow/engine/place.tcl))
-$(eval $(call engine_stage,cts,$(ENGINE_BUILD)/place.odb,flow/common/cts.tcl,ENGINE_CORNERS_ENV))
+$(eval $(call engine_stage,spares,$(ENGINE_BUILD)/place.odb,flow/common/spares.tcl))
+$(eval $(call engine_stage,cts,$(ENGINE_BUILD)/spares.odb,flow/common/cts.tcl,ENGINE_CORNERS_ENV))
 $(eval $(call engine_stage,groute,$(ENGINE_BUILD)/cts.odb,flow/common/groute.tcl,ENGINE_CORNERS_ENV))
 $(eval $(call engine_stage,route,$(ENGINE_BUILD)/groute.odb,flow/common/route.tcl,ENGINE_CORNERS_ENV))
 $(eval $(call engine_stage,final,$(ENGINE_BUILD)/route.odb,flow/common/finish.tcl,ENGINE_CORNERS_ENV))
@@ -134,6 +135,46 @@ $(ENGINE_BUILD)/%.gds: $(ENGINE_BUILD)/%.odb $(ENGINE_BUILD)/klayout.lyt $(TILE_
 		-r $(FLOW_HOME)/util/def2stream.py > $(ENGINE_BUILD)/logs/$*_gds.log 2>&1 || { tail -20 $(ENGINE_BUILD)/logs/$*_gds.log; exit 1; }
 
 engine-gds: $(ENGINE_BUILD)/final.gds
+
+# VIEWS
+# Hand-off views of the top under stable names, written as the tile's are: a timing view of each corner from the
+# flow's SDC, with the tile's view of the same corner, and the constraints of each sign-off mode.
+ENGINE_VIEWS := $(ENGINE_BUILD)/views
+ENGINE_VIEW_STAMP := $(ENGINE_VIEWS)/layout.md5
+ENGINE_CELL_LIBS_ss := $(ASAP7_SS_LIBS)
+ENGINE_CELL_LIBS_tt := $(subst _SS_,_TT_,$(ASAP7_SS_LIBS))
+ENGINE_CELL_LIBS_ff := $(subst _SS_,_FF_,$(ASAP7_SS_LIBS))
+ENGINE_VIEW_FILES := $(foreach corner,ss tt ff,$(ENGINE_VIEWS)/$(ENGINE_TOP)_$(corner).lib) \
+	$(foreach mode,func shift,$(ENGINE_VIEWS)/$(ENGINE_TOP)_$(mode).sdc) \
+	$(addprefix $(ENGINE_VIEWS)/$(ENGINE_TOP),.lef .v .gds .spef)
+
+$(ENGINE_VIEW_STAMP): $(ENGINE_BUILD)/final.odb FORCE
+	$(call engine_stamp,final)
+
+$(ENGINE_VIEWS)/$(ENGINE_TOP)_%.lib: $(ENGINE_VIEW_STAMP) $(TILE_VIEWS)/wgrad_tile_%.lib flow/common/views.tcl
+	$(call run_pnr,$(ENGINE_PNR_ENV) LIB_FILES="$(ENGINE_CELL_LIBS_$*) $(TILE_VIEWS)/wgrad_tile_$*.lib $(ENGINE_SRAM_LIBS)" \
+		VIEW_CORNER=$* INPUT_DB=$(ENGINE_BUILD)/final.odb SPEF_FILE=$(ENGINE_BUILD)/final.spef \
+		OUTPUT=$(ENGINE_VIEWS)/$(ENGINE_TOP),flow/common/views.tcl,$(ENGINE_BUILD)/logs/views_$*.log)
+	$(call lib_header,flow/common/views.tcl,$(ENGINE_TOP) (final.odb))
+
+$(ENGINE_VIEWS)/$(ENGINE_TOP)_%.sdc: $(ENGINE_VIEW_STAMP) constraints/wgrad_engine_%.sdc $(ENGINE_SDC) $(TILE_LIB_SLOW) \
+		flow/engine/mode_sdc.tcl
+	$(call run_pnr,DESIGN_TOP=$(ENGINE_TOP) LIB_FILES="$(ASAP7_SS_LIBS) $(TILE_LIB_SLOW) $(ENGINE_SRAM_LIBS)" \
+		NETLIST=$(ENGINE_BUILD)/final.v SPEF_FILE=$(ENGINE_BUILD)/final.spef SDC_FILE=constraints/wgrad_engine_$*.sdc \
+		OUTPUT=$@,flow/engine/mode_sdc.tcl,$(ENGINE_BUILD)/logs/views_$*_sdc.log)
+
+$(ENGINE_VIEWS)/$(ENGINE_TOP).lef: $(ENGINE_VIEW_STAMP) flow/common/abstract.tcl
+	$(call run_pnr,$(ENGINE_PNR_ENV) INPUT_DB=$(ENGINE_BUILD)/final.odb OUTPUT=$(ENGINE_VIEWS)/$(ENGINE_TOP),flow/common/abstract.tcl,$(ENGINE_BUILD)/logs/abstract.log)
+	$(call lef_header,flow/common/abstract.tcl,$(ENGINE_TOP) (final.odb))
+
+$(ENGINE_VIEWS)/$(ENGINE_TOP).gds: $(ENGINE_VIEW_STAMP) $(ENGINE_BUILD)/final.gds
+	cp $(ENGINE_BUILD)/final.gds $@
+
+$(ENGINE_VIEWS)/$(ENGINE_TOP).%: $(ENGINE_VIEW_STAMP)
+	cp $(ENGINE_BUILD)/final.$* $@
+
+.PHONY: engine-views
+engine-views: $(ENGINE_VIEW_FILES)
 
 # PICTURE
 $(ENGINE_BUILD)/reports/place.png: $(ENGINE_BUILD)/place.odb flow/engine/picture.tcl

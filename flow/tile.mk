@@ -79,7 +79,8 @@ $(eval $(call tile_stage,global_place,$(TILE_BUILD)/scan_swap.odb,flow/tile/glob
 $(eval $(call tile_stage,scan_stitch,$(TILE_BUILD)/global_place.odb,flow/common/scan_stitch.tcl,,flow/common/scan_chain.tcl))
 $(eval $(call tile_stage,repair,$(TILE_BUILD)/scan_stitch.odb,flow/tile/repair.tcl))
 $(eval $(call tile_stage,place,$(TILE_BUILD)/repair.odb,flow/tile/place.tcl))
-$(eval $(call tile_stage,cts,$(TILE_BUILD)/place.odb,flow/common/cts.tcl,TILE_CORNERS_ENV))
+$(eval $(call tile_stage,spares,$(TILE_BUILD)/place.odb,flow/common/spares.tcl))
+$(eval $(call tile_stage,cts,$(TILE_BUILD)/spares.odb,flow/common/cts.tcl,TILE_CORNERS_ENV))
 $(eval $(call tile_stage,groute,$(TILE_BUILD)/cts.odb,flow/common/groute.tcl,TILE_CORNERS_ENV))
 $(eval $(call tile_stage,route,$(TILE_BUILD)/groute.odb,flow/common/route.tcl,TILE_CORNERS_ENV))
 $(eval $(call tile_stage,final,$(TILE_BUILD)/route.odb,flow/common/finish.tcl,TILE_CORNERS_ENV))
@@ -135,12 +136,14 @@ TILE_VIEW_FILES := $(foreach corner,ss tt ff,$(TILE_VIEWS)/$(TILE_TOP)_$(corner)
 $(TILE_VIEW_STAMP): $(TILE_LAYOUT_BASE).odb FORCE
 	$(call content_stamp,$(TILE_LAYOUT))
 
-$(TILE_VIEWS)/$(TILE_TOP)_%.lib: $(TILE_VIEW_STAMP) flow/tile/views.tcl
+$(TILE_VIEWS)/$(TILE_TOP)_%.lib: $(TILE_VIEW_STAMP) flow/common/views.tcl
 	$(call run_pnr,$(TILE_PNR_ENV) LIB_FILES="$(TILE_LIBS_$*)" VIEW_CORNER=$* INPUT_DB=$(TILE_LAYOUT_BASE).odb \
-		SPEF_FILE=$(TILE_LAYOUT_BASE).spef OUTPUT=$(TILE_VIEWS)/$(TILE_TOP),flow/tile/views.tcl,$(TILE_BUILD)/logs/views_$*.log)
+		SPEF_FILE=$(TILE_LAYOUT_BASE).spef OUTPUT=$(TILE_VIEWS)/$(TILE_TOP),flow/common/views.tcl,$(TILE_BUILD)/logs/views_$*.log)
+	$(call lib_header,flow/common/views.tcl,$(TILE_TOP) ($(TILE_LAYOUT).odb))
 
-$(TILE_VIEWS)/$(TILE_TOP).lef: $(TILE_VIEW_STAMP) flow/tile/abstract.tcl
-	$(call run_pnr,$(TILE_PNR_ENV) INPUT_DB=$(TILE_LAYOUT_BASE).odb OUTPUT=$(TILE_VIEWS)/$(TILE_TOP),flow/tile/abstract.tcl,$(TILE_BUILD)/logs/abstract.log)
+$(TILE_VIEWS)/$(TILE_TOP).lef: $(TILE_VIEW_STAMP) flow/common/abstract.tcl
+	$(call run_pnr,$(TILE_PNR_ENV) INPUT_DB=$(TILE_LAYOUT_BASE).odb OUTPUT=$(TILE_VIEWS)/$(TILE_TOP),flow/common/abstract.tcl,$(TILE_BUILD)/logs/abstract.log)
+	$(call lef_header,flow/common/abstract.tcl,$(TILE_TOP) ($(TILE_LAYOUT).odb))
 
 $(TILE_VIEWS)/$(TILE_TOP).gds: $(TILE_VIEW_STAMP) $(TILE_LAYOUT_BASE).gds
 	cp $(TILE_LAYOUT_BASE).gds $@

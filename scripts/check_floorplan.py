@@ -814,17 +814,26 @@ def check_scan_chains(layout, library, settings, scan_cell, flop_cell):
             failures.append(f"chain {chain} has no scan_in[{chain}] or {end} port")
             continue
         net.follow_chain(start.net, end, on_chain, chain, failures)
+    # Spare flops wait for a metal-only change with their inputs tied, so they belong on no chain. The flow's spare
+    # stage names them with the settings' prefix.
+    prefix = setting(settings, "spare_prefix")
     flops = [inst for inst, component in layout.components.items() if re.match(flop_cell, component.master)]
+    spares = [inst for inst in flops if inst.startswith(prefix)]
+    flops = [inst for inst in flops if not inst.startswith(prefix)]
     plain = [inst for inst in flops if not net.is_scan(inst)]
     if plain:
         failures.append(f"{len(plain)} flops are no scan flops, such as {plain[0]}")
     off_chain = [inst for inst in flops if net.is_scan(inst) and inst not in on_chain]
     if off_chain:
         failures.append(f"{len(off_chain)} scan flops are on no chain, such as {off_chain[0]}")
+    chained = [inst for inst in spares if inst in on_chain]
+    if chained:
+        failures.append(f"{len(chained)} spare flops are on a chain, such as {chained[0]}")
     if not flops:
         failures.append("the layout has no flops")
     lengths = [sum(1 for c in on_chain.values() if c == chain) for chain in range(chains)]
-    return f"{len(flops)} flops, chains of {' '.join(map(str, lengths))}", failures
+    detail = f"{len(flops)} flops, chains of {' '.join(map(str, lengths))}; {len(spares)} spare flops off the chains"
+    return detail, failures
 
 
 def check_top_scan(layout, library, settings, tile_chains, chain_clocks, off_chain_pattern, scan_cell, flop_cell):
@@ -873,16 +882,25 @@ def check_top_scan(layout, library, settings, tile_chains, chain_clocks, off_cha
         if foreign:
             flop, source = foreign[0]
             failures.append(f"{len(foreign)} flops of chain {chain} are not on {clock}, such as {flop} on {source}")
+    # Spare flops wait for a metal-only change with their inputs tied, so they belong on no chain. The flow's spare
+    # stage names them with the settings' prefix.
+    prefix = setting(settings, "spare_prefix")
     flops = [inst for inst, component in layout.components.items() if re.match(flop_cell, component.master)]
+    spares = [inst for inst in flops if inst.startswith(prefix)]
+    flops = [inst for inst in flops if not inst.startswith(prefix)]
     plain = [inst for inst in flops if not net.is_scan(inst) and not re.search(off_chain_pattern, inst)]
     if plain:
         failures.append(f"{len(plain)} flops are no scan flops, such as {plain[0]}")
     left = [inst for inst in flops if net.is_scan(inst) and inst not in on_chain]
     if left:
         failures.append(f"{len(left)} scan flops are on no chain, such as {left[0]}")
+    chained = [inst for inst in spares if inst in on_chain]
+    if chained:
+        failures.append(f"{len(chained)} spare flops are on a chain, such as {chained[0]}")
     kept_off = [inst for inst in flops if re.search(off_chain_pattern, inst)]
     detail = (f"chains {' '.join(map(str, tile_chains))} through {len(tiles)} tiles; top chains of "
-              f"{' '.join(lengths)} flops; {len(kept_off)} synchronizer flops off the chains")
+              f"{' '.join(lengths)} flops; {len(kept_off)} synchronizer flops and {len(spares)} spare flops off "
+              f"the chains")
     return detail, failures
 
 
@@ -899,7 +917,7 @@ def main():
     parser.add_argument("--signal-layers", nargs=2, metavar=("LOWEST", "HIGHEST"),
                         help="the range of signal layers; by default up to the limits' top layer")
     parser.add_argument("--utilization", type=float, help="target in percent; by default the settings'")
-    parser.add_argument("--utilization-tolerance", type=float, default=6.0, help="percentage points")
+    parser.add_argument("--utilization-tolerance", type=float, default=1.0, help="percentage points")
     parser.add_argument("--aspect-tolerance", type=float, default=0.05)
     parser.add_argument("--max-slvt", type=float, default=25.0, help="largest share of SLVT cells, in percent")
     parser.add_argument("--slvt-cell", default=r"_SL$", help="pattern of SLVT cells")

@@ -16,6 +16,8 @@ BUFFER_CELL = re.compile(r"^(BUF|HB\d)x")
 INVERTER_CELL = re.compile(r"^INVx")
 CLOCK_GATE_CELL = re.compile(r"^ICGx")
 CLOCK_PORTS = ("clk", "axil_clk")
+# Spare flops of the layout wait for a metal-only change with their inputs tied; they belong on no chain.
+SPARE_PREFIX = "spare_"
 
 
 class ChainError(Exception):
@@ -216,13 +218,17 @@ def summarize(index: int, result: dict) -> dict:
 
 
 # COVERAGE
-def scan_flops(level: Level, prefix: str, blocks: dict[str, Level]) -> list[str]:
+def is_spare(instance) -> bool:
+    return display_name(instance.name).startswith(SPARE_PREFIX)
+
+
+def scan_flops(level: Level, prefix: str, blocks: dict[str, Level], spares: bool = False) -> list[str]:
     names = []
     for instance in level.module.instances:
-        if SCAN_CELL.match(instance.cell):
+        if SCAN_CELL.match(instance.cell) and is_spare(instance) == spares:
             names.append(prefix + display_name(instance.name))
         elif instance.cell in blocks:
-            names += scan_flops(blocks[instance.cell], f"{prefix}{display_name(instance.name)}/", blocks)
+            names += scan_flops(blocks[instance.cell], f"{prefix}{display_name(instance.name)}/", blocks, spares)
     return names
 
 
@@ -239,6 +245,8 @@ def other_sequentials(level: Level, prefix: str, blocks: dict[str, Level]) -> li
 def enable_faults(level: Level, blocks: dict[str, Level]) -> list[str]:
     faults = []
     for instance in level.module.instances:
+        if SCAN_CELL.match(instance.cell) and is_spare(instance):
+            continue
         if SCAN_CELL.match(instance.cell) or CLOCK_GATE_CELL.match(instance.cell):
             pin = "SE"
         elif instance.cell in blocks:
@@ -292,6 +300,7 @@ def main() -> int:
 
     problems = []
     expected_flops = scan_flops(top, "", blocks)
+    spare_flops = [display_name(name) for name in scan_flops(top, "", blocks, spares=True)]
     seen = {}
     for chain in chains:
         if chain["length"] == 0:
@@ -309,13 +318,16 @@ def main() -> int:
     expected_names = [display_name(name) for name in expected_flops]
     missing = [name for name in expected_names if name not in seen]
     repeated = [name for name, count in seen.items() if count > 1]
-    unknown = set(seen) - set(expected_names)
+    unknown = set(seen) - set(expected_names) - set(spare_flops)
+    chained_spares = [name for name in spare_flops if name in seen]
     if missing:
         problems.append(f"{len(missing)} scan flops are on no chain, e.g. {', '.join(missing[:5])}")
     if repeated:
         problems.append(f"{len(repeated)} scan flops are on more than one chain, e.g. {', '.join(repeated[:5])}")
     if unknown:
         problems.append(f"{len(unknown)} chain members are not scan flops of the hierarchy")
+    if chained_spares:
+        problems.append(f"{len(chained_spares)} spare flops are on a chain, e.g. {', '.join(chained_spares[:5])}")
     for level in [top, *blocks.values()]:
         problems += enable_faults(level, blocks)[:10]
 
@@ -330,12 +342,14 @@ def main() -> int:
     # REPORT
     arguments.json.parent.mkdir(parents=True, exist_ok=True)
     arguments.json.write_text(json.dumps({"chains": chains, "scan_flops": len(expected_names),
-                                          "off_chain": off_chain, "problems": problems}, indent=1) + "\n")
+                                          "spare_flops": len(spare_flops), "off_chain": off_chain,
+                                          "problems": problems}, indent=1) + "\n")
     print(f"{'chain':>5} {'flops':>6} {'inverted':>8} {'latches':>7}  clocks    first -> last")
     for chain in chains:
         print(f"{chain['index']:>5} {chain['length']:>6} {chain['inverted']:>8} {chain['latches']:>7}  "
               f"{','.join(chain['domains']):<9} {chain['first']} -> {chain['last']}")
-    print(f"scan flops in the hierarchy: {len(expected_names)}, on chains: {sum(seen.values())}")
+    print(f"scan flops in the hierarchy: {len(expected_names)}, on chains: {sum(seen.values())}, "
+          f"spare flops off the chains: {len(spare_flops)}")
     print(f"sequential cells off the chains: {len(off_chain)}")
     for name in off_chain:
         print(f"  {name}")
