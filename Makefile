@@ -13,6 +13,8 @@ include tests/tests.mk
 include tests/units.mk
 include tests/gates/gates.mk
 include flow/checks.mk
+include flow/pictures.mk
+include flow/handoff.mk
 
 .PHONY: all test signoff handoff engine-handoff picture clean ci ci-model ci-function ci-layout ci-checks
 
@@ -21,19 +23,11 @@ SIGNOFF_CORES ?= 4
 all: handoff
 
 # HAND-OFF
-# The tile's GDS, abstract, netlist, SPEF, SDC and three Liberty views, and the top's GDS, netlist, SPEF and SDC.
-handoff: tile-views engine-handoff
+# The GDS, abstract, netlist, SPEF, SDC and Liberty at SS, TT and FF of both levels in one folder with a manifest,
+# and the committed abstracts and Liberty views compared with the built ones.
+handoff: tile-views engine-handoff handoff-folder handoff-committed
 
-engine-handoff: engine-gds
-
-# README PICTURE
-# The committed picture doc/images/engine_layout.png is made here from the routed top.
-picture: $(ENGINE_BUILD)/final.odb
-	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen LEF_FILES="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(ENGINE_SRAM_LEFS) $(TILE_LEF)" \
-		PICTURE_DEF=$(ENGINE_BUILD)/final.def PICTURE_PNG=doc/images/engine_layout.png PICTURE_RESOLUTION=0.5 \
-		openroad -no_splash -exit flow/engine/picture.tcl > $(ENGINE_BUILD)/logs/readme_picture.log 2>&1 \
-		|| { tail -20 $(ENGINE_BUILD)/logs/readme_picture.log; exit 1; }
+engine-handoff: engine-gds engine-views
 
 # SIGN-OFF
 # Every level from the RTL to GDS, then the whole sign-off of the tile before the top, which reads its views, and
@@ -62,6 +56,7 @@ ci-function:
 		--out $(BUILD)/ci_function/wgrad_tile
 	$(MAKE) test-channels
 	$(MAKE) test-units
+	$(MAKE) bench-bad
 
 ci-layout:
 	$(MAKE) tile-route tile-views
@@ -69,9 +64,10 @@ ci-layout:
 
 ci-checks:
 	$(MAKE) tile-early engine-early
-	$(MAKE) tile-check engine-check
+	$(MAKE) tile-check engine-check checks-bad
 	$(MAKE) tile-equiv engine-equiv
 	$(MAKE) hierarchy-timing hierarchy-bad
+	$(MAKE) engine-views-check engine-views-bad
 	$(MAKE) scan-shift scan-shift-bad reset-four-state reset-four-state-bad tile-latency-netlist
 
 clean:

@@ -130,3 +130,12 @@ reason = "the top's scan flops are swapped in after the floorplan and stitched i
 [power]
 from_ns = "sustained_from_ns"
 to_ns = "sustained_to_ns"
+
+# COMMITTED VIEWS
+[[rebuilt]]
+committed = "views/wgrad_engine.lef"
+built = "build/wgrad_engine/views/wgrad_engine.lef"
+
+[[rebuilt]]
+committed = "views/wgrad_engine_*.lib"
+built = "build/wgrad_engine/views/wgrad_engine_*.lib"

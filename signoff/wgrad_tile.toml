@@ -96,3 +96,12 @@ reason = "scan flops are swapped in and stitched into four chains by the layout"
 [power]
 from_ns = "sustained_from_ns"
 to_ns = "sustained_to_ns"
+
+# COMMITTED VIEWS
+[[rebuilt]]
+committed = "views/wgrad_tile.lef"
+built = "build/wgrad_tile/views/wgrad_tile.lef"
+
+[[rebuilt]]
+committed = "views/wgrad_tile_*.lib"
+built = "build/wgrad_tile/views/wgrad_tile_*.lib"
