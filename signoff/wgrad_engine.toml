@@ -92,9 +92,9 @@ reason = "asserted at any phase and released through a two-flop reset synchroniz
 
 [[crossing]]
 scheme = "other"
-from = ["axil_rst_n"]
+from = ["rst_n", "axil_rst_n"]
 modes = ["func"]
-reason = "synthesis folds the test_mode bypass of the axil_clk reset synchronizer into a compound gate (OA222) that keeps the raw reset on an input which case analysis of test_mode cannot disable; with test_mode at 0 the gate passes only the synchronized reset, which asserts at the same moment and releases two cycles later. The clk synchronizer's bypass maps to gates that case analysis cuts, so rst_n reaches only its synchronizers"
+reason = "synthesis folds the test_mode bypass of each reset synchronizer (the raw reset when test_mode is 1, else the synchronized one) into compound gates (such as OA222) that keep the raw reset on an input which case analysis of test_mode cannot disable; with test_mode at 0 the gates pass only the synchronized reset, which asserts at the same moment and releases on the second clock edge. At C = 4 the clk synchronizer's bypass mapped to gates that case analysis cuts; at C = 5 it is folded like the axil_clk one. The bench checks the release edge of every synchronizer (run record Mutants 2)"
 
 [[crossing]]
 scheme = "other"
