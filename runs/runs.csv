@@ -37,3 +37,10 @@ engine-route-6,67a9f91,top,global_route,0.3,0.0,9.0,2,,
 engine-route-6,67a9f91,top,detailed_route,6.2,0.0,11.6,,0,
 tile-signoff-2,8dd2a6a,tile,signoff,31.0,0.0,5.5,,0,3327
 engine-signoff-3,8dd2a6a,top,signoff,10.6,0.0,12.1,,0,8791
+tile-route-4,91670a8,tile,global_route,7.9,0.0,5.9,0,,
+tile-route-4,91670a8,tile,detailed_route,12.7,0.0,6.5,,0,4187
+engine-route-7,91670a8,top,detailed_route,0.1,0.0,6.5,1,725,
+engine-route-8,91670a8,top,detailed_route,-25.8,-261.8,7.7,95,0,
+engine-route-9,91670a8,top,global_route,14.1,0.0,19.8,80,,
+engine-route-9,91670a8,top,detailed_route,16.4,0.0,5.5,,0,10130
+tile-signoff-3,91670a8,tile,signoff,19.9,0.0,10.9,,0,4187

@@ -56,7 +56,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 # SPARES
 # A cluster holds the given count of each kind, and one tie cell. The kit has no two-input mux, so an AO22 with
 # a spare inverter on its select stands in for one.
-# Grid cells over the tiles, macros and channels hold no row, so only 66 of the 200 get a cluster.
+# Grid cells over the tiles, macros and channels hold no row, so only 85 of the 200 get a cluster at C = 5.
 set spare_prefix spare_
 set spare_rows 10
 set spare_columns 20
