@@ -44,3 +44,4 @@ engine-route-8,91670a8,top,detailed_route,-25.8,-261.8,7.7,95,0,
 engine-route-9,91670a8,top,global_route,14.1,0.0,19.8,80,,
 engine-route-9,91670a8,top,detailed_route,16.4,0.0,5.5,,0,10130
 tile-signoff-3,91670a8,tile,signoff,19.9,0.0,10.9,,0,4187
+engine-signoff-4,14e70cc,top,signoff,4.2,0.0,6.5,,0,10130
