@@ -5,18 +5,18 @@ activations and output gradients to FP32 results, at 64·C multiply-accumulates 
 1.11 GHz (900 ps) at SS, 0.63 V, 100 C, as a hardened tile (`wgrad_tile`, eight lanes) placed eight times in a row under
 the top level (`wgrad_engine`), which holds 16 SRAM macros, the cross-tile reduction, the FP32 gradient banks, the
 sequencer, a 256-bit input stream, a 128-bit gradient stream and an AXI4-Lite register file. C, the input channels per
-lane, is 4.
+lane, is 5.
 
-![Top level after routing (engine-route-6): tile row along the south edge, output-gradient macros in two groups facing the center,
-activation macros and banks beside the center logic](doc/images/engine_layout.png)
+![Top level after placement (engine-route-9): SRAM macros by kind along the north edge, the row of eight tiles along the
+south edge, and the top's standard cells coloured by unit](doc/images/engine_placement.png)
 
-**Both levels pass the whole sign-off (SIGNOFF PASS at the tile and at the top).** The project's own targets that are
-still missed or open stand in `signoff/pending` and below.
+**Both levels pass the whole sign-off at C = 5: SIGNOFF PASS at the tile (27 checks) and at the top (30 checks).**
+The pending list holds one row of the project's own flow check; that and the rest of what is open is listed under
+Sign-off status.
 
-The RTL is frozen at 67a9f91. The freeze of a7e8d2a was reopened once, for design review R17: a register reset in the
-cycle of a start could clear the settings that the core was about to take, so the start command now crosses in
-registers without reset (`runs/engine_signoff_3.rst`). The tile's RTL is unchanged since a7e8d2a. Later changes are to
-the checks and the documents.
+The RTL is frozen at 54d7e64. The freeze of 67a9f91 was reopened for design review F1 (C = 5, to come nearest the
+requirements' size) and F2 (a write queue in the input stream, so that the stream needs no more than the rate of a
+pass). Later changes are to the checks, the layout scripts and the documents.
 
 ## Targets and results
 
@@ -25,45 +25,72 @@ typical-only views and are estimates in that respect.
 
 | Target | Required | Tile | Top | Run |
 |---|---|---|---|---|
-| Setup slack at 900 ps, both modes, SS/TT/FF | >= 0 | +31.0 ps (SS) | +10.6 ps (SS) | tile sign-off 2, top sign-off 3 |
-| Hold slack, both modes, SS/TT/FF | >= 0 | +5.5 ps (FF, both modes) | +12.1 ps (FF, both modes) | same |
-| Shift-mode hold at FF (review R7) | >= 0 | +5.5 ps | +12.1 ps | same |
-| MACs per cycle (64·C) | 256 | 256 over two strips of nine rows, and over 40 passes at K = 8 | | bench `workload`, `rate` |
+| Setup slack at 900 ps, both modes, SS/TT/FF | >= 0 | +19.9 ps (SS) | +4.2 ps (SS) | tile sign-off 3, top sign-off 4 |
+| Hold slack, both modes, SS/TT/FF | >= 0 | +10.9 ps (FF, both modes) | +6.5 ps (FF, both modes) | same |
+| MACs per cycle (64·C) | 320 | 320 over two strips of nine rows, and over 40 passes at K = 8 | | bench `workload`, `rate` |
+| Sustained input rate at C = 5, K = 8 | (5K + 4C) / 9K = 0.83 beats a cycle | | ACTIVE = TAPS with the source idle one cycle in N for N = 8 to 16, and with 5% random gaps | bench `rate` runs (`make test`) |
 | Tile latency, operand to partial-sum pins | <= 8, equal in every tile | 6 cycles on the RTL, the routed tile and all eight tiles of the engine bench | | `make tile-latency`, `tile-latency-netlist`, `test-engine-unit` |
-| Tile clock insertion / skew | <= 380 / 60 ps | 191 / 44 ps at SS (derated early against late) | | `make tile-targets` on tile-route-3 |
-| Top clock insertion / skew over every register of the hierarchy | <= 650 / 120 ps | | 384 / 106 ps at SS, 237 / 56 ps at FF | `make hierarchy-timing` on engine-route-6 |
-| Views against flat timing, each tile port, setup and hold | within 10 ps | | all 5,362 checks within 5.3 ps at SS and 3.1 ps at FF | same |
+| Tile clock insertion / skew | <= 380 / 60 ps | 191.9 / 42.4 ps at SS (derated early against late) | | `make tile-targets` on tile-route-4 |
+| Top clock insertion / skew over every register of the hierarchy | <= 650 / 120 ps | | 388.7 / 113.0 ps at SS, 235.0 / 59.9 ps at FF | `make hierarchy-timing` on engine-route-9 |
+| Tile views against flat timing, each tile port, setup and hold | within 10 ps | | all 6,002 checks of each session within 9.0 ps at SS and 7.7 ps at FF | same |
+| Top views against the top's flat timing, each top port | within 10 ps | | all 962 checks of each session within 4.7 ps | `make engine-views-check` on engine-route-9 |
 | SLVT share per level | <= 25% | 0% | 0% | `make tile-check engine-check` |
-| Static IR drop | 1% tile, 2% top | 0.48% | 1.56%, each tile at 13.17 mW | tile sign-off 2, top sign-off 3 |
-| Utilization | 68% tile, 62% top | 70.0% | 63.5% | same |
-| Tile aspect ratio | about 1.7 | 1.70 (53.1 x 90.2 um core) | | tile-route-3 |
-| Channels between macros | <= 10 um | | 9.976 um | engine-route-6 |
-| Cells (estimate) | 34,000 each | 23,041 | 36,094 (220,269 over all levels) | sign-off runs |
-| Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | tile sign-off 2, top sign-off 3 |
-| Scan chains shifted through the routed netlists | all | 4 chains a tile, 6,896 to 6,920 flops through the row | 3,207, 3,207, 3,206 (clk) and 199 (axil_clk) flops | `make scan-shift` |
+| Static IR drop | 1% tile, 2% top | 0.37% | 1.59%, each tile at 16.63 mW | tile sign-off 3, top sign-off 4 |
+| Utilization | 68% tile, 62% top | 68.9% | 61.5% | floorplan check on tile-route-4, engine-route-9 |
+| Tile aspect ratio | about 1.7 | 1.70 (60.0 x 102.1 um core) | | tile-route-4 |
+| Channels between macros | <= 10 um | | 9.976 um | engine-route-9 |
+| Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | tile sign-off 3, top sign-off 4 |
+| Power on the workload's sustained window (TT) | | 16.63 mW | 316.4 mW, tiles included | same |
+| Mutants caught, all / control logic | 85% / 70% | 30 of 30 / 19 of 20 | 28 of 30 / 19 of 20 | same |
+| Scan chains shifted through the routed netlists | all | 4 chains a tile, 8,496 to 8,512 flops through the row | 3,839, 3,839, 3,838 (clk) and 199 (axil_clk) flops | `make scan-shift` |
 | Control outputs known after reset, four states | all | | all 11, RTL and routed netlist | `make reset-four-state` |
 
-Both whole runs passed after the start-command fix: the tile with 26 checks and the top with 29, levels among them
-(`runs/engine_signoff_3.rst`). Their figures are in `runs/signoff.csv`. Power is taken over the workload's sustained
-part (13.17 mW a tile, 283.3 mW at the top with the tiles), and the top's IR analysis counts every tile at its own
-run's power. Mutants: the benches catch 30 of 30 and 19 of 20 of the control draw at the tile, 29 of 30 and 19 of 20
-at the top. The survivors are explained in `runs/mutants_1.rst`. The earlier runs are in `runs/tile_signoff_1.rst`,
-`runs/engine_signoff_2.rst` and `runs/engine_route_2.rst`.
+Die and utilization of the signed-off runs: the tile is 62.2 x 104.2 um (6,483 um2) at 68.9%, and the top
+499.8 x 254.9 um (127,395 um2) at 61.5%.
+
+## Size
+
+The requirements give the engine as about 310,000 placed cells. The specification's planned size is the count of
+this design at C = 5 (`runs/synthesis_2.rst`):
+
+| Cells | Tile | Top, tiles apart | All levels | Run |
+|---|---|---|---|---|
+| synthesized | 28,833 | 43,128 | 273,792 | synthesis 2 |
+| sign-off's count, buffers and ties aside | 28,808 | 42,979 | 273,443 | tile sign-off 3, top sign-off 4 |
+| placed standard cells, buffers and spares included | 33,270 | 81,834 | 347,994 | floorplan check on tile-route-4, engine-route-9 |
+| spare cells among them, with their tie cells | 288 | 765 | 3,069 | same |
+
+C = 4 gave 220,269 cells over all levels by sign-off's count, 29% under the requirements' figure; C = 5 is the largest
+value that the requirements accept. The locked limits' cells entry (68,000 at each level) is a ceiling, which both
+levels stay under.
+
+## Pictures
+
+Made by `make pictures` from the signed-off layouts; `doc/images/README.rst` says how.
+
+![Top level after routing (engine-route-9): signal wires over the tile row and the SRAM macros, power
+hidden](doc/images/engine_layout.png)
+
+![Tile after placement (tile-route-4): standard cells coloured by input channel, shared capture and output logic in
+white](doc/images/tile_placement.png)
+
+![Tile after routing (tile-route-4): signal wires, power hidden](doc/images/tile_layout.png)
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), design review (`design_review.rst`) |
+| `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), integration guide (`integration.rst`), design review (`design_review.rst`), pictures (`images/`) |
 | `rtl/` | SystemVerilog RTL: package, tile, top, wrappers of clock gates, synchronizers and SRAMs |
 | `sim/models/` | simulation models of the three SRAM macros and of the kit's clock gate |
 | `model/` | bit-exact Python reference model and its check against a direct convolution |
-| `tb/`, `tests/` | self-checking top-level testbench, generated cases (`tests/cases/`, from `tests/gen_cases.py`), unit benches (`tests/tile`, `tests/accumulate`, `tests/engine`), gate-level scan and reset benches (`tests/gates`) |
-| `constraints/` | SDC by level and mode: the flow's file and one per sign-off mode (`func`, `shift`) |
-| `flow/` | layout stages by level (`tile/`, `engine/`) and shared stages (`common/`): floorplan, pins, power grid, scan, placement, clock tree, routing, ECO, views; the hierarchy timing sessions (`hierarchy/`) |
+| `tb/`, `tests/` | self-checking top-level testbench, generated cases (`tests/cases/`, from `tests/gen_cases.py`), unit benches (`tests/tile`, `tests/accumulate`, `tests/engine`), gate-level scan and reset benches (`tests/gates`), bad inputs of the project's checks (`tests/cases/`) |
+| `constraints/` | SDC by level and mode: the flow's file, one per sign-off mode (`func`, `shift`) and the top's port budgets for its view check |
+| `flow/` | layout stages by level (`tile/`, `engine/`) and shared stages (`common/`): floorplan, pins, power grid, scan, placement, spare cells, clock tree, routing, ECO, views, pictures; the hierarchy and view timing sessions (`hierarchy/`); the hand-off folder (`handoff.mk`) |
+| `views/` | the committed LEF and Liberty (SS, TT, FF) of both levels, made by `make handoff` and compared by sign-off |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `scripts/` | the project's own checks: flow reports, floorplan, SLVT and scan targets, hierarchy timing, tile clock targets |
+| `scripts/` | the project's own checks: flow reports, floorplan, SLVT and scan targets, hierarchy and view timing, tile clock targets |
 | `runs/` | table of runs (`runs.csv`), sign-off figures (`signoff.csv`) and a record of each run that decided something |
 
 ## Use
@@ -74,32 +101,55 @@ sign-off. Make `build/` a link to scratch space before the first build.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: model tests; sign-off's lock, design, bench, coverage and mutant checks at both levels; the RTL at C = 2 to 5; the unit benches; both levels synthesized, placed and routed at full size; the early sign-off, the flow and floorplan checks and equivalence at both levels; hierarchy timing; scan shift, four-state reset and tile latency on the routed netlists, and the bad inputs of these checks |
-| `make test` | the testbench's runs in the simulator at the package's C: sign-off's twelve and the 40-pass stream rate run |
+| `make ci` | the test command of CI: model tests; sign-off's lock, design, bench, coverage and mutant checks at both levels; the RTL at C = 2 to 5; the unit benches; the bench's bad inputs; both levels synthesized, placed and routed at full size; the early sign-off, the flow and floorplan checks and equivalence at both levels; hierarchy timing and the top's view check; scan shift, four-state reset and tile latency on the routed netlists, and the bad inputs of these checks |
+| `make test` | the testbench's runs in the simulator at the package's C: sign-off's twelve, the stream-rate runs and the internal probes |
 | `make test-channels` | the RTL at C = 2, 3, 4 and 5 against the model's cases |
 | `make test-units` | the tile, accumulation and engine unit benches in two and four states, and the tile latency |
-| `make handoff` | the tile's GDS, LEF, netlist, SPEF, SDC and Liberty at SS, TT and FF, and the top's GDS, netlist, SPEF and SDC |
+| `make handoff` | every view of both levels (GDS, LEF, netlist, SPEF, SDC by mode, Liberty at SS, TT and FF) in `build/handoff/` with a manifest of sizes and SHA-256 sums, and the committed views compared with the built ones |
+| `make views-update` | copies the built LEF and Liberty views to `views/` after a layout changes |
+| `make pictures` | the placed and routed pictures of both levels in `doc/images/` |
 | `make signoff` | every level from RTL to GDS, then the whole sign-off of the tile and of the top, and the hierarchy timing |
 | `make tile-route`, `make engine-route` | one level's flow up to the routed database |
 | `make hierarchy-timing` | flat timing of the routed hierarchy against the top on the tile's views, SS and FF, both modes, with clock insertion and skew over every register |
+| `make engine-views-check` | the top's ports timed flat and on the top's own views under the sign-off port budgets, SS and FF, both modes |
 | `make scan-shift`, `make reset-four-state` | the gate-level scan shift through every chain and the four-state reset run |
+
+## Hand-off
+
+`make handoff` writes the views of both levels to `build/handoff/` with `manifest.csv`. They come from the signed-off
+layouts tile-route-4 and engine-route-9 (tile sign-off 3, top sign-off 4):
+
+| View | Tile | Top |
+|---|---|---|
+| GDS | `wgrad_tile.gds` | `wgrad_engine.gds` (SRAMs as empty cells, the kit has no layout of them) |
+| LEF abstract | `wgrad_tile.lef`, pins north (M5), east and west (M4), supply on M6 | `wgrad_engine.lef`, 517 signal pins north on M5, supply on M9 |
+| Liberty | `wgrad_tile_{ss,tt,ff}.lib` | `wgrad_engine_{ss,tt,ff}.lib` |
+| netlist, SPEF | `wgrad_tile.v`, `wgrad_tile.spef` | `wgrad_engine.v`, `wgrad_engine.spef` |
+| SDC | `wgrad_tile.sdc` | `wgrad_engine_func.sdc`, `wgrad_engine_shift.sdc` |
+
+The LEF and Liberty files of both levels are also committed in `views/`, and sign-off's rebuilt check compares them
+with the built ones. `doc/integration.rst` is the integration guide for the team that places the engine.
 
 ## Sign-off status
 
 `signoff run` passes whole on `signoff/wgrad_tile.toml` and then on `signoff/wgrad_engine.toml`, in both modes at SS,
-TT and FF, with nothing on the pending list for either. The list holds the project's own open items:
+TT and FF (`runs/engine_signoff_4.rst`). Sign-off has nothing open; the pending list holds one row of the project's
+flow check, below. The project's own checks pass on the same
+layouts: hierarchy timing, the top's view check, tile targets, tile latency on the routed netlists, scan shift through
+every chain and the four-state reset.
 
-- the flow's own check reports the 30 unread AXI4-Lite inputs as unconstrained endpoints; sign-off lists them as unread
-  inputs with a reason;
-- the locked cell plan (below).
+What is still open or weak:
 
-Sign-off's DRC samples windows (216 of the top's 1,080, 36 of the tile's 60), its LVS traces metal to the cells' pins
-since the kit has no LVS deck, and the top's SRAM timing and power rest on typical-only views.
+- Sign-off's mutant check counts four survivors that change no port (three at the top, one in the tile). The bench's
+  internal probes catch each of them in `make test`, but sign-off builds its bench without probes
+  (`runs/mutants_2.rst`).
+- The flow check's own session, which loads the slow corner alone, reads -3.8 ps of setup on `m_axis_tready` into the
+  drain queue of engine-route-9, where sign-off reads +4.2 ps. It stands in `signoff/pending` with its cause
+  (`runs/engine_route_7.rst`), so CI passes with it open.
+- Sign-off's DRC samples windows (260 of the top's 1,300, 36 of the tile's 77), its LVS traces metal to the cells' pins since the kit has no LVS
+  deck, and the top's SRAM timing and power rest on typical-only views.
+- The top's setup slack at SS is thin (+4.2 ps, on `m_axis_tready` into the drain queue).
 
 Where the project's checks stand in for or add to sign-off, each is seen to fail on a bad input: `make hierarchy-bad`,
-`scan-shift-bad`, `reset-four-state-bad` and `tile-latency-bad` run in CI.
-
-The requirements estimate 34,000 cells per tile; the tile has 23,041 at C = 4 and 29,835 at C = 5, and C = 4 came
-nearest the estimate over both levels (`runs/synthesis_1.rst`). The locked limits give each level a planned size of
-68,000 cells, twice the requirement's estimate; the size check has only an upper bound, so it does not bind here. This
-stands in `signoff/pending`.
+`engine-views-bad`, `checks-bad`, `bench-bad`, `scan-shift-bad`, `reset-four-state-bad` and `tile-latency-bad` run in
+CI.
