@@ -30,3 +30,37 @@ A trial route of the top without the stage (engine-route-7's layout) failed deta
 with it, so the spares did not cause that failure (``runs/engine_route_7.rst``).
 
 Not run: an ECO that uses a spare cell.
+
+Runs at C = 4
+-------------
+
+Before the move to C = 5, both levels ran from the placed databases of tile sign-off 2 and top sign-off 3, at four
+threads, through the spare stage to fill. That gave 32 clusters in the tile (1.0% of 25,589 placed cells) and 66 at
+the top (1.0% of 53,260). No placed cell moved, and the router's last iteration read 0 violations at both levels. The
+tile's views were written again before the top ran, so the top's figures carry both changes. A second run of each
+level gave the same DEFs, byte for byte.
+
+==================================  ===============  ===============  ===============  ===============
+Figure                              tile before      tile spares      top before       top spares
+==================================  ===============  ===============  ===============  ===============
+flow report, setup / hold           +11.6 / +5.0 ps  +12.6 / +9.6 ps  +6.2 / +11.6 ps  +1.5 / +3.5 ps
+sign-off setup, func, SS            +31.0 ps         +23.2 ps         +10.6 ps         +4.6 ps
+sign-off hold, FF (both modes)      +5.5 ps          +8.3 ps          +12.1 ps         +2.6 ps
+router violations                   0                0                0                0
+cell area                           3,326.5 um2      3,333.0 um2      8,791.3 um2      8,793.8 um2
+==================================  ===============  ===============  ===============  ===============
+
+The sign-off figures come from ``signoff run --only`` with structure, equiv, rtl, constrained, clocks, slack,
+electrical, corners, parasitics, sdc, placement, grid, routing, power, ir, drc, lvs and record, and also crossings and
+macros at the top. All of them passed without a new entry. The tile's worst setup path now runs from ``scan_in[0]``
+to a product register's SI, which is a port-budget path. The top's worst hold path at FF is still the scan path between
+two reduction registers, now 9.5 ps closer to zero.
+
+We also ran the top on the new tile views without its own spare stage. Its clock tree stage read -6.9 ps setup (-0.2 ps
+before, -4.3 ps with spares), so most of the top's loss comes with the tile's new views. That run's detailed route
+ended with 55 violations, and extraction stopped on them (RCX-0577).
+
+``make tile-check engine-check``, ``tile-equiv engine-equiv`` and ``scan-shift`` passed on these layouts. The
+floorplan check's scan check failed without the prefix (``32 scan flops are on no chain``). It also failed, as it
+should, on a copy of the tile's DEF that had a spare flop spliced into a chain (``1 spare flops are on a chain``). No
+bad case in ``tests/cases`` or make target covers that yet.

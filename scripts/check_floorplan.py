@@ -832,7 +832,8 @@ def check_scan_chains(layout, library, settings, scan_cell, flop_cell):
     if not flops:
         failures.append("the layout has no flops")
     lengths = [sum(1 for c in on_chain.values() if c == chain) for chain in range(chains)]
-    detail = f"{len(flops)} flops, chains of {' '.join(map(str, lengths))}; {len(spares)} spare flops off the chains"
+    detail = (f"{len(flops)} flops, chains of {' '.join(map(str, lengths))}; {len(spares) - len(chained)} spare flops "
+              f"off the chains")
     return detail, failures
 
 
@@ -899,8 +900,8 @@ def check_top_scan(layout, library, settings, tile_chains, chain_clocks, off_cha
         failures.append(f"{len(chained)} spare flops are on a chain, such as {chained[0]}")
     kept_off = [inst for inst in flops if re.search(off_chain_pattern, inst)]
     detail = (f"chains {' '.join(map(str, tile_chains))} through {len(tiles)} tiles; top chains of "
-              f"{' '.join(lengths)} flops; {len(kept_off)} synchronizer flops and {len(spares)} spare flops off "
-              f"the chains")
+              f"{' '.join(lengths)} flops; {len(kept_off)} synchronizer flops and {len(spares) - len(chained)} spare "
+              f"flops off the chains")
     return detail, failures
 
 
