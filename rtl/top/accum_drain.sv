@@ -20,9 +20,9 @@ module accum_drain
   output logic job_finished
 );
 
-  // A beat is issued three cycles before it can enter the queue, so a queue of three beats, counted with the beats
-  // in flight, keeps the stream at one beat a cycle.
-  localparam int DEPTH = 3;
+  // A beat is issued three cycles before it enters the queue, and a taken beat frees its entry for issue one cycle
+  // later, so a queue of four beats, counted with the beats in flight, keeps the stream at one beat a cycle.
+  localparam int DEPTH = 4;
 
   // BEAT ISSUE
   logic issue_done;
@@ -31,15 +31,15 @@ module accum_drain
   logic channel_end;
   logic issue;
   logic [2:0] occupancy;
-  logic pop;
   logic [DEPTH-1:0] queue_valid;
   logic [1:0] flight_valid;
 
   assign channel_end = beat == last_beat;
 
+  // The count is taken from registers alone, so that m_axis_tready reaches the queue's pointer and flags only.
   always_comb begin
-    occupancy = 3'(queue_valid[0]) + 3'(queue_valid[1]) + 3'(queue_valid[2]) + 3'(flight_valid[0])
-              + 3'(flight_valid[1]) - 3'(pop);
+    occupancy = 3'(queue_valid[0]) + 3'(queue_valid[1]) + 3'(queue_valid[2]) + 3'(queue_valid[3])
+              + 3'(flight_valid[0]) + 3'(flight_valid[1]);
     issue = draining & ~issue_done & (occupancy < 3'(DEPTH));
   end
 
@@ -154,33 +154,37 @@ module accum_drain
   end
 
   // OUTPUT QUEUE
-  // Entry 0 drives the stream, so an offered beat stays in its register until it is taken.
+  // Beats are written at the write pointer and offered from the read pointer. An offered beat stays in its entry until
+  // it is taken.
   logic push;
-  logic [DEPTH-1:0] shifted_valid;
-  logic [DEPTH-1:0] load;
+  logic pop;
+  logic [1:0] write_pointer;
+  logic [1:0] read_pointer;
   logic [128:0] queue_entry [DEPTH];
+  logic [128:0] head;
 
-  assign pop = queue_valid[0] & m_axis_tready;
   assign push = flight_valid[1];
-
-  always_comb begin
-    for (int k = 0; k < DEPTH; k++) begin
-      if (k + 1 < DEPTH) begin
-        shifted_valid[k] = pop ? queue_valid[k+1] : queue_valid[k];
-      end else begin
-        shifted_valid[k] = pop ? 1'b0 : queue_valid[k];
-      end
-    end
-    for (int k = 0; k < DEPTH; k++) begin
-      load[k] = push & ~shifted_valid[k] & (k == 0 || shifted_valid[k-1]);
-    end
-  end
+  assign pop = m_axis_tvalid & m_axis_tready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_valid <= '0;
+      write_pointer <= '0;
+      read_pointer <= '0;
     end else begin
-      queue_valid <= shifted_valid | load;
+      for (int k = 0; k < DEPTH; k++) begin
+        if (push && write_pointer == 2'(k)) begin
+          queue_valid[k] <= 1'b1;
+        end else if (pop && read_pointer == 2'(k)) begin
+          queue_valid[k] <= 1'b0;
+        end
+      end
+      if (push) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
     end
   end
 
@@ -188,23 +192,24 @@ module accum_drain
     logic entry_clk;
     logic [128:0] stored;
 
-    clock_gate u_queue_gate (.clk, .enable(load[k] | pop), .scan_en, .gated_clk(entry_clk));
+    clock_gate u_queue_gate (.clk, .enable(push & write_pointer == 2'(k)), .scan_en, .gated_clk(entry_clk));
 
     always_ff @(posedge entry_clk) begin
-      if (load[k]) begin
-        stored <= {flight_last[1], beat_data};
-      end else if (k + 1 < DEPTH) begin
-        stored <= queue_entry[(k+1)%DEPTH];
-      end
+      stored <= {flight_last[1], beat_data};
     end
 
     assign queue_entry[k] = stored;
   end
 
-  assign m_axis_tdata = queue_entry[0][127:0];
-  assign m_axis_tvalid = queue_valid[0];
+  assign head = queue_entry[read_pointer];
+  assign m_axis_tdata = head[127:0];
+  assign m_axis_tvalid = queue_valid[read_pointer];
   // The queue's entries have no reset, so the last flag is qualified by the valid: it is then known from reset on.
-  assign m_axis_tlast = queue_valid[0] & queue_entry[0][128];
+  assign m_axis_tlast = m_axis_tvalid & head[128];
+
+  // CHECKS
+  a_queue_entry_free: assert property (@(posedge clk) disable iff (!rst_n) !(push & queue_valid[write_pointer]));
+  a_head_valid: assert property (@(posedge clk) disable iff (!rst_n) (queue_valid == '0) == !m_axis_tvalid);
 
   // STATUS
   always_ff @(posedge clk) begin
@@ -212,10 +217,10 @@ module accum_drain
       draining <= 1'b0;
       job_finished <= 1'b0;
     end else begin
-      job_finished <= pop & queue_entry[0][128];
+      job_finished <= pop & head[128];
       if (start) begin
         draining <= 1'b1;
-      end else if (pop & queue_entry[0][128]) begin
+      end else if (pop & head[128]) begin
         draining <= 1'b0;
       end
     end
