@@ -11,7 +11,7 @@ PICTURES := $(addprefix $(PICTURE_DIR)/,engine_placement.png engine_layout.png t
 # BLAS threads pinned to the flow's count
 PICTURE_PYTHON := OMP_NUM_THREADS=$(THREADS) OPENBLAS_NUM_THREADS=$(THREADS) python3 $(PICTURE_SCRIPT)
 
-.PHONY: pictures picture
+.PHONY: pictures picture congestion-map
 
 pictures: $(PICTURES)
 
@@ -44,6 +44,18 @@ $(PICTURE_DIR)/engine_placement.png: $(ENGINE_BUILD)/place.def $(PICTURE_INPUTS)
 
 $(PICTURE_DIR)/engine_layout.png: $(ENGINE_BUILD)/final.def $(PICTURE_TCL) $(PICTURE_INPUTS)
 	$(call routed_picture,$(ASAP7_TECH_LEF) $(ENGINE_PICTURE_LEFS),1520,$(ENGINE_BUILD))
+
+# CONGESTION MAP
+# The overflow that detailed routing starts from, after the timing repair on global routes. It stays out of pictures,
+# which reads only the placed and routed DEFs.
+congestion-map: $(PICTURE_DIR)/engine_congestion.png
+
+$(PICTURE_DIR)/engine_congestion.png: $(ENGINE_BUILD)/groute.def $(ENGINE_BUILD)/reports/congestion_repaired.rpt \
+		$(PICTURE_INPUTS)
+	@mkdir -p $(PICTURE_DIR) $(ENGINE_BUILD)/logs
+	$(PICTURE_PYTHON) congestion --def $< --report $(word 2,$^) --lef $(ENGINE_PICTURE_LEFS) --size 1600 \
+		--colours $(PICTURE_COLOURS) --png $@ > $(ENGINE_BUILD)/logs/congestion_picture.log 2>&1 \
+		|| { tail -20 $(ENGINE_BUILD)/logs/congestion_picture.log; exit 1; }
 
 # TILE
 $(PICTURE_DIR)/tile_placement.png: $(TILE_BUILD)/place.def $(PICTURE_INPUTS)

@@ -249,19 +249,28 @@ def label_macro(drawing, label, left, bottom, right, top, text_height):
 
 
 def draw_legend(drawing, rows, left, top, right, text_height):
+    # An entry is (layer, label) or (layer, label, (width, height)), the last scaling the swatch. An entry without a
+    # layer is text alone.
     swatch = int(text_height * 1.4)
     gap = int(text_height * 2.5)
     y = top
     for entries in rows:
         x = left
-        for layer, label in entries:
-            width = swatch + text_height + drawing.text_width(label, text_height)
+        for layer, label, *shape in entries:
+            width = swatch + text_height + drawing.text_width(label, text_height) if layer is not None else \
+                drawing.text_width(label, text_height)
             if x > left and x + width > right:
                 x = left
                 y -= int(swatch * 1.8)
-            drawing.box(layer, x, y - swatch, x + swatch, y)
-            drawing.text(drawing.text_layer, label, x + swatch + text_height * 0.6, y - swatch / 2 - text_height / 2,
-                         text_height, centre=False)
+            text_x = x
+            if layer is not None:
+                across, up = shape[0] if shape else (1, 1)
+                middle_x, middle_y = x + swatch / 2, y - swatch / 2
+                drawing.box(layer, int(middle_x - swatch * across / 2), int(middle_y - swatch * up / 2),
+                            int(middle_x + swatch * across / 2), int(middle_y + swatch * up / 2))
+                text_x += swatch + text_height * 0.6
+            drawing.text(drawing.text_layer, label, text_x, y - swatch / 2 - text_height / 2, text_height,
+                         centre=False)
             x += width + gap
         y -= int(swatch * 1.8)
     return y + int(swatch * 0.8)
@@ -343,6 +352,126 @@ def placement(arguments):
     drawing.render(area, arguments.size, arguments.png, arguments.colours, generator(arguments))
 
 
+# CONGESTION
+OVERFLOW_COLOURS = [("overflow 1 track", 0xffe14c), ("2 tracks", 0xff8c1a), ("3 tracks or more", 0xff2a2a)]
+DIRECTIONS = ("Horizontal", "Vertical")
+
+VIOLATION = re.compile(r"violation type: (Horizontal|Vertical) congestion$")
+SOURCES = re.compile(r"srcs:(\s+\S+)*$")
+COMMENT = re.compile(r"comment: capacity:(-?\d+) usage:(-?\d+) congestion:(-?\d+)$")
+NUMBER = r"\s*(-?\d+(?:\.\d*)?)\s*"
+BOUNDS = re.compile(rf"bbox = \({NUMBER},{NUMBER}\) - \({NUMBER},{NUMBER}\) on Layer \S+$")
+
+
+def read_congestion(path):
+    entries = []
+    with open(path) as report:
+        for number, line in enumerate(report, 1):
+            text = line.strip()
+            where = f"{path}:{number}"
+            if not text:
+                continue
+            violation = VIOLATION.match(text)
+            if violation:
+                entries.append({"direction": violation.group(1), "line": where})
+                continue
+            if not entries:
+                sys.exit(f"{where}: no violation type before this line: {text[:120]}")
+            entry = entries[-1]
+            comment = COMMENT.match(text)
+            bounds = BOUNDS.match(text)
+            if SOURCES.match(text):
+                field, value = "sources", text
+            elif comment:
+                field, value = "overflow", int(comment.group(3))
+                if value < 1:
+                    sys.exit(f"{where}: an entry without overflow: {text}")
+            elif bounds:
+                field, value = "box", [float(bound) for bound in bounds.groups()]
+            else:
+                sys.exit(f"{where}: unparsed line: {text[:120]}")
+            if field in entry:
+                sys.exit(f"{where}: a second {field} line in the entry of {entry['line']}")
+            entry[field] = value
+    for entry in entries:
+        for field in ("overflow", "box"):
+            if field not in entry:
+                sys.exit(f"{entry['line']}: the entry has no {'comment' if field == 'overflow' else 'bbox'} line")
+    return entries
+
+
+def dim(colour, share=0.35):
+    return sum(int(((colour >> shift) & 255) * share) << shift for shift in (16, 8, 0))
+
+
+def congestion(arguments):
+    sizes = read_sizes(arguments.lef)
+    units, die, components, nets = read_def(arguments.def_file)
+    entries = read_congestion(arguments.report)
+    macros = [component for component in components
+              if component["cell"] in SRAM_KINDS or component["cell"] == arguments.block]
+    for macro in macros:
+        if macro["cell"] not in sizes:
+            sys.exit(f"no LEF size for {macro['cell']} ({macro['name']})")
+
+    # TOTALS
+    tracks = collections.Counter()
+    edges = collections.Counter()
+    for entry in entries:
+        tracks[entry["direction"]] += entry["overflow"]
+        edges[entry["direction"]] += 1
+    totals = {direction: f"{direction.lower()} {tracks[direction]} tracks on {edges[direction]} gcell edges"
+              for direction in DIRECTIONS}
+    for direction in DIRECTIONS:
+        print(totals[direction])
+    print(f"macros: {len(macros)}")
+
+    # DIE, MACROS AND TILES
+    drawing = Drawing(units)
+    die_layer = drawing.layer(0x000000, fill=False, frame=0x9a9a9a)
+    sram_layers = {cell: drawing.layer(dim(colour), frame=0x707070) for cell, (label, colour) in SRAM_KINDS.items()}
+    block_layer = drawing.layer(0x15181d, frame=0x5a5a5a, width=2)
+    drawing.text_layer = drawing.layer(0x6a6a6a)
+    drawing.box(die_layer, *die)
+    text_height = int(max(die[2] - die[0], die[3] - die[1]) / 100)
+    for macro in macros:
+        left, bottom, right, top = cell_box(macro, sizes, units)
+        if macro["cell"] == arguments.block:
+            drawing.box(block_layer, left, bottom, right, top)
+            drawing.text(drawing.text_layer, macro["name"], (left + right) / 2, (bottom + top) / 2, 1.4 * text_height)
+        else:
+            drawing.box(sram_layers[macro["cell"]], left, bottom, right, top)
+            label_macro(drawing, SRAM_KINDS[macro["cell"]][0], left, bottom, right, top, text_height)
+
+    # OVERFLOW MARKERS
+    # The view draws later layers on top, so the markers come after the macros and the worst overflow last.
+    marker_layers = [drawing.layer(colour) for label, colour in OVERFLOW_COLOURS]
+    # A gcell edge is a fraction of a micron, so each one is drawn as a bar with the area of a square of --marker um,
+    # long along its direction.
+    long_side = arguments.marker * units * 2 ** 0.5
+    short_side = long_side / 2
+    for entry in entries:
+        left, bottom, right, top = (int(round(bound * units)) for bound in entry["box"])
+        if left < die[0] or bottom < die[1] or right > die[2] or top > die[3]:
+            sys.exit(f"{entry['line']}: the bbox lies outside the die of {arguments.def_file}")
+        width, height = (long_side, short_side) if entry["direction"] == "Horizontal" else (short_side, long_side)
+        x, y = (left + right) / 2, (bottom + top) / 2
+        layer = marker_layers[min(entry["overflow"], len(OVERFLOW_COLOURS)) - 1]
+        drawing.box(layer, int(x - width / 2), int(y - height / 2), int(x + width / 2), int(y + height / 2))
+
+    # LEGEND
+    drawing.text_layer = drawing.layer(0xffffff)
+    direction_layer = drawing.layer(0xd8d8d8)
+    rows = [[(layer, label) for layer, (label, colour) in zip(marker_layers, OVERFLOW_COLOURS)],
+            [(direction_layer, totals["Horizontal"], (1, 0.5)), (direction_layer, totals["Vertical"], (0.5, 1))]]
+    if not entries:
+        rows.append([(None, "no overflow in the report")])
+    margin = 2 * text_height
+    bottom = draw_legend(drawing, rows, die[0], die[1] - margin, die[2], text_height)
+    area = db.Box(die[0] - margin, bottom - margin, die[2] + margin, die[3] + margin)
+    drawing.render(area, arguments.size, arguments.png, arguments.colours, generator(arguments))
+
+
 # PNG
 def pixels_to_rgb(pixels):
     raw = numpy.frombuffer(pixels.to_bytes(), dtype=numpy.uint32)
@@ -400,10 +529,12 @@ def write_png(path, rgb, size, comment):
 
 def generator(arguments):
     script = os.path.relpath(__file__)
-    steps = script if arguments.command == "placement" else f"{script[:-3]}.tcl and {script}"
-    source = os.path.join(os.path.basename(os.path.dirname(os.path.abspath(arguments.def_file))),
-                          os.path.basename(arguments.def_file))
-    return f"Made by make pictures ({steps}) from {source}"
+    steps = f"{script[:-3]}.tcl and {script}" if arguments.command == "palette" else script
+    paths = [arguments.def_file] + ([arguments.report] if arguments.command == "congestion" else [])
+    sources = " and ".join(os.path.join(os.path.basename(os.path.dirname(os.path.abspath(path))),
+                                        os.path.basename(path)) for path in paths)
+    target = "make congestion-map" if arguments.command == "congestion" else "make pictures"
+    return f"Made by {target} ({steps}) from {sources}"
 
 
 def palette(arguments):
@@ -427,9 +558,20 @@ def main():
     reduce.add_argument("--def", dest="def_file", required=True)
     reduce.add_argument("--colours", type=int, default=64)
     reduce.add_argument("--png", required=True)
+    overflow = commands.add_parser("congestion")
+    overflow.add_argument("--def", dest="def_file", required=True)
+    overflow.add_argument("--report", required=True)
+    overflow.add_argument("--lef", nargs="+", required=True)
+    overflow.add_argument("--block", default="wgrad_tile")
+    overflow.add_argument("--marker", type=float, default=2.0)
+    overflow.add_argument("--size", type=int, default=1600)
+    overflow.add_argument("--colours", type=int, default=64)
+    overflow.add_argument("--png", required=True)
     arguments = parser.parse_args()
     if arguments.command == "placement":
         placement(arguments)
+    elif arguments.command == "congestion":
+        congestion(arguments)
     else:
         palette(arguments)
 
