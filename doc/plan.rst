@@ -209,7 +209,8 @@ After the last pass the engine drains the entries as 128-bit beats of four FP32 
      for j in 0 .. ceil(9K/4) - 1:         entries 4j .. 4j+3 of channel c, entry i = 9k + 3(2 - r) + (2 - s)
 
 Entries at or beyond 9K are sent as zero. ``m_axis_tlast`` marks the last beat of the job. The drain takes
-C·ceil(9K/4) beats and follows ``m_axis_tready``. Once a beat is offered it is held unchanged until it is taken.
+C·ceil(9K/4) beats and follows ``m_axis_tready``. Once a beat is offered it is held unchanged until it is taken. While
+``m_axis_tready`` is held at 1 the drain offers a beat in every cycle from its first beat to its last.
 
 Sequencer
 ---------

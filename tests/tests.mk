@@ -9,12 +9,15 @@ BENCH_SEED ?= 1
 RATE_IDLE_EVERY := 8 9 10 11 12 13 14 15 16
 RATE_RUNS := test=rate $(foreach n,$(RATE_IDLE_EVERY),test=rate,idle_every=$(n)) test=rate,gap_percent=5,seed=1
 
+# Drains with m_axis_tready at random, in short patterns and held low for long stops
+DRAIN_RUNS := test=drain_stall,seed=1 test=drain_stall,seed=2
+
 BENCH_RUNS := test=workload test=k22 test=odd_k test=special test=taps test=spread test=backpressure,seed=1 \
-              test=start_busy test=registers test=reset_core test=reset_axil test=reset_start $(RATE_RUNS)
-CHANNEL_RUNS := test=odd_k test=k22 test=workload $(RATE_RUNS)
+              $(DRAIN_RUNS) test=start_busy test=registers test=reset_core test=reset_axil test=reset_start $(RATE_RUNS)
+CHANNEL_RUNS := test=odd_k test=k22 test=workload test=drain_stall,seed=1 $(RATE_RUNS)
 CHANNEL_VALUES := 2 3 4 5
 
-# Mutated copies of the RTL on which the probes and the pass-rate check must fail
+# Mutated copies of the RTL on which the probes, the pass-rate check and the drain checks must fail
 BENCH_BAD_CASES := $(sort $(wildcard tests/cases/bench_bad/*.patch))
 
 .PHONY: test test-channels bench-bad
