@@ -121,18 +121,22 @@ engine-eco: $(ENGINE_BUILD)/eco.gds
 # GDS
 # The technology file names its LEFs relative to the DEF's folder, so a copy of it is made for that folder: from
 # anywhere else the vias of the DEF would be lost with only a warning. The kit has no layout for the SRAMs, which
-# stay empty cells, and the tile comes with its own GDS.
+# stay empty cells, and the tile comes with its own GDS. The merged layout is written again as the tile's is, without
+# time stamps and in a fixed order of cells and layers.
 ENGINE_CELL_GDS := $(foreach vt,$(ASAP7_VTS),$(ASAP7_PLATFORM)/gds/asap7sc7p5t_28_$(call asap7_tag,$(vt))_220121a.gds)
 
 $(ENGINE_BUILD)/klayout.lyt: $(ASAP7_PLATFORM)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 		--lef-files $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(ENGINE_SRAM_LEFS) $(TILE_LEF) --reference-dir $(ENGINE_BUILD)
 
-$(ENGINE_BUILD)/%.gds: $(ENGINE_BUILD)/%.odb $(ENGINE_BUILD)/klayout.lyt $(TILE_GDS)
+$(ENGINE_BUILD)/%.gds: $(ENGINE_BUILD)/%.odb $(ENGINE_BUILD)/klayout.lyt $(TILE_GDS) flow/common/rewrite_gds.py
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(ENGINE_TOP) -rd in_def=$(ENGINE_BUILD)/$*.def \
 		-rd in_files="$(ENGINE_CELL_GDS) $(TILE_GDS)" -rd seal_file= -rd layer_map= \
-		-rd tech_file=$(ENGINE_BUILD)/klayout.lyt -rd out_file=$@ \
+		-rd tech_file=$(ENGINE_BUILD)/klayout.lyt -rd out_file=$(ENGINE_BUILD)/$*_merged.gds \
 		-r $(FLOW_HOME)/util/def2stream.py > $(ENGINE_BUILD)/logs/$*_gds.log 2>&1 || { tail -20 $(ENGINE_BUILD)/logs/$*_gds.log; exit 1; }
+	klayout -zz -rd in_file=$(ENGINE_BUILD)/$*_merged.gds -rd out_file=$@ -r flow/common/rewrite_gds.py \
+		>> $(ENGINE_BUILD)/logs/$*_gds.log 2>&1 || { tail -20 $(ENGINE_BUILD)/logs/$*_gds.log; exit 1; }
+	rm $(ENGINE_BUILD)/$*_merged.gds
 
 engine-gds: $(ENGINE_BUILD)/final.gds
 

@@ -1,4 +1,4 @@
-.PHONY: handoff-folder handoff-committed views-update engine-views-sessions engine-views-check engine-views-bad
+.PHONY: handoff-folder handoff-repeat handoff-committed views-update engine-views-sessions engine-views-check engine-views-bad
 
 # HEADERS
 # A LEF or Liberty view names its generator in its first line, in place of the layout tool's own, since the
@@ -36,6 +36,21 @@ $(HANDOFF)/manifest.csv: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 	@column -t -s, $@
 
 handoff-folder: $(HANDOFF)/manifest.csv
+
+# REPEATED HAND-OFF
+# Both GDS files are merged again from the same layouts and the hand-off folder written anew: its manifest must
+# equal the first one, byte for byte.
+handoff-repeat: $(HANDOFF)/manifest.csv
+	cp $(HANDOFF)/manifest.csv $(BUILD)/handoff_first.csv
+	rm -rf $(HANDOFF) $(TILE_LAYOUT_BASE).gds $(TILE_VIEWS)/$(TILE_TOP).gds $(ENGINE_BUILD)/final.gds \
+		$(ENGINE_VIEWS)/$(ENGINE_TOP).gds
+	$(MAKE) handoff-folder
+	@if cmp -s $(BUILD)/handoff_first.csv $(HANDOFF)/manifest.csv; then \
+		echo "pass: the repeated hand-off gives the same manifest"; \
+	else \
+		diff $(BUILD)/handoff_first.csv $(HANDOFF)/manifest.csv; \
+		echo "FAIL: the repeated hand-off gives another manifest"; exit 1; \
+	fi
 
 # COMMITTED VIEWS
 # The LEF and Liberty views of both levels are committed under views/ and must equal the ones just built.

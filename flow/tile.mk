@@ -108,17 +108,22 @@ TILE_LAYOUT_BASE := $(TILE_BUILD)/$(TILE_LAYOUT)
 
 # GDS
 # The technology file names its LEFs relative to the DEF's folder, so a copy of it is made for that folder: from
-# anywhere else the vias of the DEF would be lost with only a warning.
+# anywhere else the vias of the DEF would be lost with only a warning. The merge stamps its file with the time of
+# writing, so the merged layout is written again without time stamps, with its cells in name order and its layers in
+# number order. Two merges of the same DEF then give equal files.
 ASAP7_CELL_GDS := $(foreach vt,$(ASAP7_VTS),$(ASAP7_PLATFORM)/gds/asap7sc7p5t_28_$(call asap7_tag,$(vt))_220121a.gds)
 
 $(TILE_BUILD)/klayout.lyt: $(ASAP7_PLATFORM)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 		--lef-files $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) --reference-dir $(TILE_BUILD)
 
-$(TILE_BUILD)/%.gds: $(TILE_BUILD)/%.odb $(TILE_BUILD)/klayout.lyt
+$(TILE_BUILD)/%.gds: $(TILE_BUILD)/%.odb $(TILE_BUILD)/klayout.lyt flow/common/rewrite_gds.py
 	klayout -zz -rd design_name=$(TILE_TOP) -rd in_def=$(TILE_BUILD)/$*.def -rd in_files="$(ASAP7_CELL_GDS)" \
-		-rd seal_file= -rd layer_map= -rd tech_file=$(TILE_BUILD)/klayout.lyt -rd out_file=$@ \
+		-rd seal_file= -rd layer_map= -rd tech_file=$(TILE_BUILD)/klayout.lyt -rd out_file=$(TILE_BUILD)/$*_merged.gds \
 		-r $(FLOW_HOME)/util/def2stream.py > $(TILE_BUILD)/logs/$*_gds.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/$*_gds.log; exit 1; }
+	klayout -zz -rd in_file=$(TILE_BUILD)/$*_merged.gds -rd out_file=$@ -r flow/common/rewrite_gds.py \
+		>> $(TILE_BUILD)/logs/$*_gds.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/$*_gds.log; exit 1; }
+	rm $(TILE_BUILD)/$*_merged.gds
 
 tile-gds: $(TILE_LAYOUT_BASE).gds
 
