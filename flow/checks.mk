@@ -58,10 +58,11 @@ engine-check: engine-report
 
 # BAD INPUTS
 # The flow check must refuse an unconstrained endpoint that the sign-off configuration does not list as unread, and
-# the floorplan check an outline 2.5% taller than the placed one, which is 1.7 points below the tile's target.
+# the floorplan check an outline 5% taller than the routed tile's, which is 2.4 points below the tile's target. The
+# floorplan check must also refuse a tile with one spare flop spliced into a scan chain, and for that reason alone.
 FLOW_CASES := tests/cases/flow
 
-checks-bad: $(TILE_BUILD)/place.odb
+checks-bad: $(TILE_BUILD)/final.odb $(TILE_BUILD)/spares.odb
 	@mkdir -p $(CHECKS)/bad
 	@status=0; \
 	for case in $(FLOW_CASES)/*/; do \
@@ -77,7 +78,7 @@ checks-bad: $(TILE_BUILD)/place.odb
 			echo "FAIL $$name: exit $$code without '$$(cat $$case/expected.txt)'"; status=1; \
 		fi; \
 	done; \
-	python3 tests/cases/floorplan/widen_outline.py --grow 0.025 $(TILE_BUILD)/place.def $(CHECKS)/bad/tall_outline.def; \
+	python3 tests/cases/floorplan/widen_outline.py --grow 0.05 $(TILE_BUILD)/final.def $(CHECKS)/bad/tall_outline.def; \
 	python3 scripts/check_floorplan.py --level tile --def $(CHECKS)/bad/tall_outline.def --config $(TILE_CONFIG) \
 		--limits signoff/wgrad_tile.limits.toml --signal-layers M1 M6 --lef $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) \
 		> $(CHECKS)/bad/tall_outline.log 2>&1; \
@@ -86,6 +87,19 @@ checks-bad: $(TILE_BUILD)/place.odb
 		echo "pass tall_outline: refused with '$$(grep '^FAIL utilization' $(CHECKS)/bad/tall_outline.log)'"; \
 	else \
 		echo "FAIL tall_outline: exit $$code without a utilization failure"; status=1; \
+	fi; \
+	log=$(CHECKS)/bad/spare_on_chain.log; \
+	python3 tests/cases/floorplan/spare_on_chain.py $(TILE_BUILD)/spares.def $(CHECKS)/bad/spare_on_chain.def \
+		> $$log 2>&1 && \
+	python3 scripts/check_floorplan.py --level tile --def $(CHECKS)/bad/spare_on_chain.def --config $(TILE_CONFIG) \
+		--limits signoff/wgrad_tile.limits.toml --signal-layers M1 M6 --lef $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) \
+		>> $$log 2>&1; \
+	code=$$?; \
+	if [ $$code -eq 1 ] && [ $$(grep -c '^FAIL' $$log) -eq 1 ] && [ $$(grep -c '^    ' $$log) -eq 1 ] \
+		&& grep -q '^    1 spare flops are on a chain' $$log; then \
+		echo "pass spare_on_chain: refused with '$$(grep -o '1 spare flops are on a chain.*' $$log)'"; \
+	else \
+		echo "FAIL spare_on_chain: exit $$code without the spare flop on a chain as the only failure"; status=1; \
 	fi; \
 	exit $$status
 
