@@ -99,7 +99,8 @@ $(eval $(call engine_stage,place,$(ENGINE_BUILD)/repair.odb,flow/engine/place.tc
 $(eval $(call engine_stage,spares,$(ENGINE_BUILD)/place.odb,flow/common/spares.tcl))
 $(eval $(call engine_stage,cts,$(ENGINE_BUILD)/spares.odb,flow/common/cts.tcl,ENGINE_CORNERS_ENV))
 $(eval $(call engine_stage,groute,$(ENGINE_BUILD)/cts.odb,flow/common/groute.tcl,ENGINE_CORNERS_ENV))
-$(eval $(call engine_stage,route,$(ENGINE_BUILD)/groute.odb,flow/common/route.tcl,ENGINE_CORNERS_ENV))
+$(eval $(call engine_stage,reroute,$(ENGINE_BUILD)/groute.odb,flow/engine/reroute.tcl,ENGINE_CORNERS_ENV))
+$(eval $(call engine_stage,route,$(ENGINE_BUILD)/reroute.odb,flow/common/route.tcl,ENGINE_CORNERS_ENV))
 $(eval $(call engine_stage,final,$(ENGINE_BUILD)/route.odb,flow/common/finish.tcl,ENGINE_CORNERS_ENV))
 
 engine-floorplan: $(ENGINE_BUILD)/grid.odb

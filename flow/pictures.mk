@@ -46,11 +46,11 @@ $(PICTURE_DIR)/engine_layout.png: $(ENGINE_BUILD)/final.def $(PICTURE_TCL) $(PIC
 	$(call routed_picture,$(ASAP7_TECH_LEF) $(ENGINE_PICTURE_LEFS),1520,$(ENGINE_BUILD))
 
 # CONGESTION MAP
-# The overflow that detailed routing starts from, after the timing repair on global routes. It stays out of pictures,
-# which reads only the placed and routed DEFs.
+# The overflow of the global route that detailed routing starts from, the new route of the repaired top. It stays out
+# of pictures, which reads only the placed and routed DEFs.
 congestion-map: $(PICTURE_DIR)/engine_congestion.png
 
-$(PICTURE_DIR)/engine_congestion.png: $(ENGINE_BUILD)/groute.def $(ENGINE_BUILD)/reports/congestion_repaired.rpt \
+$(PICTURE_DIR)/engine_congestion.png: $(ENGINE_BUILD)/reroute.def $(ENGINE_BUILD)/reports/congestion_rerouted.rpt \
 		$(PICTURE_INPUTS)
 	@mkdir -p $(PICTURE_DIR) $(ENGINE_BUILD)/logs
 	$(PICTURE_PYTHON) congestion --def $< --report $(word 2,$^) --lef $(ENGINE_PICTURE_LEFS) --size 1600 \

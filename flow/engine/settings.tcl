@@ -10,10 +10,12 @@ set core_margin 1.08
 # ROUTING
 # At C = 5 the band under the activation macros and gradient banks carries the buses of the west macro group to the
 # center. Global routing counted M2 free under its rails, left no overflow, and detailed routing stopped with 725
-# violations there, on M2 and M4 (engine-route-7).
+# violations there, on M2 and M4 (engine-route-7). Adjustments of 0.2 on M2 and M4, what the rails and their via
+# stacks take, left the router oscillating between one and three violations (engine-route-10 trials).
 set min_routing_layer M2
 set max_routing_layer M7
 set routing_adjustments {M2 0.35 M3 0.1 M4 0.25 M5 0.1 M6 0.15}
+set routing_rounds 100
 
 # TILE ROW
 set tile_master wgrad_tile
@@ -50,7 +52,10 @@ set scan_axil_chain 7
 set scan_strip_height 10.8
 
 # PLACEMENT
-set place_density 0.60
+# The top's standard cells fill 15% of the area that the tiles and macros leave. At a target density of 0.6 the
+# placer packed the reduction over the row's center, where the partial-sum buses of all eight tiles converge, and
+# global routing overflowed along the tile row's edge (engine-route-9). At 0.4 that band routes clean.
+set place_density 0.40
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
 # SPARES
@@ -74,9 +79,10 @@ set clock_max_skew 40
 set clock_max_slew 60
 
 # TIMING REPAIR
-# Hold is repaired 20 ps past zero: the routed top read its worst input paths 7 ps worse at sign-off than in the
-# flow's own report, which reads the extracted wires once for both corners.
-set hold_margin 20
+# Hold is repaired 30 ps past zero. With the cells spread at a density of 0.4, neighbouring scan flops of the
+# reduction hang on clock leaves up to 30 ps apart, and a chain hop lost 20 ps of hold from the global routes to the
+# extracted layout; at a margin of 20 sign-off read -0.2 ps on it at FF (engine-route-10 trials).
+set hold_margin 30
 set setup_margin 5
 
 # FILL
