@@ -16,9 +16,11 @@ include flow/checks.mk
 include flow/pictures.mk
 include flow/handoff.mk
 
-.PHONY: all test signoff handoff engine-handoff picture clean ci ci-model ci-function ci-layout ci-checks
+.PHONY: all test signoff signoff-checks release handoff engine-handoff picture clean ci ci-model ci-function ci-layout \
+	ci-checks
 
 SIGNOFF_CORES ?= 4
+SIGNOFF_FLAGS ?= --record
 
 all: handoff
 
@@ -30,13 +32,22 @@ handoff: tile-views engine-handoff handoff-folder handoff-committed
 engine-handoff: engine-gds engine-views
 
 # SIGN-OFF
-# Every level from the RTL to GDS, then the whole sign-off of the tile before the top, which reads its views, and
-# the timing of the routed hierarchy.
+# Every level from the RTL to GDS, then the whole sign-off of the tile before the top, which reads its views and
+# power, and the project's own checks on the same layouts.
 signoff: handoff
-	signoff run signoff/wgrad_tile.toml -j $(SIGNOFF_CORES)
-	$(MAKE) tile-targets
-	signoff run signoff/wgrad_engine.toml -j $(SIGNOFF_CORES)
-	$(MAKE) hierarchy-timing
+	signoff run signoff/wgrad_tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
+	signoff run signoff/wgrad_engine.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
+	$(MAKE) signoff-checks
+
+signoff-checks:
+	$(MAKE) tile-targets tile-latency-netlist hierarchy-timing engine-views-check
+	$(MAKE) scan-shift reset-four-state
+	$(MAKE) tile-check engine-check
+
+# RELEASE
+# The sign-off runs with the release bars, under which an open item fails, and their figures recorded.
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
 
 # CONTINUOUS INTEGRATION
 # The function checks and the layout run side by side; the checks of the layouts follow.
@@ -69,6 +80,7 @@ ci-checks:
 	$(MAKE) hierarchy-timing hierarchy-bad
 	$(MAKE) engine-views-check engine-views-bad
 	$(MAKE) scan-shift scan-shift-bad reset-four-state reset-four-state-bad tile-latency-netlist
+	$(MAKE) handoff handoff-repeat
 
 clean:
 	rm -rf $(BUILD)/*

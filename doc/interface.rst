@@ -54,6 +54,10 @@ Both streams follow the AXI4-Stream handshake: a beat is transferred in a cycle 
 engine never withdraws ``m_axis_tvalid`` or changes the beat before it is taken, and its ``s_axis_tready`` does not depend
 on ``s_axis_tvalid``.
 
+The gradient stream's outputs come from registers, and no output depends on ``m_axis_tready`` in the same cycle. A
+four-beat queue holds the drain's beats, so a beat taken in one cycle is followed by the next one in the following
+cycle, and while ``m_axis_tready`` is held at 1 the drain offers a beat in every cycle from its first beat to its last.
+
 Input stream rate
 -----------------
 
