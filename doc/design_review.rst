@@ -6,7 +6,8 @@ received only the requirements and the plan. Each finding below was worked throu
 changed as the fix column says. Findings R9 to R13 were found while the specification and the model were written, and were reviewed the
 same way. Findings R14 to R17 come from a second reading of the plan against the requirements after the first full pass.
 Findings F1 to F6 come from a reading of the signed-off engine at C = 4 (README, run records, constraints, floorplan
-scripts, pending list and pictures). The last column names the test or run that covers each finding. Where it is not yet run, the row says so.
+scripts, pending list and pictures), and F7 to F10 from a reading of the signed-off engine at C = 5 ahead of release
+1.0. The last column names the test or run that covers each finding. Where it is not yet run, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -201,4 +202,39 @@ scripts, pending list and pictures). The last column names the test or run that 
        each level's free rows, about 1% of its cells, inputs tied low, named ``spare_*`` and off the scan chains.
      - ``runs/spares_1.rst``; the floorplan check and the scan shift count them apart from the chains; the whole
        sign-off runs at C = 5 include them.
-
+   * - F7
+     - ``m_axis_tready`` formed the drain queue's pop, which selected the shift of every 129-bit entry, opened every
+       entry's clock gate and stepped the issue count, all within the 450 ps that the stream budget leaves. Sign-off
+       read +4.2 ps there at SS and the flow check's session -3.8 ps, which held the only pending row.
+     - high
+     - The queue has four entries, written at a write pointer and offered from a read pointer. The port reaches only
+       the read pointer, the valid flags and the drain's status; the issue count is taken from registers, and the
+       fourth entry covers the cycle by which a freed entry reaches the issue. Order, rate and ``tlast`` are unchanged,
+       as is the drain's latency. The RTL freeze moved to this change.
+     - bench run ``drain_stall`` (ready random at 10, 50 and 90%, low one cycle in N, held low for hundreds of cycles
+       at the first beat, channel boundaries, mid-channel and the last beat) and the drain-rate check on every drain
+       with ready held at 1; ``make bench-bad`` (two drain mutants); ``runs/engine_route_10.rst`` (+33.3 ps on the port
+       in the flow check's session on trial A).
+   * - F8
+     - engine-route-9 ended global routing with 80 tracks of overflow (341 after the repair), and a control run with a
+       small input change left 55 router violations.
+     - medium
+     - The placement density follows the top's low cell density (0.4 in place of 0.6), which clears the partial-sum
+       band along the tile row, and the repaired top is routed globally anew before detailed routing. 36 to 51 tracks
+       remain, one each, at the lower corners of the activation macros' and gradient banks' pin columns, on edges
+       with free tracks; bands, pin-column adjustments, cut rows and routability-driven placement did not remove them.
+       This finding stays open in that respect.
+     - ``runs/engine_route_10.rst`` (13 trials) and the congestion maps ``doc/images/engine_congestion_route9.png`` and
+       ``engine_congestion.png`` (``make congestion-map``).
+   * - F9
+     - Two merges of the same top gave different GDS files, so the hand-off manifest did not repeat.
+     - low
+     - The merge wrote the time of writing into the library and every cell. Both levels' GDS files are written again
+       without time stamps, with cells and layers in name order, after a check that cells, instances and shapes are
+       unchanged.
+     - ``make handoff-repeat`` (in CI): both GDS files merged again, manifests compared byte for byte.
+   * - F10
+     - The scan check's refusal of a spare flop on a chain was seen only on a hand-made DEF that was not kept.
+     - low
+     - ``tests/cases/floorplan/spare_on_chain.py`` splices a spare flop into a chain of the tile's DEF.
+     - ``make checks-bad`` (in CI) expects the scan check to refuse it for that reason alone.
