@@ -45,9 +45,11 @@ signoff-checks:
 	$(MAKE) tile-check engine-check
 
 # RELEASE
-# The sign-off runs with the release bars, under which an open item fails, and their figures recorded.
-release:
-	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
+# Sign-off records its figures in a run of its own, so the recorded runs and the checks come first, and then both
+# levels again under the release bars, which compare the figures with the record and fail on any open item.
+release: signoff
+	signoff run signoff/wgrad_tile.toml --release -j $(SIGNOFF_CORES)
+	signoff run signoff/wgrad_engine.toml --release -j $(SIGNOFF_CORES)
 
 # CONTINUOUS INTEGRATION
 # The function checks and the layout run side by side; the checks of the layouts follow.
