@@ -45,3 +45,9 @@ engine-route-9,91670a8,top,global_route,14.1,0.0,19.8,80,,
 engine-route-9,91670a8,top,detailed_route,16.4,0.0,5.5,,0,10130
 tile-signoff-3,91670a8,tile,signoff,19.9,0.0,10.9,,0,4187
 engine-signoff-4,14e70cc,top,signoff,4.2,0.0,6.5,,0,10130
+engine-route-10,e12bb4a,top,place,-150.9,-264.7,,,,
+engine-route-10,e12bb4a,top,cts,-55.0,-65.5,30.0,,,
+engine-route-10,e12bb4a,top,global_route,27.9,0.0,24.3,51,,
+engine-route-10,e12bb4a,top,detailed_route,41.0,0.0,12.2,,0,10665
+tile-signoff-4,ad1e43e,tile,signoff,19.9,0.0,10.9,,0,4187
+engine-signoff-5,ad1e43e,top,signoff,45.0,0.0,13.2,,0,10665

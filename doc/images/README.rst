@@ -1,20 +1,23 @@
 Layout pictures
 ===============
 
-Four pictures show both levels as placed and as routed. ``make pictures`` makes them from the DEFs of the build folder
-(``make picture`` is the same target). It reads each level's ``place.def`` and ``final.def`` and the LEF views where
+Four pictures show both levels as placed and as routed, and two maps show the overflow of the top's global route.
+``make pictures`` makes the pictures from the DEFs of the build folder (``make picture`` is the same target), and
+``make congestion-map`` the current map. ``make pictures`` reads each level's ``place.def`` and ``final.def`` and the LEF views where
 they stand, so no layout is rebuilt for it. The rules are in ``flow/pictures.mk``, and every PNG names its generator
 and its DEF in a ``Comment`` text chunk.
 
-========================  ===========================  ===============================================================
-Picture                   Made from                    Steps
-========================  ===========================  ===============================================================
-``engine_placement.png``  ``wgrad_engine/place.def``   ``flow/common/picture.py placement --level engine``
-``engine_layout.png``     ``wgrad_engine/final.def``   ``flow/common/picture.tcl`` in OpenROAD, then
-                                                       ``flow/common/picture.py palette``
-``tile_placement.png``    ``wgrad_tile/place.def``     ``flow/common/picture.py placement --level tile``
-``tile_layout.png``       ``wgrad_tile/final.def``     as for ``engine_layout.png``
-========================  ===========================  ===============================================================
+===========================  =============================  ===============================================================
+Picture                      Made from                      Steps
+===========================  =============================  ===============================================================
+``engine_placement.png``     ``wgrad_engine/place.def``     ``flow/common/picture.py placement --level engine``
+``engine_layout.png``        ``wgrad_engine/final.def``     ``flow/common/picture.tcl`` in OpenROAD, then
+                                                            ``flow/common/picture.py palette``
+``tile_placement.png``       ``wgrad_tile/place.def``       ``flow/common/picture.py placement --level tile``
+``tile_layout.png``          ``wgrad_tile/final.def``       as for ``engine_layout.png``
+``engine_congestion.png``    ``wgrad_engine/reroute.def``   ``flow/common/picture.py congestion`` (``make congestion-map``),
+                             and its congestion report      from ``reports/congestion_rerouted.rpt``
+===========================  =============================  ===============================================================
 
 Placement pictures
 ------------------
@@ -56,17 +59,29 @@ its layer colours into some hundred thousand shades, so ``picture.py palette`` w
 colours. On the layouts at C = 4 this took the routed tile from 2.18 MB to 0.39 MB and the routed top from 1.16 MB to 0.19 MB,
 with no change that we could see.
 
+Congestion maps
+---------------
+
+A congestion map draws each gcell edge that the top's last global route left over its adjusted capacity, as a bar of
+about 2 um across, yellow, orange or red for one, two or three and more tracks. Wide bars are horizontal edges and tall
+bars vertical ones. The macros and tiles are drawn dimmed, and the legend gives the totals that the report lists. A
+line of the report that does not parse stops the script. ``engine_congestion_route9.png`` is the map of engine-route-9,
+made by the same script from the report written after the repair on global routes, which that layout's detailed
+routing started from.
+
 Current pictures
 ----------------
 
-The committed pictures come from the layouts at C = 5 that sign-off passed: tile-route-4 and engine-route-9 (see
-``runs/engine_signoff_4.rst``). ``make pictures`` took 53 s for all four at four threads.
+The committed pictures come from the layouts of release 1.0: tile-route-4 and engine-route-10 (see
+``runs/release_1_0.rst``).
 
-========================  ============  =======
-Picture                   Pixels        Size
-========================  ============  =======
-``engine_placement.png``  1600 x 976    86 kB
-``engine_layout.png``     1594 x 849    209 kB
-``tile_placement.png``    793 x 1400    92 kB
-``tile_layout.png``       787 x 1259    402 kB
-========================  ============  =======
+=================================  ============  =======
+Picture                            Pixels        Size
+=================================  ============  =======
+``engine_placement.png``           1600 x 976    113 kB
+``engine_layout.png``              1593 x 849    204 kB
+``tile_placement.png``             793 x 1400    93 kB
+``tile_layout.png``                787 x 1259    403 kB
+``engine_congestion.png``          1600 x 937    22 kB
+``engine_congestion_route9.png``   1600 x 937    24 kB
+=================================  ============  =======
