@@ -4,7 +4,8 @@ Weight-gradient engine: release 1.0
 Release 1.0 is the weight-gradient engine at C = 5: the tile macro ``wgrad_tile`` and the engine ``wgrad_engine``,
 which holds eight tiles and 16 SRAM macros, laid out on ASAP7 for 1.11 GHz at SS. Its figures come from one build of
 a clean checkout of ad1e43e with an empty build folder, signed off whole at both levels with ``--record``
-(tile sign-off 4, top sign-off 5) and then under the release bars (``signoff run --release``). The records are
+(tile sign-off 4, top sign-off 5) and then under the release bars (``signoff run --release``: SIGNOFF PASS, 29 checks
+at the tile and 31 at the top). The records are
 ``runs/release_1_0.rst`` and ``runs/engine_route_10.rst``.
 
 Contents

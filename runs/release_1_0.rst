@@ -87,7 +87,12 @@ Release runs
     SIGNOFF PASS wgrad_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
     PASS  record       18 of 18 items passed                     (tile)
 
-The top's release run had not ended when this record was written.
+::
+
+    SIGNOFF PASS wgrad_engine: 31 passed; not applicable: frozen, antenna, faults
+    PASS  record       20 of 20 items passed                     (top)
+
+Both release runs passed with sign-off's pending list empty and the same figures as the recorded runs.
 
 Not run
 -------

@@ -12,7 +12,7 @@ south edge, and the top's standard cells coloured by unit](doc/images/engine_pla
 
 **Release 1.0.** One build of a clean checkout of ad1e43e, with an empty build folder, passed the whole sign-off
 at both levels with `--record` (SIGNOFF PASS, tile sign-off 4 with 28 checks and top sign-off 5 with 30 checks, both
-modes at SS, TT and FF) and then `signoff run --release` at the tile (SIGNOFF PASS, 29 checks, the record compared). The project's own checks ran on
+modes at SS, TT and FF) and then `signoff run --release` at both levels (SIGNOFF PASS, 29 checks at the tile and 31 at the top, the record compared). The project's own checks ran on
 the same layouts. `doc/release_notes.rst` lists what the release holds, what changed since the last signed-off
 layouts and what is open; `runs/release_1_0.rst` is its record.
 
