@@ -45,8 +45,26 @@ set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# PORT BUDGET REFERENCE
+# Each port budget counts from the register whose clock arrival lies nearest the clock's mean (sign-off's helper).
+# Read flat, with the tiles' own registers in the mean, the helper picks a tile register, whose clock path shares
+# more of the tile row's branch with the tiles' launching flops than the top register that it picks on the tiles'
+# views. The common-path credit and that register's arrival then move the top's port paths from the tiles by up to
+# 8 ps. The hierarchy check's flat session therefore names the views session's register in ::port_reference(CLOCK),
+# so that both sessions time the ports against one constraint set. Sign-off, synthesis and the flow never set it.
+proc port_budget_reference {clock} {
+    if {[info exists ::port_reference($clock)]} {
+        set pins [get_pins $::port_reference($clock)]
+        if {[llength $pins] != 1} {
+            error "port budget reference $::port_reference($clock) of $clock names no single pin"
+        }
+        return [list -clock $clock -reference_pin $pins]
+    }
+    return [at_mean_arrival $clock]
+}
+
 # STREAMS
-set outside [at_mean_arrival clk]
+set outside [port_budget_reference clk]
 set stream_budget [expr {0.5 * $clk_period}]
 set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}]
 set stream_outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
@@ -56,7 +74,7 @@ set_output_delay {*}$outside -max $stream_budget $stream_outputs
 set_output_delay {*}$outside -min 0 $stream_outputs
 
 # AXI4-LITE
-set outside [at_mean_arrival axil_clk]
+set outside [port_budget_reference axil_clk]
 set axil_budget [expr {0.55 * $axil_period}]
 set axil_inputs [get_ports {s_axil_awaddr[*] s_axil_awprot[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid
     s_axil_bready s_axil_araddr[*] s_axil_arprot[*] s_axil_arvalid s_axil_rready}]
@@ -74,7 +92,7 @@ set scan_share 0.25
 if {$sdc_mode eq "shift"} {
     set scan_share 0.5
 }
-set outside [at_mean_arrival clk]
+set outside [port_budget_reference clk]
 set scan_budget [expr {$scan_share * $clk_period}]
 set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
@@ -83,7 +101,7 @@ set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max $scan_budget $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
-set outside [at_mean_arrival axil_clk]
+set outside [port_budget_reference axil_clk]
 set scan_budget [expr {$scan_share * $axil_period}]
 set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in[7]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[7]}]
@@ -95,10 +113,10 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[7]}]
 # no real path: it sizes the trees that carry them to every scan flop, clock gate and reset bypass. They take the
 # scan ports' share, on each clock that they reach.
 set test_controls [get_ports {scan_en test_mode}]
-set outside [at_mean_arrival clk]
+set outside [port_budget_reference clk]
 set_input_delay {*}$outside -max [expr {$scan_share * $clk_period}] $test_controls
 set_input_delay {*}$outside -min 0 $test_controls
-set outside [at_mean_arrival axil_clk]
+set outside [port_budget_reference axil_clk]
 set_input_delay {*}$outside -max [expr {$scan_share * $axil_period}] -add_delay $test_controls
 set_input_delay {*}$outside -min 0 -add_delay $test_controls
 # A test control is timed against the clock of the register that takes it, so its launch by the other clock is no

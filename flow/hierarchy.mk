@@ -24,10 +24,12 @@ HIERARCHY_ENV := DESIGN_TOP=$(ENGINE_TOP) \
 
 # SESSIONS
 # Both analyses of a corner and mode read the routed top and the tile's views as they stand. Neither is rebuilt
-# from here, so the sessions run on every call, and each first removes its old tables.
+# from here, so the sessions run on every call, and each first removes its old tables. The views session comes
+# first: the flat session takes its port budget reference.
 # hierarchy_session: corner, mode
 define hierarchy_session
-$(HIERARCHY_BUILD)/$(1)_$(2)/flat_ports.csv: flow/hierarchy/timing.tcl constraints/wgrad_engine_$(2).sdc FORCE
+$(HIERARCHY_BUILD)/$(1)_$(2)/flat_ports.csv: $(HIERARCHY_BUILD)/$(1)_$(2)/views_ports.csv flow/hierarchy/timing.tcl \
+		constraints/wgrad_engine_$(2).sdc FORCE
 	@mkdir -p $$(@D)
 	@rm -f $$(@D)/flat_* $$(@D)/clock_sinks.csv
 	@start=$$$$(date +%s); \

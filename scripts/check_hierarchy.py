@@ -10,6 +10,7 @@ from pathlib import Path
 SLACK_COLUMNS = ["check", "worst_ps", "tns_ps"]
 PORT_COLUMNS = ["instance", "port", "direction", "pins", "setup_ps", "hold_ps"]
 SINK_COLUMNS = ["clock", "sink", "kind", "edge", "early_ps", "late_ps"]
+REFERENCE_COLUMNS = ["clock", "pin", "early_ps", "late_ps"]
 SINK_KINDS = ["top_register", "tile_register", "sram"]
 CHECKS = ["setup", "hold"]
 HISTOGRAM_BIN_PS = 25.0
@@ -125,6 +126,40 @@ def read_sinks(path):
     if not sinks:
         raise ReadError(f"{path}: no clock sink")
     return sinks
+
+
+def read_references(path):
+    references = {}
+    for line, row in read_table(path, REFERENCE_COLUMNS):
+        if row["clock"] in references:
+            raise ReadError(f"{path}:{line}: clock {row['clock']} appears twice")
+        if not row["pin"]:
+            raise ReadError(f"{path}:{line}: clock {row['clock']} has no reference pin")
+        read_number(path, line, row["early_ps"])
+        read_number(path, line, row["late_ps"])
+        references[row["clock"]] = row["pin"]
+    if not references:
+        raise ReadError(f"{path}: no reference")
+    return references
+
+
+# PORT BUDGET REFERENCES
+# Both sessions time the top's ports against the same register, so that a port difference is the views' own.
+
+
+def compare_references(session):
+    flat = read_references(session / "flat_references.csv")
+    views = read_references(session / "views_references.csv")
+    failures = []
+    lines = []
+    for clock in sorted(set(flat) | set(views)):
+        if clock not in flat or clock not in views:
+            failures.append(f"clock {clock} has a reference in one session only")
+        elif flat[clock] != views[clock]:
+            failures.append(f"clock {clock}: flat budgets count from {flat[clock]}, views from {views[clock]}")
+        else:
+            lines.append(f"reference {clock}: {views[clock]}")
+    return failures, lines
 
 
 # COMPARISON OF THE TILE PORTS
@@ -320,6 +355,13 @@ def check_session(session, out, arguments):
         figures["slack"] = (flat, views)
     except ReadError as error:
         failures.append(f"slack: {error}")
+
+    try:
+        found, text_lines = compare_references(session)
+        failures += [f"references: {failure}" for failure in found]
+        lines += text_lines
+    except ReadError as error:
+        failures.append(f"references: {error}")
 
     try:
         found, text_lines, figures["ports"] = compare_ports(session, arguments.max_port_difference_ps, out / name,

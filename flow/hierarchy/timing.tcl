@@ -30,18 +30,32 @@ report_parasitic_annotation -report_unannotated > $output/${analysis}_annotation
 # CONSTRAINTS
 # The parasitics are read first, as in sign-off, so that the port budgets count from a register picked on the
 # extracted clock tree.
+# Flat, the port budgets count from the register that the views session picked (the SDC's port_budget_reference),
+# which that session wrote before this one starts.
 set ::clock_tree_built 1
+if {$flat} {
+    set table [open $output/views_references.csv]
+    gets $table
+    while {[gets $table line] >= 0} {
+        lassign [split $line ,] clock pin
+        set ::port_reference($clock) $pin
+    }
+    close $table
+    if {![array exists ::port_reference]} {
+        error "no port budget reference in $output/views_references.csv"
+    }
+}
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # PORT BUDGET REFERENCES
-# The port budgets count from the register whose clock arrival lies nearest the mean: flat, the tiles' registers
-# take part in the mean, on views they do not. Each reference is written with its arrival, so that a difference
-# at a port that reaches the top's pins can be traced to it.
+# The port budgets count from the register whose clock arrival lies nearest the mean of the top's registers on the
+# tiles' views; the flat session takes the same register. Each reference is written with its arrival, and the check
+# fails where the two sessions' references differ.
 set table [open $output/${analysis}_references.csv w]
 puts $table "clock,pin,early_ps,late_ps"
 foreach clock [all_clocks] {
-    set reference [at_mean_arrival [get_name $clock]]
+    set reference [port_budget_reference [get_name $clock]]
     set at [lsearch $reference -reference_pin]
     if {$at < 0} {
         error "no reference register for [get_name $clock]"
