@@ -98,8 +98,8 @@ $(eval $(call engine_stage,repair,$(ENGINE_BUILD)/scan_stitch.odb,flow/engine/re
 $(eval $(call engine_stage,place,$(ENGINE_BUILD)/repair.odb,flow/engine/place.tcl))
 $(eval $(call engine_stage,spares,$(ENGINE_BUILD)/place.odb,flow/common/spares.tcl))
 $(eval $(call engine_stage,cts,$(ENGINE_BUILD)/spares.odb,flow/common/cts.tcl,ENGINE_CORNERS_ENV))
-$(eval $(call engine_stage,groute,$(ENGINE_BUILD)/cts.odb,flow/common/groute.tcl,ENGINE_CORNERS_ENV))
-$(eval $(call engine_stage,reroute,$(ENGINE_BUILD)/groute.odb,flow/engine/reroute.tcl,ENGINE_CORNERS_ENV))
+$(eval $(call engine_stage,groute,$(ENGINE_BUILD)/cts.odb,flow/common/groute.tcl,ENGINE_CORNERS_ENV,flow/common/capacity.tcl))
+$(eval $(call engine_stage,reroute,$(ENGINE_BUILD)/groute.odb,flow/engine/reroute.tcl,ENGINE_CORNERS_ENV,flow/common/capacity.tcl))
 $(eval $(call engine_stage,route,$(ENGINE_BUILD)/reroute.odb,flow/common/route.tcl,ENGINE_CORNERS_ENV))
 $(eval $(call engine_stage,final,$(ENGINE_BUILD)/route.odb,flow/common/finish.tcl,ENGINE_CORNERS_ENV))
 
@@ -142,25 +142,37 @@ $(ENGINE_BUILD)/%.gds: $(ENGINE_BUILD)/%.odb $(ENGINE_BUILD)/klayout.lyt $(TILE_
 engine-gds: $(ENGINE_BUILD)/final.gds
 
 # VIEWS
-# Hand-off views of the top under stable names, written as the tile's are: a timing view of each corner from the
-# flow's SDC, with the tile's view of the same corner, and the constraints of each sign-off mode.
+# Hand-off views of the top under stable names, written as the tile's are, with the tile's view of the same corner,
+# but a timing view for each sign-off mode and corner, from the mode's SDC: a view of both modes takes the shortest
+# arc of either, and in shift mode the hold of s_axil_awready then read 14 ps worse on it than flat, where the
+# functional path behind that arc is cut by the mode's case analysis (engine-route-11). The constraints of each mode
+# come with them.
 ENGINE_VIEWS := $(ENGINE_BUILD)/views
 ENGINE_VIEW_STAMP := $(ENGINE_VIEWS)/layout.md5
 ENGINE_CELL_LIBS_ss := $(ASAP7_SS_LIBS)
 ENGINE_CELL_LIBS_tt := $(subst _SS_,_TT_,$(ASAP7_SS_LIBS))
 ENGINE_CELL_LIBS_ff := $(subst _SS_,_FF_,$(ASAP7_SS_LIBS))
-ENGINE_VIEW_FILES := $(foreach corner,ss tt ff,$(ENGINE_VIEWS)/$(ENGINE_TOP)_$(corner).lib) \
+ENGINE_VIEW_MODES := func shift
+ENGINE_VIEW_LIBS := $(foreach mode,$(ENGINE_VIEW_MODES),$(foreach corner,ss tt ff,$(ENGINE_VIEWS)/$(ENGINE_TOP)_$(mode)_$(corner).lib))
+ENGINE_VIEW_FILES := $(ENGINE_VIEW_LIBS) \
 	$(foreach mode,func shift,$(ENGINE_VIEWS)/$(ENGINE_TOP)_$(mode).sdc) \
 	$(addprefix $(ENGINE_VIEWS)/$(ENGINE_TOP),.lef .v .gds .spef)
 
 $(ENGINE_VIEW_STAMP): $(ENGINE_BUILD)/final.odb FORCE
 	$(call engine_stamp,final)
 
-$(ENGINE_VIEWS)/$(ENGINE_TOP)_%.lib: $(ENGINE_VIEW_STAMP) $(TILE_VIEWS)/wgrad_tile_%.lib flow/common/views.tcl
-	$(call run_pnr,$(ENGINE_PNR_ENV) LIB_FILES="$(ENGINE_CELL_LIBS_$*) $(TILE_VIEWS)/wgrad_tile_$*.lib $(ENGINE_SRAM_LIBS)" \
-		VIEW_CORNER=$* INPUT_DB=$(ENGINE_BUILD)/final.odb SPEF_FILE=$(ENGINE_BUILD)/final.spef \
-		OUTPUT=$(ENGINE_VIEWS)/$(ENGINE_TOP),flow/common/views.tcl,$(ENGINE_BUILD)/logs/views_$*.log)
-	$(call lib_header,flow/common/views.tcl,$(ENGINE_TOP) (final.odb))
+# engine_view_lib: mode, corner
+define engine_view_lib
+$(ENGINE_VIEWS)/$(ENGINE_TOP)_$(1)_$(2).lib: $(ENGINE_VIEW_STAMP) $(TILE_VIEWS)/wgrad_tile_$(2).lib flow/common/views.tcl \
+		constraints/wgrad_engine_$(1).sdc $(ENGINE_SDC)
+	$$(call run_pnr,$$(ENGINE_PNR_ENV) SDC_FILE=constraints/wgrad_engine_$(1).sdc \
+		LIB_FILES="$$(ENGINE_CELL_LIBS_$(2)) $(TILE_VIEWS)/wgrad_tile_$(2).lib $$(ENGINE_SRAM_LIBS)" \
+		VIEW_MODE=$(1) VIEW_CORNER=$(2) INPUT_DB=$(ENGINE_BUILD)/final.odb SPEF_FILE=$(ENGINE_BUILD)/final.spef \
+		OUTPUT=$(ENGINE_VIEWS)/$(ENGINE_TOP),flow/common/views.tcl,$(ENGINE_BUILD)/logs/views_$(1)_$(2).log)
+	$$(call lib_header,flow/common/views.tcl,$(ENGINE_TOP) (final.odb))
+endef
+
+$(foreach mode,$(ENGINE_VIEW_MODES),$(foreach corner,ss tt ff,$(eval $(call engine_view_lib,$(mode),$(corner)))))
 
 $(ENGINE_VIEWS)/$(ENGINE_TOP)_%.sdc: $(ENGINE_VIEW_STAMP) constraints/wgrad_engine_%.sdc $(ENGINE_SDC) $(TILE_LIB_SLOW) \
 		flow/engine/mode_sdc.tcl

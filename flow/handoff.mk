@@ -56,7 +56,7 @@ handoff-repeat: $(HANDOFF)/manifest.csv
 # The LEF and Liberty views of both levels are committed under views/ and must equal the ones just built.
 # views-update copies the built ones there.
 COMMITTED_VIEWS := $(TILE_TOP).lef $(foreach corner,ss tt ff,$(TILE_TOP)_$(corner).lib) \
-	$(ENGINE_TOP).lef $(foreach corner,ss tt ff,$(ENGINE_TOP)_$(corner).lib)
+	$(ENGINE_TOP).lef $(notdir $(ENGINE_VIEW_LIBS))
 
 handoff-committed: $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS))
 	@status=0; \
@@ -72,9 +72,9 @@ views-update: $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS))
 
 # ENGINE VIEW CHECK
 # Each port of the top is timed twice at a corner and mode: flat, on the routed top with the tiles' views as
-# sign-off reads it, and on the top's own timing view, as one Liberty cell in a netlist of its own. Both analyses
-# take the same port budgets (constraints/wgrad_engine_ports.sdc), counted from the arrival at the reference
-# registers of the flat analysis. The sessions run on every call, and each first removes its old tables.
+# sign-off reads it, and on the top's own timing view of that mode, as one Liberty cell in a netlist of its own.
+# Both analyses take the same port budgets (constraints/wgrad_engine_ports.sdc), counted from the arrival at the
+# reference registers of the flat analysis. The sessions run on every call, and each first removes its old tables.
 ENGINE_VIEWS_BUILD := $(BUILD)/engine_views
 ENGINE_VIEWS_CORNERS := ss ff
 ENGINE_VIEWS_MODES := func shift
@@ -96,7 +96,7 @@ $(ENGINE_VIEWS_BUILD)/$(1)_$(2)/flat_ports.csv: flow/hierarchy/engine_ports.tcl 
 
 $(ENGINE_VIEWS_BUILD)/$(1)_$(2)/view_ports.csv: $(ENGINE_VIEWS_BUILD)/$(1)_$(2)/flat_ports.csv
 	$$(call run_pnr,DESIGN_TOP=$(ENGINE_TOP) ANALYSIS=view OUTPUT=$$(@D) \
-		LIB_FILES="$(ENGINE_CELL_LIBS_$(1)) $(ENGINE_SRAM_LIBS) $(ENGINE_VIEWS)/$(ENGINE_TOP)_$(1).lib" \
+		LIB_FILES="$(ENGINE_CELL_LIBS_$(1)) $(ENGINE_SRAM_LIBS) $(ENGINE_VIEWS)/$(ENGINE_TOP)_$(2)_$(1).lib" \
 		SDC_FILE=constraints/wgrad_engine_$(2).sdc PORTS_SDC=$(ENGINE_VIEWS_PORTS_SDC),flow/hierarchy/engine_ports.tcl,$$(@D)/view.log)
 endef
 
@@ -113,7 +113,7 @@ ENGINE_VIEWS_LIMITS := --max-difference-ps 10 --reference-tolerance-ps 0.5 \
 
 # The timing views are made here, ahead of the sessions, which name no built file as a prerequisite: the make
 # below them gets none of this one's -o options and would otherwise rebuild the layouts behind them.
-engine-views-check: $(foreach corner,$(ENGINE_VIEWS_CORNERS),$(ENGINE_VIEWS)/$(ENGINE_TOP)_$(corner).lib)
+engine-views-check: $(foreach mode,$(ENGINE_VIEWS_MODES),$(foreach corner,$(ENGINE_VIEWS_CORNERS),$(ENGINE_VIEWS)/$(ENGINE_TOP)_$(mode)_$(corner).lib))
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j $(ENGINE_VIEWS_JOBS) engine-views-sessions
 	python3 scripts/check_engine_views.py $(ENGINE_VIEWS_LIMITS) --out $(ENGINE_VIEWS_BUILD) \
 		--sessions $(addprefix $(ENGINE_VIEWS_BUILD)/,$(ENGINE_VIEWS_SESSIONS))

@@ -81,7 +81,7 @@ $(eval $(call tile_stage,repair,$(TILE_BUILD)/scan_stitch.odb,flow/tile/repair.t
 $(eval $(call tile_stage,place,$(TILE_BUILD)/repair.odb,flow/tile/place.tcl))
 $(eval $(call tile_stage,spares,$(TILE_BUILD)/place.odb,flow/common/spares.tcl))
 $(eval $(call tile_stage,cts,$(TILE_BUILD)/spares.odb,flow/common/cts.tcl,TILE_CORNERS_ENV))
-$(eval $(call tile_stage,groute,$(TILE_BUILD)/cts.odb,flow/common/groute.tcl,TILE_CORNERS_ENV))
+$(eval $(call tile_stage,groute,$(TILE_BUILD)/cts.odb,flow/common/groute.tcl,TILE_CORNERS_ENV,flow/common/capacity.tcl))
 $(eval $(call tile_stage,route,$(TILE_BUILD)/groute.odb,flow/common/route.tcl,TILE_CORNERS_ENV))
 $(eval $(call tile_stage,final,$(TILE_BUILD)/route.odb,flow/common/finish.tcl,TILE_CORNERS_ENV))
 

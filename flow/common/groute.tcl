@@ -4,11 +4,9 @@ source [file join [file dirname [info script]] load.tcl]
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
-# The capacity that the settings hold back on each layer: the row rails that the grid puts on M2 and the SRAM
-# pins on M4 take tracks that the global router would otherwise count as free.
-foreach {layer adjustment} $routing_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+# The capacity that the settings hold back: the row rails that the grid puts on M2 and the SRAM pins on M4 take
+# tracks that the global router would otherwise count as free.
+source [file join [file dirname [info script]] capacity.tcl]
 set reports $::env(REPORTS)
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 

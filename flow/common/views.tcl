@@ -11,6 +11,10 @@ source [file join [file dirname [info script]] load.tcl]
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF_FILE)
 
+# A level with a view for each sign-off mode loads that mode's SDC here, and its library and file name the mode.
 set top $::env(DESIGN_TOP)
-set corner $::env(VIEW_CORNER)
-write_timing_model -library_name ${top}_$corner -cell_name $top $::env(OUTPUT)_$corner.lib
+set name $::env(VIEW_CORNER)
+if {[info exists ::env(VIEW_MODE)]} {
+    set name $::env(VIEW_MODE)_$name
+}
+write_timing_model -library_name ${top}_$name -cell_name $top $::env(OUTPUT)_$name.lib

@@ -4,17 +4,22 @@ source [file join [file dirname [info script]] .. common load.tcl]
 set_propagated_clock [all_clocks]
 
 # CAPACITY
-foreach {layer adjustment} $routing_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+source [file join [file dirname [info script]] .. common capacity.tcl]
 
 # GLOBAL ROUTE OF THE REPAIRED TOP
 # The repair on global routes adds some 25,000 buffers at the top, and the incremental update of the routes that
 # follows it left up to 1,070 tracks of overflow where a new global route of the whole design left 36 to 51, one
 # track each on edges that still have free tracks. Detailed routing starts from this one. Giving the rounds turns off
 # the early end.
+# The router writes its congestion report only where edges are left over their capacity, so an earlier run's report
+# is removed first, and an empty one stands for a route without overflow, which the congestion map reads as such.
 set reports $::env(REPORTS)
-global_route -congestion_iterations $routing_rounds -congestion_report_file $reports/congestion_rerouted.rpt -verbose
+set congestion_report $reports/congestion_rerouted.rpt
+file delete -force $congestion_report
+global_route -congestion_iterations $routing_rounds -congestion_report_file $congestion_report -verbose
+if {![file exists $congestion_report]} {
+    close [open $congestion_report w]
+}
 
 # REPORTS
 estimate_parasitics -global_routing

@@ -10,11 +10,17 @@ set core_margin 1.08
 # ROUTING
 # At C = 5 the band under the activation macros and gradient banks carries the buses of the west macro group to the
 # center. Global routing counted M2 free under its rails, left no overflow, and detailed routing stopped with 725
-# violations there, on M2 and M4 (engine-route-7). Adjustments of 0.2 on M2 and M4, what the rails and their via
-# stacks take, left the router oscillating between one and three violations (engine-route-10 trials).
+# violations there, on M2 and M4 (engine-route-7). M2 therefore gives up 35% of its capacity over the rows, where
+# the rails and their via stacks stand, and nothing in the strips without rows, such as the macros' halos, where the
+# last tracks of overflow stood (engine-route-11). M6 gives up nothing: its straps are obstructions that the global
+# router counts itself, and the 15% held back there left the horizontal edges over and beside the macros, where
+# M6 is the only free horizontal layer, one track short (engine-route-11). Adjustments of 0.2 on M2 and M4, what
+# the rails and their via stacks take, left the router oscillating between one and three violations
+# (engine-route-10 trials).
 set min_routing_layer M2
 set max_routing_layer M7
-set routing_adjustments {M2 0.35 M3 0.1 M4 0.25 M5 0.1 M6 0.15}
+set routing_adjustments {M3 0.1 M4 0.25 M5 0.1}
+set row_adjustments {M2 0.35}
 set routing_rounds 100
 
 # TILE ROW
@@ -25,9 +31,11 @@ set row_buffer_master fakeram_256x128
 set activation_master fakeram_256x64
 set bank_master fakeregfile_128x64
 set macro_channel 10.0
-# Rows stop this far from a macro's side, so a 10 um channel holds no row and no cell.
+# Rows stop this far from a macro's side, so a 10 um channel holds no row and no cell. Under a macro they stop 3 um
+# short: at 2 um the last track of overflow stood in the rows just under the activation macros' and banks' lower
+# edges, where the input stream's buses pass (engine-route-11).
 set macro_halo_x 5.0
-set macro_halo_y 2.0
+set macro_halo_y 3.0
 
 # PINS
 set pin_layer M5
