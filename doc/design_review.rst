@@ -220,12 +220,14 @@ scripts, pending list and pictures), and F7 to F10 from a reading of the signed-
        small input change left 55 router violations.
      - medium
      - The placement density follows the top's low cell density (0.4 in place of 0.6), which clears the partial-sum
-       band along the tile row, and the repaired top is routed globally anew before detailed routing. 36 to 51 tracks
-       remain, one each, at the lower corners of the activation macros' and gradient banks' pin columns, on edges
-       with free tracks; bands, pin-column adjustments, cut rows and routability-driven placement did not remove them.
-       This finding stays open in that respect.
-     - ``runs/engine_route_10.rst`` (13 trials) and the congestion maps ``doc/images/engine_congestion_route9.png`` and
-       ``engine_congestion.png`` (``make congestion-map``).
+       band along the tile row, and the repaired top is routed globally anew before detailed routing (engine-route-10,
+       51 tracks left). Then M6 gives up no capacity, since its straps are obstructions that the router counts
+       itself and it is the only free horizontal layer over the macros; M2 gives up its 35% only over the rows, where
+       the rails stand; and rows stop 3 um under a macro (engine-route-11). Global routing now ends with no overflow
+       before detailed routing, which is clean.
+     - ``runs/engine_route_10.rst`` (13 trials), ``runs/engine_route_11.rst`` (12 trials) and the congestion maps
+       ``doc/images/engine_congestion_route9.png``, ``engine_congestion_route10.png`` and ``engine_congestion.png``
+       (``make congestion-map``).
    * - F9
      - Two merges of the same top gave different GDS files, so the hand-off manifest did not repeat.
      - low

@@ -70,3 +70,22 @@ route replaces.
 Setup in the flow's report fell from +41.0 to +19.3 ps, hold rose from +12.2 to +21.6 ps; the sign-off figures of
 this layout are in the release record (``runs/release_1_0.rst``). The outline and the pins are unchanged, so the
 top's LEF equals engine-route-10's; its Liberty views were written again.
+
+Checks on this layout
+---------------------
+
+``make signoff-checks`` in the main build folder, on this layout:
+
+- The top's view check first failed in shift mode at SS: the hold of ``s_axil_awready`` read 152.2 ps flat and
+  138.2 ps on the top's view, 14.0 ps apart (all other checks within 2.4 ps). The one view of both modes was written
+  from the flow's SDC, which holds no mode, so its hold arc to that port is the functional path's. Shift mode cuts
+  that path by case analysis, and flat timing then takes the next one, from the axil_clk reset synchronizer through
+  the reset bypass. The top's Liberty is now written for each mode and corner from the mode's SDC
+  (``wgrad_engine_{func,shift}_{ss,tt,ff}.lib``); every one of the 962 checks of each session is then within 2.4 ps
+  at SS and 1.8 ps at FF. The tile keeps one view of both modes: its flat-against-views check is within 2.7 ps.
+- Hierarchy timing, with the flat session's port budgets counted from the views session's register (c9ef50c):
+  every tile port within 2.7 ps at SS and 1.1 ps at FF, clk insertion 378.3 ps and skew 112.5 ps at SS, with an
+  empty pending list.
+- Tile targets 191.9/42.4 ps, tile latency 6 cycles on the routed netlists, scan shift through 8 chains
+  (45,881 flops), four-state reset (11 ports), the flow checks of both levels (top setup +19.3 ps and hold +47.1 ps
+  in the flow check's single-corner session, tile +12.7 and +32.2 ps; top utilization 61.8%) and the floorplan checks: all pass.
