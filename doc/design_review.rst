@@ -79,7 +79,10 @@ scripts, pending list and pictures), and F7 to F10 from a reading of the signed-
      - ``make hierarchy-timing``: every tile port's setup and hold slack on the views within 5.3 ps of flat timing at SS
        and 3.1 ps at FF in both modes on engine-route-6 (``runs/engine_signoff_3.rst``). On engine-route-5 the paths
        between the top's scan pins and the ends of the tile row read up to 13.8 ps apart, because their port budgets
-       count from a reference register that differed between the two analyses (``runs/engine_route_2.rst``).
+       count from a reference register that differed between the two analyses (``runs/engine_route_2.rst``). On
+       engine-route-10 the same cause put tile 0's ``scan_out`` ports 10.7 ps apart; since c9ef50c the flat session
+       counts the port budgets from the views session's register, and the check fails where the two differ (bad case
+       ``reference_differs``). On engine-route-11 every port is within 2.2 ps at SS and 1.1 ps at FF.
    * - R9
      - K = 8, C = 4. Stream beats are written to the output-gradient buffer only in the two of three cycles with no row
        read, so 40 row beats take 60 cycles, and with 16 activation beats a pass needs 76 cycles of stream against 72.

@@ -14,7 +14,7 @@ fields where a reference serves.
 Outline and pins
 ----------------
 
-The engine is 499.824 x 254.88 um (engine-route-10). Signals are routed on M2 to M7, and M8 and M9 carry the supply
+The engine is 499.824 x 254.88 um (engine-route-11). Signals are routed on M2 to M7, and M8 and M9 carry the supply
 mesh. The LEF abstract obstructs M1 to M9 over the whole outline, because no run has checked parent routing over it.
 
 All 517 signal pins are on the north edge on M5, at a pitch of 0.144 um, each 0.024 um wide and 0.084 um deep. The
@@ -82,13 +82,13 @@ Clocks
 =========  =======  ========  ======================================  ========================================
 Clock      Period   In shift  Mean arrival at registers               Insertion and skew over the hierarchy
 =========  =======  ========  ======================================  ========================================
-clk        900 ps   5 ns      344.1 ps SS, 214.3 ps FF                378.3 / 112.5 ps SS, 237.1 / 61.5 ps FF
-axil_clk   1800 ps  5 ns      78.9 ps SS, 46.6 ps FF                  102.6 / 44.2 ps SS, 60.5 / 26.4 ps FF
+clk        900 ps   5 ns      341.0 ps SS, 206.5 ps FF                383.4 / 106.6 ps SS, 237.4 / 66.7 ps FF
+axil_clk   1800 ps  5 ns      78.2 ps SS, 46.3 ps FF                  102.3 / 45.0 ps SS, 60.8 / 27.1 ps FF
 =========  =======  ========  ======================================  ========================================
 
-Mean arrivals are those of the 862 clk and 74 axil_clk port registers in top sign-off 5 (port skew check). Insertion
+Mean arrivals are those of the 862 clk and 74 axil_clk port registers in top sign-off 6 (port skew check). Insertion
 and skew over every register of the top and the tiles and every SRAM clock pin are from ``make hierarchy-timing`` on
-engine-route-10, for axil_clk over the top's registers.
+engine-route-11, for axil_clk over the top's registers.
 
 axil_clk runs at 555 MHz and is divided by two from clk outside the engine. The engine treats the two clocks as
 unrelated. Every crossing ends in a two-flop synchronizer or is data held for a handshake that waits for one. The
@@ -233,13 +233,13 @@ Chain  Pins       Clock       Flops   Path
 7      bit 7      axil_clk    199     the register file, shifts out inverted
 =====  =========  ==========  ======  ======================================================
 
-Lengths and inversions are from ``make scan-shift`` on engine-route-10, which shifted every chain of the routed
+Lengths and inversions are from ``make scan-shift`` on engine-route-11, which shifted every chain of the routed
 netlists clean. In the tile the four chains hold 1,064, 1,064, 1,064 and 1,062 flops. The eight flops of the reset
 synchronizers and the 341 spare flops (32 in each tile and 85 in the top) are on no chain.
 
 In shift mode both clocks run at 200 MHz (5 ns), and ``scan_en`` and ``test_mode`` are 1. ``scan_en`` also drives
 the clock gates' test enable. In functional mode both are 0, and they must hold still and change only between modes.
-Shift mode is signed off at SS, TT and FF in top sign-off 5, with the slack given under Timing at the boundary. A
+Shift mode is signed off at SS, TT and FF in top sign-off 6, with the slack given under Timing at the boundary. A
 capture mode with ``test_mode`` at 1 and ``scan_en`` at 0 is not a timed mode, and no test patterns or fault coverage
 have been made.
 
@@ -308,10 +308,10 @@ sh_in, scan_in         need 200 ps of setup and 20 ps of hold
 
 The top's tree keeps the clock pins of abutted tiles within 20 ps of each other. Hold between them is then met with
 40 - 20 - 20 = 0 ps or more at FF, and setup with 900 - 250 - 200 - 27 - 20 = 403 ps. The tile meets its window and
-every other path at +19.9 ps of setup at SS and +10.9 ps of hold at FF in both modes (tile sign-off 4). The clock pin
-spread of the tiles of engine-route-10 was not recorded. The flat hold of the whole hierarchy is +12.2 ps at FF, and on
-the views the hold checks at ``sh_in`` read within 0.3 ps of flat timing at FF (``make hierarchy-timing`` on
-engine-route-10).
+every other path at +19.9 ps of setup at SS and +10.9 ps of hold at FF in both modes (tile sign-off 5). The clock pin
+spread of the tiles of engine-route-11 was not recorded. The flat hold of the whole hierarchy is +16.4 ps at FF, and on
+the views the hold checks at ``sh_in`` read within 0.4 ps of flat timing at FF (``make hierarchy-timing`` on
+engine-route-11).
 
 What the figures rest on
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -319,19 +319,19 @@ What the figures rest on
 ================================  ==============================================  ===============================
 Figure                            Value                                           Run
 ================================  ==============================================  ===============================
-functional setup, SS / TT / FF    +45.0 / +166.5 / +225.5 ps                      top sign-off 5
-hold, both modes, SS / TT / FF    +30.6 / +21.4 / +13.2 ps                        top sign-off 5
-shift mode, setup SS / hold FF    +1.92 ns / +13.2 ps                             top sign-off 5
-tile ports, views against flat    6,002 checks a session, within 10.7 ps at SS    ``make hierarchy-timing``,
-                                  (3 over 10 ps, pending) and 8.3 ps at FF        engine-route-10
-engine ports, view against flat   962 checks a session, within 2.9 ps             ``make engine-views-check``,
-                                                                                  engine-route-10
-tile setup / hold, both modes     +19.9 ps SS / +10.9 ps FF                       tile sign-off 4
-cells, tile / top / all levels    28,808 / 43,462 / 273,926                       tile sign-off 4, top sign-off 5
+functional setup, SS / TT / FF    +32.7 / +153.7 / +219.0 ps                      top sign-off 6
+hold, both modes, SS / TT / FF    +45.9 / +33.7 / +21.9 ps                        top sign-off 6
+shift mode, setup SS / hold FF    +1.93 ns / +21.9 ps                             top sign-off 6
+tile ports, views against flat    6,002 checks a session, within 2.2 ps at SS     ``make hierarchy-timing``,
+                                  and 1.1 ps at FF                                engine-route-11
+engine ports, view against flat   962 checks a session, within 2.4 ps at SS and   ``make engine-views-check``,
+                                  1.8 ps at FF, each mode on its own view         engine-route-11
+tile setup / hold, both modes     +19.9 ps SS / +10.9 ps FF                       tile sign-off 5
+cells, tile / top / all levels    28,808 / 43,462 / 273,926                       tile sign-off 5, top sign-off 6
 ================================  ==============================================  ===============================
 
 Cells are counted as sign-off's size check counts them, buffers and ties aside. The tile has 33,270 placed cells in
-all (tile sign-off 4).
+all (tile sign-off 5).
 
 Setup is taken at SS (0.63 V, 100 C). Every cell and net is derated by 5% early and late. The kit gives the three SRAM
 macros a typical view only, and their cell delays are derated by 10% instead, and the engine's timing and power are
@@ -342,20 +342,20 @@ Power and IR drop
 -----------------
 
 Power is taken over the sustained part of the workload run (K = 8, H = 9, S = 2), from the first pass's last input beat
-to the first gradient beat (154.35 to 1,347.75 ns of 1,485.45 ns in tile sign-off 4), at the typical corner. Over that
+to the first gradient beat (154.35 to 1,347.75 ns of 1,485.45 ns in tile sign-off 5), at the typical corner. Over that
 window every tile computes in every cycle.
 
 =========================================  ==========================================  =================
 Figure                                     Value                                       Run
 =========================================  ==========================================  =================
-power of one tile                          16.63 mW                                    tile sign-off 4
-power of the engine, eight tiles included  318.5 mW                                    top sign-off 5
-static IR drop in the tile                 0.37% (2.60 mV)                             tile sign-off 4
-static IR drop in the top                  1.59% (11.1 mV)                             top sign-off 5
+power of one tile                          16.63 mW                                    tile sign-off 5
+power of the engine, eight tiles included  317.3 mW                                    top sign-off 6
+static IR drop in the tile                 0.37% (2.60 mV)                             tile sign-off 5
+static IR drop in the top                  1.59% (11.1 mV)                             top sign-off 6
 =========================================  ==========================================  =================
 
 The requirement allows 3% per rail, shared as 1% inside the tile and 2% in the top. The top's analysis counts each tile
-at the power of the tile's own sign-off run (16.63 mW, tile sign-off 4) and adds the planned SRAM powers of 3 mW per
+at the power of the tile's own sign-off run (16.63 mW, tile sign-off 5) and adds the planned SRAM powers of 3 mW per
 256x64, 5 mW per 256x128 and 4 mW per 128x64 macro, which are estimates. Dynamic drop, power at SS and FF and power of
 an idle engine with running clocks were not measured.
 
@@ -387,7 +387,7 @@ VSS at y = 1.593 + 5.4n. The north ports have a budget of 585 ps outside the til
 operands at the pins and launches its partial sums from flops at the pins. A partial sum leaves 6 cycles after its
 operands arrive, in every instance (``make tile-latency`` on the RTL and ``make tile-latency-netlist`` on the routed
 netlist of tile-route-4). The tile's clock tree is 191.9 ps with 42.4 ps of skew at SS (``make tile-targets`` on
-tile-route-4), and its registers see the clock 170.5 ps after the pin on average (tile sign-off 4).
+tile-route-4), and its registers see the clock 170.5 ps after the pin on average (tile sign-off 5).
 
 Hand-off views
 --------------
@@ -402,7 +402,9 @@ View                Tile                                              Engine
 ==================  ================================================  ================================================
 GDS                 ``wgrad_tile.gds``                                ``wgrad_engine.gds``, the SRAMs as empty cells
 LEF abstract        ``wgrad_tile.lef``                                ``wgrad_engine.lef``
-Liberty SS/TT/FF    ``wgrad_tile_ss.lib``, ``_tt.lib``, ``_ff.lib``   ``wgrad_engine_ss.lib``, ``_tt.lib``, ``_ff.lib``
+Liberty SS/TT/FF    ``wgrad_tile_ss.lib``, ``_tt.lib``, ``_ff.lib``,  ``wgrad_engine_func_ss.lib``, ``_func_tt.lib``,
+                    one view of both modes                            ``_func_ff.lib``, ``wgrad_engine_shift_ss.lib``,
+                                                                      ``_shift_tt.lib``, ``_shift_ff.lib``
 netlist             ``wgrad_tile.v``                                  ``wgrad_engine.v``
 SPEF                ``wgrad_tile.spef``                               ``wgrad_engine.spef``
 SDC                 ``wgrad_tile.sdc``                                ``wgrad_engine_func.sdc``, ``_shift.sdc``
@@ -410,8 +412,8 @@ SDC                 ``wgrad_tile.sdc``                                ``wgrad_en
 
 The LEF and Liberty views of both levels are also committed in ``views/``. ``make handoff`` ends by comparing them with
 the views just built (``make handoff-committed``), and ``make views-update`` copies the built ones there after a new
-layout. Sign-off's rebuilt check compares the committed views with the built ones at each level (tile sign-off 4 and
-top sign-off 5: the LEF equal, no Liberty entry different).
+layout. Sign-off's rebuilt check compares the committed views with the built ones at each level (tile sign-off 5 and
+top sign-off 6: the LEF equal, no Liberty entry different).
 
 The tile's SDC is the flow's constraints as the layout tool writes them after routing, with ``scan_en`` free and every
 port budget tied to a reference register in the tile. The engine's two SDC files are its sign-off modes, functional
@@ -421,27 +423,28 @@ files in ``constraints/``, which read a helper of the sign-off command for the m
 anywhere.
 
 Each Liberty view is written in a session of its own corner, without port drivers and without the level's own
-derates. A parent that times on the engine's view derates the instance by 5% early and late like its own cells.
+derates. The tile's views come from its flow constraints and serve both modes. The engine's come from each sign-off
+mode's SDC, one library per mode and corner (``wgrad_engine_func_ss`` and so on, each with the cell
+``wgrad_engine``): a parent times functional mode on the ``func`` views and shift mode on the ``shift`` views. One
+view of both modes would take the shorter arc of either, and on engine-route-11 the shift-mode hold of
+``s_axil_awready`` read 14 ps worse on such a view than flat. A parent that times on the engine's view derates the
+instance by 5% early and late like its own cells.
 ``make engine-views-check`` times every budgeted port of the engine in setup and hold twice, flat on the routed top and
-on the engine's view in a netlist of its own, at SS and FF in both modes. The resets, ``scan_en`` and ``test_mode`` are
-left out. All 962 checks of each session agree within 2.9 ps (engine-route-10). A parent that times the engine flat
+on the engine's view of the mode in a netlist of its own, at SS and FF in both modes. The resets, ``scan_en`` and ``test_mode`` are
+left out. All 962 checks of each session agree within 2.4 ps at SS and 1.8 ps at FF (engine-route-11). A parent that times the engine flat
 uses its netlist and SPEF with the tiles' views, derates the tile instances by 5% like its own cells, and must carry
 the engine's crossing and reset bounds.
 
 Open items
 ----------
 
-The project's pending list holds one row, the first item below. What remains open or was not measured:
+The project's pending list is empty. What remains weak or was not measured:
 
-- ``make hierarchy-timing`` on engine-route-10 reads 3 of the 6,002 tile-port checks of each SS session over its 10 ps
-  bound. Flat timing from tile 0's ``scan_out[0]`` to ``[2]`` into the top's ``scan_out`` ports is 10.0 to 10.7 ps
-  better than on the tile's views, in both modes, so the views are the pessimistic side. The pending list holds these
-  checks open.
 - Sign-off's mutant check builds its bench without the bench's internal probes, so it still counts the mutants that
-  change nothing at the ports as survivors, one in the tile (tile sign-off 4) and three in the top (top sign-off 5).
+  change nothing at the ports as survivors, one in the tile (tile sign-off 5) and three in the top (top sign-off 6).
   The project's own bench runs catch each of them with an internal probe (run record Mutants 2).
-- Sign-off's DRC samples windows, 36 of the tile's 77 (tile sign-off 4) and 260 of the top's 1,300
-  (top sign-off 5).
+- Sign-off's DRC samples windows, 36 of the tile's 77 (tile sign-off 5) and 260 of the top's 1,300
+  (top sign-off 6).
 - Sign-off's LVS traces metal and vias to the cells' pins and extracts no device, because the kit has no LVS deck.
 - The kit has no layout for the SRAM macros, so the engine's GDS holds them as empty cells, and their timing and power
   rest on typical-only views with a 10% derate and planned powers. The engine's timing and power are estimates in that

@@ -3,10 +3,15 @@ Weight-gradient engine: release 1.0
 
 Release 1.0 is the weight-gradient engine at C = 5: the tile macro ``wgrad_tile`` and the engine ``wgrad_engine``,
 which holds eight tiles and 16 SRAM macros, laid out on ASAP7 for 1.11 GHz at SS. Its figures come from one build of
-a clean checkout of ad1e43e with an empty build folder, signed off whole at both levels with ``--record``
-(tile sign-off 4, top sign-off 5) and then under the release bars (``signoff run --release``: SIGNOFF PASS, 29 checks
-at the tile and 31 at the top). The records are
-``runs/release_1_0.rst`` and ``runs/engine_route_10.rst``.
+a clean checkout of 5ab25fb with an empty build folder, signed off whole at both levels with ``--record``
+(tile sign-off 5, top sign-off 6) and then under the release bars (``signoff run --release``: SIGNOFF PASS, @TILE_REL@
+checks at the tile and @TOP_REL@ at the top, with an empty pending list). The project's checks passed on the same
+layouts with an empty pending list too. The records are ``runs/release_1_0.rst``, ``runs/engine_route_11.rst`` and
+``runs/engine_route_10.rst``.
+
+An earlier release build, of ad1e43e (engine-route-10), also passed sign-off's release bars, but left two items of
+the release open: global routing of the top ended with 51 tracks of overflow, and the project's hierarchy timing
+held three port checks on its pending list. Both are closed in this build; the earlier build is not the release.
 
 Contents
 --------
@@ -29,7 +34,7 @@ View           Tile                            Top
 =============  ==============================  ==============================================
 GDS            ``wgrad_tile.gds``              ``wgrad_engine.gds``, SRAMs as empty cells
 LEF abstract   ``wgrad_tile.lef``              ``wgrad_engine.lef``
-Liberty        ``wgrad_tile_{ss,tt,ff}.lib``   ``wgrad_engine_{ss,tt,ff}.lib``
+Liberty        ``wgrad_tile_{ss,tt,ff}.lib``   ``wgrad_engine_{func,shift}_{ss,tt,ff}.lib``, one view a mode
 netlist        ``wgrad_tile.v``                ``wgrad_engine.v``
 SPEF           ``wgrad_tile.spef``             ``wgrad_engine.spef``
 SDC            ``wgrad_tile.sdc``              ``wgrad_engine_func.sdc``, ``wgrad_engine_shift.sdc``
@@ -37,64 +42,73 @@ SDC            ``wgrad_tile.sdc``              ``wgrad_engine_func.sdc``, ``wgra
 
 The manifest of the release build:
 
-==========================  ===========  ====================
-File                              Bytes  SHA-256, first 16
-==========================  ===========  ====================
-``wgrad_tile_ss.lib``           993,760  e599042a8550909d
-``wgrad_tile_tt.lib``         1,044,339  dcc294d8b812373d
-``wgrad_tile_ff.lib``         1,010,985  3713428041ce3805
-``wgrad_tile.lef``               63,928  e12d473677b404cf
-``wgrad_tile.v``              3,898,621  a25941d753aa8759
-``wgrad_tile.gds``           40,292,996  7975690b9a0761a8
-``wgrad_tile.spef``          30,426,464  67d39c217814d65f
-``wgrad_tile.sdc``              169,758  b2cf05f7ef06dc3a
-``wgrad_engine_ss.lib``       1,360,066  fc6cf128369f55e7
-``wgrad_engine_tt.lib``       1,374,330  c478d17fd8a3e4bf
-``wgrad_engine_ff.lib``       1,372,681  40efab618ec7ce12
-``wgrad_engine_func.sdc``       258,905  e82d9d9e24148720
-``wgrad_engine_shift.sdc``      259,386  a994f2c1dd2e9eec
-``wgrad_engine.lef``             90,762  d8713b4b0b2b0167
-``wgrad_engine.v``           10,394,151  5615f4d959bbc3e2
-``wgrad_engine.gds``        237,220,276  e2815d0634e60624
-``wgrad_engine.spef``       143,363,471  3f42e7a2fd6e01f2
-==========================  ===========  ====================
+=============================  ===========  ====================
+File                                 Bytes  SHA-256, first 16
+=============================  ===========  ====================
+``wgrad_tile_ss.lib``              993,760  e599042a8550909d
+``wgrad_tile_tt.lib``            1,044,339  dcc294d8b812373d
+``wgrad_tile_ff.lib``            1,010,985  3713428041ce3805
+``wgrad_tile.lef``                  63,928  e12d473677b404cf
+``wgrad_tile.v``                 3,898,621  a25941d753aa8759
+``wgrad_tile.gds``              40,292,996  7975690b9a0761a8
+``wgrad_tile.spef``             30,426,464  67d39c217814d65f
+``wgrad_tile.sdc``                 169,758  b2cf05f7ef06dc3a
+``wgrad_engine_func_ss.lib``     1,327,728  b94946a302154a60
+``wgrad_engine_func_tt.lib``     1,334,103  34ec0836f4a0b31b
+``wgrad_engine_func_ff.lib``     1,336,166  a6738b582ba18fce
+``wgrad_engine_shift_ss.lib``    1,328,922  9417f957be83bb6b
+``wgrad_engine_shift_tt.lib``    1,334,966  d17dfdea1ab0f699
+``wgrad_engine_shift_ff.lib``    1,337,209  67819b885051217e
+``wgrad_engine_func.sdc``          257,281  eb91d1485643b314
+``wgrad_engine_shift.sdc``         257,762  5f9b0980211cd6ec
+``wgrad_engine.lef``                90,762  d8713b4b0b2b0167
+``wgrad_engine.v``              10,252,688  80dffd6308ddc9fe
+``wgrad_engine.gds``           234,235,572  421c77ca0b12f8f1
+``wgrad_engine.spef``          143,166,319  3c2cfd16d3021ff0
+=============================  ===========  ====================
 
-Two other builds gave the same manifest: the main build folder's, from a8e614a, whose layout inputs are the
-release's, and the CI run of a clean clone of 6aa26de, in which ``make handoff-repeat`` merged both GDS files again
-and gave it once more.
+The main build folder, rebuilt from 5ab25fb's scripts, gave the same manifest, and ``make handoff-repeat`` in the
+release build folder merged both GDS files again and gave it once more. The tile's files equal those of the earlier
+release build: its layout (tile-route-4) came out byte for byte the same.
 
 Changes since the last signed-off layouts
 -----------------------------------------
 
-The last signed-off layouts were tile-route-4 and engine-route-9 (tile sign-off 3, top sign-off 4).
+The last signed-off layouts before release 1.0 were tile-route-4 and engine-route-9 (tile sign-off 3, top sign-off 4).
 
 - Drain queue (design review F7). ``m_axis_tready`` now reaches only the output queue's read pointer, valid flags and
   the drain's status, through a four-entry queue with read and write pointers. The gradient stream's order, beat rate,
-  ``tlast`` and the drain's latency are unchanged; no output depends on ``m_axis_tready`` in the same cycle. The
-  port's path is still the top's worst at SS, at +45.0 ps in place of +4.2 ps.
-- Top layout (F8, engine-route-10). Placement density 0.4 in place of 0.6, a new global route of the repaired top
-  before detailed routing, and a hold margin of 30 ps in place of 20. The tile was not laid out again.
-- GDS (F9). Both levels' GDS files are written without time stamps and in name order, so that merges repeat. The
-  tile's GDS bytes therefore differ from tile sign-off 3's, with the same geometry.
+  ``tlast`` and the drain's latency are unchanged; no output depends on ``m_axis_tready`` in the same cycle.
+- Top layout (F8). engine-route-10: placement density 0.4 in place of 0.6, a new global route of the repaired top
+  before detailed routing, and a hold margin of 30 ps in place of 20. engine-route-11: M6 gives up no routing capacity,
+  M2 gives up its 35% only over the rows, and rows stop 3 um under a macro; global routing now ends with no overflow.
+  The tile was not laid out anew in substance: its scripts changed in text only, and its layout is byte for byte
+  tile-route-4.
+- The top's timing views come per sign-off mode (``wgrad_engine_func_*.lib`` and ``wgrad_engine_shift_*.lib``, in
+  place of ``wgrad_engine_{ss,tt,ff}.lib``). A view of both modes took the shorter arc of either and read the
+  shift-mode hold of ``s_axil_awready`` 14 ps worse than flat timing on engine-route-11.
+- Hierarchy timing: the flat session counts the top's port budgets from the register that the views session picks, so
+  that both time the ports against one constraint set. Tile 0's ``scan_out`` ports, 10.0 to 10.7 ps apart before,
+  now agree within 2.2 ps (2.7 ps on engine-route-10); the difference had come from the budget's reference register,
+  not from the tile's views.
+- GDS (F9). Both levels' GDS files are written without time stamps and in name order, so that merges repeat.
 - Checks. New bench runs ``drain_stall`` and a drain-rate check, a bad input of the scan check with a spare flop on a
-  chain (F10), a taller-outline bad input made from the routed tile, and the congestion map of the top's global
-  route (``make congestion-map``).
+  chain (F10), a taller-outline bad input made from the routed tile, a bad input of the hierarchy check whose two
+  sessions count from different reference registers, and the congestion map of the top's global route
+  (``make congestion-map``).
 - Limits. The specification's outline goals on ``die_area_um2``: at most 6,550 um2 for the tile and 128,400 um2 for
   the top.
 
 Open items
 ----------
 
-- The hierarchy timing misses its 10 ps bound on 3 of the 6,002 port checks of each SS session: tile 0's
-  ``scan_out[0]`` to ``[2]`` into the top's ``scan_out`` ports read 10.0 to 10.7 ps better flat than on the tile's
-  views (the views are the pessimistic side, with +132 ps of slack in ``func``). The row stands in ``signoff/pending``
-  for the project's check; sign-off does not judge it.
-- Global routing of the top ends with 51 tracks over the adjusted capacity before detailed routing, one track each at
-  the lower corners of the activation macros' and gradient banks' pin columns, on edges that still have free tracks.
-  Detailed routing is clean. Design review F8 stays open in that respect (``runs/engine_route_10.rst``).
+Nothing is on the pending list. What stays weak:
+
 - Sign-off's mutant check counts four survivors that change no port, three at the top and one in the tile. The
   bench's internal probes catch each of them in ``make test``, but sign-off builds its bench without them.
 - SRAM timing and power rest on the kit's typical-only views, so the top's paths through the SRAMs, its power and
   its IR drop are estimates.
 - Sign-off's DRC runs on sampled windows (36 of the tile's 77, 260 of the top's 1,300), and its LVS traces the GDS's
   metal to the cells' pins, since the kit has no LVS deck.
+- The first global route of the top, before the repair on global routes, still ends with one track over; the repaired
+  top is routed anew, and that route, from which detailed routing starts, has none.

@@ -82,10 +82,12 @@ Checks on this layout
   that path by case analysis, and flat timing then takes the next one, from the axil_clk reset synchronizer through
   the reset bypass. The top's Liberty is now written for each mode and corner from the mode's SDC
   (``wgrad_engine_{func,shift}_{ss,tt,ff}.lib``); every one of the 962 checks of each session is then within 2.4 ps
-  at SS and 1.8 ps at FF. The tile keeps one view of both modes: its flat-against-views check is within 2.7 ps.
+  at SS and 1.8 ps at FF. The tile keeps one view of both modes: its flat-against-views check below is within 2.2 ps.
 - Hierarchy timing, with the flat session's port budgets counted from the views session's register (c9ef50c):
-  every tile port within 2.7 ps at SS and 1.1 ps at FF, clk insertion 378.3 ps and skew 112.5 ps at SS, with an
-  empty pending list.
+  every tile port within 2.2 ps at SS and 1.1 ps at FF, clk insertion and skew 383.4 / 106.6 ps at SS and
+  237.4 / 66.7 ps at FF over every register of the hierarchy, with an empty pending list. On engine-route-10 the
+  same check read the ports within 2.7 ps at SS once the references agreed.
 - Tile targets 191.9/42.4 ps, tile latency 6 cycles on the routed netlists, scan shift through 8 chains
-  (45,881 flops), four-state reset (11 ports), the flow checks of both levels (top setup +19.3 ps and hold +47.1 ps
-  in the flow check's single-corner session, tile +12.7 and +32.2 ps; top utilization 61.8%) and the floorplan checks: all pass.
+  (45,881 flops), four-state reset (11 ports), the flow checks of both levels (top setup +19.3 ps and hold
+  +47.1 ps in the flow check's single-corner session, tile +12.7 and +32.2 ps; top utilization 61.8%) and the
+  floorplan checks: all pass.

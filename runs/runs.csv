@@ -51,3 +51,7 @@ engine-route-10,e12bb4a,top,global_route,27.9,0.0,24.3,51,,
 engine-route-10,e12bb4a,top,detailed_route,41.0,0.0,12.2,,0,10665
 tile-signoff-4,ad1e43e,tile,signoff,19.9,0.0,10.9,,0,4187
 engine-signoff-5,ad1e43e,top,signoff,45.0,0.0,13.2,,0,10665
+engine-route-11,5ab25fb,top,place,-174.7,-409.2,,,,
+engine-route-11,5ab25fb,top,cts,-65.8,-1055.2,30.0,,,
+engine-route-11,5ab25fb,top,global_route,6.7,0.0,21.4,0,,
+engine-route-11,5ab25fb,top,detailed_route,19.3,0.0,21.6,,0,10636

@@ -1,7 +1,7 @@
 Layout pictures
 ===============
 
-Four pictures show both levels as placed and as routed, and two maps show the overflow of the top's global route.
+Four pictures show both levels as placed and as routed, and three maps show the overflow of the top's global route.
 ``make pictures`` makes the pictures from the DEFs of the build folder (``make picture`` is the same target), and
 ``make congestion-map`` the current map. ``make pictures`` reads each level's ``place.def`` and ``final.def`` and the LEF views where
 they stand, so no layout is rebuilt for it. The rules are in ``flow/pictures.mk``, and every PNG names its generator
@@ -67,21 +67,25 @@ about 2 um across, yellow, orange or red for one, two or three and more tracks. 
 bars vertical ones. The macros and tiles are drawn dimmed, and the legend gives the totals that the report lists. A
 line of the report that does not parse stops the script. ``engine_congestion_route9.png`` is the map of engine-route-9,
 made by the same script from the report written after the repair on global routes, which that layout's detailed
-routing started from.
+routing started from. ``engine_congestion_route10.png`` is the map of engine-route-10 (51 tracks), and
+``engine_congestion.png`` that of engine-route-11, which has no marker: the router writes its report only for edges
+over their capacity, and the reroute stage leaves an empty report where it wrote none.
 
 Current pictures
 ----------------
 
-The committed pictures come from the layouts of release 1.0: tile-route-4 and engine-route-10 (see
-``runs/release_1_0.rst``).
+The committed pictures come from the layouts of release 1.0: tile-route-4 and engine-route-11 (see
+``runs/release_1_0.rst``); ``engine_congestion_route10.png`` and ``engine_congestion_route9.png`` from the earlier
+layouts that they name.
 
 =================================  ============  =======
 Picture                            Pixels        Size
 =================================  ============  =======
-``engine_placement.png``           1600 x 976    113 kB
-``engine_layout.png``              1593 x 849    204 kB
+``engine_placement.png``           1600 x 976    110 kB
+``engine_layout.png``              1594 x 849    203 kB
 ``tile_placement.png``             793 x 1400    93 kB
 ``tile_layout.png``                787 x 1259    403 kB
-``engine_congestion.png``          1600 x 937    22 kB
+``engine_congestion.png``          1600 x 976    21 kB
+``engine_congestion_route10.png``  1600 x 937    22 kB
 ``engine_congestion_route9.png``   1600 x 937    24 kB
 =================================  ============  =======
