@@ -4,8 +4,8 @@ Weight-gradient engine: release 1.0
 Release 1.0 is the weight-gradient engine at C = 5: the tile macro ``wgrad_tile`` and the engine ``wgrad_engine``,
 which holds eight tiles and 16 SRAM macros, laid out on ASAP7 for 1.11 GHz at SS. Its figures come from one build of
 a clean checkout of 5ab25fb with an empty build folder, signed off whole at both levels with ``--record``
-(tile sign-off 5, top sign-off 6) and then under the release bars (``signoff run --release``: SIGNOFF PASS, @TILE_REL@
-checks at the tile and @TOP_REL@ at the top, with an empty pending list). The project's checks passed on the same
+(tile sign-off 5, top sign-off 6) and then under the release bars (``signoff run --release``: SIGNOFF PASS, 29
+checks at the tile and 31 at the top, with an empty pending list). The project's checks passed on the same
 layouts with an empty pending list too. The records are ``runs/release_1_0.rst``, ``runs/engine_route_11.rst`` and
 ``runs/engine_route_10.rst``.
 

@@ -1,86 +1,81 @@
 Release 1.0: build and sign-off
 ===============================
 
-The release was built from a clean clone of ad1e43e with an empty build folder, at four threads. ``make release``
-of that commit asked for ``--release`` and ``--record`` in one run, which sign-off refuses (``SIGNOFF ERROR: CI and
-releases compare figures with the record; write it in a run of your own``), so the runs were started one at a time
-with the commands that ``make release`` of 7c06294 now runs. A first attempt stopped when the disk filled with the
-layout trials of engine-route-10; the clone was removed and the build started again from an empty folder.
+The release was built from a clean clone of 5ab25fb with an empty build folder, at four threads, by ``make release``
+(``make signoff`` with ``--record``, the project's checks, then ``signoff run --release`` at both levels), with
+``SIGNOFF_CORES=12``:
 
 ::
 
-    make handoff THREADS=4
-    signoff run signoff/wgrad_tile.toml --record -j 10
-    signoff run signoff/wgrad_engine.toml --record -j 12
-    make signoff-checks THREADS=4 PENDING=<signoff/pending of 6aa26de>
-    signoff run signoff/wgrad_tile.toml --release -j 10
-    signoff run signoff/wgrad_engine.toml --release -j 12
+    make release THREADS=4 SIGNOFF_CORES=12
+    make handoff-repeat THREADS=4
 
-The build rebuilt the tile (tile-route-4) and the top (engine-route-10) from synthesis. Its hand-off views equal the
-committed LEF and Liberty of both levels, and its manifest equals the one of the main build folder and of the CI run
-of 6aa26de, byte for byte.
+The build rebuilt the tile (tile-route-4) and the top (engine-route-11) from synthesis. The tile's layout and views
+came out byte for byte those of the earlier release build below. The top's routed DEF equals the main build folder's,
+and the release build's hand-off manifest equals the main build folder's.
 
 Recorded runs
 -------------
 
-Tile sign-off 4 and top sign-off 5 are the ``--record`` runs.
+Tile sign-off 5 and top sign-off 6 are the ``--record`` runs.
 
 ::
 
     SIGNOFF PASS wgrad_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
     SIGNOFF PASS wgrad_engine: 30 passed; not applicable: frozen, antenna, faults, record
 
-    PASS  slack        42 of 42 items passed, 1987 s            (top)
-    PASS  goals        2 of 2 items passed                       (top: die_area_um2 1.274e+05, at most 1.284e+05)
-    PASS  goals        1 of 1 items passed                       (tile: die_area_um2 6483.3, at most 6550)
-    PASS  levels       1 of 1 items passed                       (build/signoff/wgrad_tile/report.json says PASS)
+    PASS  slack        42 of 42 items passed, 903 s                  (top)
+    PASS  goals        2 of 2 items passed                           (top: die_area_um2 1.274e+05, at most 1.284e+05)
+    PASS  goals        1 of 1 items passed                           (tile: die_area_um2 6483.3, at most 6550)
+    PASS  levels       1 of 1 items passed                           (top)
 
-========================================  ==========================  ==========================
-Figure                                    Tile sign-off 3 / 4         Top sign-off 4 / 5
-========================================  ==========================  ==========================
-setup at SS, func                         +19.9 / +19.9 ps            +4.2 / +45.0 ps
-setup at TT / FF, func                    +71.1 / +94.6 ps (both)     +131.2 / +201.4, now +166.5 / +225.5 ps
-hold at FF, both modes                    +10.9 / +10.9 ps            +6.5 / +13.2 ps
-setup at SS, shift                        +4.12 / +4.12 ns            +1.91 / +1.92 ns
-power on the workload window (TT)         16.63 / 16.63 mW            316.4 / 318.5 mW
-static IR drop                            0.37 / 0.37%                1.59 / 1.59%
-cells, buffers and ties aside             28,808 / 28,808             42,979 / 43,462
+========================================  ==========================  ============================================
+Figure                                    Tile sign-off 4 / 5         Top sign-off 5 / 6
+========================================  ==========================  ============================================
+layout                                    tile-route-4 / same         engine-route-10 / engine-route-11
+setup at SS, func                         +19.9 / +19.9 ps            +45.0 / +32.7 ps
+setup at TT / FF, func                    +71.1 / +94.6 ps (both)     +166.5 / +225.5, now +153.7 / +219.0 ps
+hold at FF, both modes                    +10.9 / +10.9 ps            +13.2 / +21.9 ps
+setup at SS, shift                        +4.12 / +4.12 ns            +1.92 / +1.93 ns
+power on the workload window (TT)         16.63 / 16.63 mW            318.5 / 317.3 mW
+static IR drop                            0.37 / 0.37%                1.59 / 1.59% (11.1 mV)
+cells, buffers and ties aside             28,808 / 28,808             43,462 / 43,462
+placed cells                              33,270 / 33,270             89,498 / 87,865
 die area                                  6,483.3 um2                 127,395 um2
 mutants caught, all / control             30 of 30, 19 of 20          28 of 30, 19 of 20
-========================================  ==========================  ==========================
+========================================  ==========================  ============================================
 
-The top's worst setup path at SS is ``m_axis_tready`` to the drain queue's ``read_pointer[1]``, +45.0 ps, where
-top sign-off 4 read +4.2 ps on ``m_axis_tready`` into the old queue. The worst hold path at FF is a scan hop in the
-reduction, +13.2 ps.
+The top's worst setup path at SS runs from ``s_axis_tvalid`` to the sequencer's ``shadow_state[1]``, +32.7 ps; the
+drain's output path, the worst of top sign-off 5, now reads +73.0 ps. The worst hold path at FF is a hop in the
+reduction (``sum_1[64]`` to ``sum_2[64]`` of channel 2), +21.9 ps.
 
 Project checks
 --------------
 
-``make signoff-checks`` ran on the same layouts and passed. It was given the pending list of 6aa26de, which holds the
-row for the hierarchy timing's three open port checks; with the empty list of ad1e43e that check fails on them.
+``make signoff-checks`` ran on the same layouts, inside ``make release``, with the release commit's empty pending
+list, and passed.
 
 =======================================  ==========================================================================
 Check                                    Result
 =======================================  ==========================================================================
 tile targets                             insertion 191.9 ps, skew 42.4 ps at SS, SLVT 0%
 tile latency on the routed netlist       6 cycles in 8 operations
-hierarchy timing                         clk insertion / skew 378.3 / 112.5 ps at SS, 237.1 / 61.5 ps at FF;
-                                         port checks within 10.7 ps at SS (3 of 6,002 over 10 ps, open) and 8.3 ps
-                                         at FF; flat setup +12.7 ps at SS, flat hold +12.2 ps at FF
-top view check                           all 962 checks of each session within 2.9 ps
-scan shift                               8 chains: 8,512, 8,512, 8,512, 8,496, 3,884, 3,884, 3,882 and 199 flops
+hierarchy timing                         every tile port within 2.2 ps at SS and 1.1 ps at FF; clk insertion /
+                                         skew 383.4 / 106.6 ps at SS, 237.4 / 66.7 ps at FF; flat setup +12.7 ps
+                                         at SS, flat hold +16.4 ps at FF
+top view check                           all 962 checks of each session within 2.4 ps at SS, 1.8 ps at FF, on
+                                         the view of each mode
+scan shift                               8 chains, 45,881 scan flops: 8,512, 8,512, 8,512, 8,496 through the
+                                         tile row, 3,884, 3,884, 3,882 and 199 at the top
 four-state reset                         11 ports known after the release, RTL and routed netlist
-flow check, tile / top                   18 passed / 18 passed (top setup +40.7 ps, hold +29.9 ps)
-floorplan check, tile / top              9 passed / 9 passed (utilization 68.9% / 61.9%)
+flow check, tile / top                   18 passed / 18 passed (top setup +19.3 ps, hold +47.1 ps)
+floorplan check, tile / top              9 passed / 9 passed (utilization 68.9% / 61.8%)
 =======================================  ==========================================================================
-
-The three open port checks are tile 0's ``scan_out[0]`` to ``[2]`` into the top's ``scan_out`` ports, 10.0 to
-10.7 ps better flat than on the views at SS in both modes. The ports sit on the tile's west edge and drive 93 um of M5
-along the die's margin to the first buffer above the tile row. On engine-route-9 every check was within 9.0 ps. No
-layout was tried to recover the margin.
 
 Release runs
 ------------
+
+Both release runs passed with sign-off's pending list empty and the figures of the recorded runs:
 
 ::
 
@@ -89,13 +84,31 @@ Release runs
 
 ::
 
-    SIGNOFF PASS wgrad_engine: 31 passed; not applicable: frozen, antenna, faults
+    PASS  drc          3 of 3 items passed, 1805 s               (top; the deck on 260 of the die's 1,300 windows)
     PASS  record       20 of 20 items passed                     (top)
+    SIGNOFF PASS wgrad_engine: 31 passed; not applicable: frozen, antenna, faults
 
-Both release runs passed with sign-off's pending list empty and the same figures as the recorded runs.
+Hand-off
+--------
 
-Not run
--------
+``make handoff-repeat`` in the release build folder merged both GDS files again and wrote the hand-off folder anew:
+``pass: the repeated hand-off gives the same manifest``. The CI run of a clean clone of b0b20f6 (its
+layouts and scripts are the release's) gave the same manifest once more. The manifest is listed in ``doc/release_notes.rst``.
 
-``make handoff-repeat`` in the release build folder: the repeat ran in the CI run of 6aa26de, whose layouts and
-manifest equal the release's.
+Earlier release build
+---------------------
+
+A first release build, of ad1e43e with engine-route-10, passed the same runs: tile sign-off 4 and top sign-off 5 with
+``--record`` (SIGNOFF PASS, 28 and 30 checks) and ``signoff run --release`` at both levels (29 and 31 checks). It left
+two items of the release open, and is not the release:
+
+- global routing of the top ended with 51 tracks over the adjusted capacity before detailed routing
+  (``runs/engine_route_10.rst``); engine-route-11 ends with none (``runs/engine_route_11.rst``);
+- the project's hierarchy timing read tile 0's ``scan_out[0]`` to ``[2]`` 10.0 to 10.7 ps apart, flat against views,
+  over its 10 ps bound, and its checks ran with a pending row. The record then put the cause in the 93 um wire from
+  the tile's west edge; it lay in the port budget's reference register, which flat timing picked among the tiles'
+  registers, so that the common-path credit differed (c9ef50c). With one reference for both sessions the same
+  layout read 2.7 ps.
+
+``make release`` of ad1e43e asked for ``--release`` and ``--record`` in one run, which sign-off refuses, and a first
+attempt stopped when the disk filled with layout trials; 7c06294 split the runs, and the build was started again.

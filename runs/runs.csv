@@ -55,3 +55,5 @@ engine-route-11,5ab25fb,top,place,-174.7,-409.2,,,,
 engine-route-11,5ab25fb,top,cts,-65.8,-1055.2,30.0,,,
 engine-route-11,5ab25fb,top,global_route,6.7,0.0,21.4,0,,
 engine-route-11,5ab25fb,top,detailed_route,19.3,0.0,21.6,,0,10636
+tile-signoff-5,5ab25fb,tile,signoff,19.9,0.0,10.9,,0,4187
+engine-signoff-6,5ab25fb,top,signoff,32.7,0.0,21.9,,0,10508

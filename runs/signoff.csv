@@ -3,20 +3,20 @@ wgrad_engine,bench_channels,5
 wgrad_engine,bench_macs_per_cycle,320
 wgrad_engine,bench_sustained_from_ns,154.35
 wgrad_engine,bench_sustained_to_ns,1347.75
-wgrad_engine,cell_area_um2,10664.6
-wgrad_engine,core_area_um2,72828.1
+wgrad_engine,cell_area_um2,10507.9
+wgrad_engine,core_area_um2,72290.7
 wgrad_engine,die_area_um2,127395
 wgrad_engine,excepted_endpoints,3251
 wgrad_engine,exceptions,11
-wgrad_engine,hold_slack_ns,0.013186
+wgrad_engine,hold_slack_ns,0.02188
 wgrad_engine,mac_rate,1
 wgrad_engine,max_delays_ns,7.7
 wgrad_engine,period_ns,0.9
-wgrad_engine,power_mw,318.532
-wgrad_engine,setup_slack_ns,0.044981
+wgrad_engine,power_mw,317.264
+wgrad_engine,setup_slack_ns,0.032729
 wgrad_engine,synth_cells,43682
 wgrad_engine,timed_endpoints,53966
-wgrad_engine,wire_length_um,1.19026e+06
+wgrad_engine,wire_length_um,1.1765e+06
 wgrad_tile,bench_channels,5
 wgrad_tile,bench_macs_per_cycle,320
 wgrad_tile,bench_sustained_from_ns,154.35

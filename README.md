@@ -7,50 +7,49 @@ the top level (`wgrad_engine`), which holds 16 SRAM macros, the cross-tile reduc
 sequencer, a 256-bit input stream, a 128-bit gradient stream and an AXI4-Lite register file. C, the input channels per
 lane, is 5.
 
-![Top level after placement (engine-route-10): SRAM macros by kind along the north edge, the row of eight tiles along the
+![Top level after placement (engine-route-11): SRAM macros by kind along the north edge, the row of eight tiles along the
 south edge, and the top's standard cells coloured by unit](doc/images/engine_placement.png)
 
-**Release 1.0.** One build of a clean checkout of ad1e43e, with an empty build folder, passed the whole sign-off
-at both levels with `--record` (SIGNOFF PASS, tile sign-off 4 with 28 checks and top sign-off 5 with 30 checks, both
-modes at SS, TT and FF) and then `signoff run --release` at both levels (SIGNOFF PASS, 29 checks at the tile and 31 at the top, the record compared). The project's own checks ran on
-the same layouts. `doc/release_notes.rst` lists what the release holds, what changed since the last signed-off
-layouts and what is open; `runs/release_1_0.rst` is its record.
+**Release 1.0.** One build of a clean checkout of 5ab25fb, with an empty build folder, passed the whole sign-off
+at both levels with `--record` (SIGNOFF PASS, tile sign-off 5 with 28 checks and top sign-off 6 with 30 checks, both
+modes at SS, TT and FF), the project's own checks on the same layouts with an empty pending list, and then `signoff
+run --release` at both levels (SIGNOFF PASS, 29 checks at the tile and 31 at the top, the record compared, nothing pending). `doc/release_notes.rst` lists what the release holds, what changed
+since the last signed-off layouts and what is open; `runs/release_1_0.rst` is its record.
 
 The RTL is frozen at 770ec1b, which reopened the freeze of 54d7e64 for design review F7 (the drain queue behind
 `m_axis_tready`). Later changes are to the layout scripts, the checks and the documents.
 
 ## Targets and results
 
-Figures come from the release build (commit ad1e43e) and the runs named in the last column; the records are in
+Figures come from the release build (commit 5ab25fb) and the runs named in the last column; the records are in
 `runs/`. Top figures rest on the SRAMs' typical-only views and are estimates in that respect.
 
 | Target | Required | Tile | Top | Run |
 |---|---|---|---|---|
-| Setup slack at 900 ps, both modes, SS/TT/FF | >= 0 | +19.9 ps (SS) | +45.0 ps (SS) | tile sign-off 4, top sign-off 5 |
-| Hold slack, both modes, SS/TT/FF | >= 0 | +10.9 ps (FF, both modes) | +13.2 ps (FF, both modes) | same |
+| Setup slack at 900 ps, both modes, SS/TT/FF | >= 0 | +19.9 ps (SS) | +32.7 ps (SS) | tile sign-off 5, top sign-off 6 |
+| Hold slack, both modes, SS/TT/FF | >= 0 | +10.9 ps (FF, both modes) | +21.9 ps (FF, both modes) | same |
 | Outline (goal of the specification) | tile <= 6,550 um2, top <= 128,400 um2 | 6,483 um2 | 127,395 um2 | same |
 | MACs per cycle (64·C) | 320 | 320 over two strips of nine rows, and over 40 passes at K = 8 | | bench `workload`, `rate` |
 | Sustained input rate at C = 5, K = 8 | (5K + 4C) / 9K = 0.83 beats a cycle | | ACTIVE = TAPS with the source idle one cycle in N for N = 8 to 16, and with 5% random gaps | bench `rate` runs (`make test`) |
 | Gradient stream under back-pressure | order, `tlast`, a beat every cycle while ready is held | | every beat and `tlast` right with ready random and held low for hundreds of cycles; no gap in any drain with ready held at 1 | bench `drain_stall` runs (`make test`) |
 | Tile latency, operand to partial-sum pins | <= 8, equal in every tile | 6 cycles on the RTL, the routed tile and all eight tiles of the engine bench | | `make tile-latency`, `tile-latency-netlist`, `test-engine-unit` |
 | Tile clock insertion / skew | <= 380 / 60 ps | 191.9 / 42.4 ps at SS (derated early against late) | | `make tile-targets` on tile-route-4 |
-| Top clock insertion / skew over every register of the hierarchy | <= 650 / 120 ps | | 378.3 / 112.5 ps at SS, 237.1 / 61.5 ps at FF | `make hierarchy-timing` on engine-route-10 |
-| Tile views against flat timing, each tile port, setup and hold | within 10 ps | | **missed by 0.7 ps**: 5,999 of the 6,002 checks of each SS session within 10 ps; tile 0's `scan_out[0]` to `[2]` into the top's scan ports read 10.0 to 10.7 ps apart, the views on the pessimistic side (pending). All within 8.3 ps at FF | same |
-| Top views against the top's flat timing, each top port | within 10 ps | | all 962 checks of each session within 2.9 ps | `make engine-views-check` on engine-route-10 |
+| Top clock insertion / skew over every register of the hierarchy | <= 650 / 120 ps | | 383.4 / 106.6 ps at SS, 237.4 / 66.7 ps at FF | `make hierarchy-timing` on engine-route-11 |
+| Tile views against flat timing, each tile port, setup and hold | within 10 ps | | all 6,002 checks of each session within 2.2 ps at SS and 1.1 ps at FF | same |
+| Top views against the top's flat timing, each top port | within 10 ps | | all 962 checks of each session within 2.4 ps at SS and 1.8 ps at FF, each mode on its own view | `make engine-views-check` on engine-route-11 |
 | SLVT share per level | <= 25% | 0% | 0% | `make tile-check engine-check` |
-| Static IR drop | 1% tile, 2% top | 0.37% | 1.59%, each tile at 16.63 mW | tile sign-off 4, top sign-off 5 |
-| Utilization | 68% tile, 62% top | 68.9% | 61.9% | floorplan check on tile-route-4, engine-route-10 |
+| Static IR drop | 1% tile, 2% top | 0.37% | 1.59%, each tile at 16.63 mW | tile sign-off 5, top sign-off 6 |
+| Utilization | 68% tile, 62% top | 68.9% | 61.8% | floorplan check on tile-route-4, engine-route-11 |
 | Tile aspect ratio | about 1.7 | 1.70 (60.0 x 102.1 um core) | | tile-route-4 |
-| Channels between macros | <= 10 um | | 9.976 um | engine-route-10 |
-| Global route before detailed routing | no overflow | 0 | 51 tracks, one each, on edges with free tracks (341 on engine-route-9) | tile-route-4, engine-route-10 |
-| Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | tile sign-off 4, top sign-off 5 |
-| Power on the workload's sustained window (TT) | | 16.63 mW | 318.5 mW, tiles included | same |
+| Channels between macros | <= 10 um | | 9.976 um | engine-route-11 |
+| Global route before detailed routing | no overflow | 0 | 0 (51 tracks on engine-route-10, 341 on engine-route-9) | tile-route-4, engine-route-11 |
+| Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | tile sign-off 5, top sign-off 6 |
+| Power on the workload's sustained window (TT) | | 16.63 mW | 317.3 mW, tiles included | same |
 | Mutants caught, all / control logic | 85% / 70% | 30 of 30 / 19 of 20 | 28 of 30 / 19 of 20 | same |
 | Scan chains shifted through the routed netlists | all | 4 chains a tile, 8,496 to 8,512 flops through the row | 3,884, 3,884, 3,882 (clk) and 199 (axil_clk) flops | `make scan-shift` |
 | Control outputs known after reset, four states | all | | all 11, RTL and routed netlist | `make reset-four-state` |
-
 Die and utilization: the tile is 62.2 x 104.2 um (6,483 um2) at 68.9%, and the top 499.8 x 254.9 um (127,395 um2) at
-61.9%.
+61.8%.
 
 ## Size
 
@@ -59,9 +58,9 @@ this design at C = 5 (`runs/synthesis_2.rst`); the drain queue of 770ec1b added 
 
 | Cells | Tile | Top, tiles apart | All levels | Run |
 |---|---|---|---|---|
-| synthesized | 28,833 | 43,682 | 274,346 | tile sign-off 4, top sign-off 5 |
+| synthesized | 28,833 | 43,682 | 274,346 | tile sign-off 5, top sign-off 6 |
 | sign-off's count, buffers and ties aside | 28,808 | 43,462 | 273,926 | same |
-| placed standard cells, buffers and spares included | 33,270 | 89,498 | 355,658 | floorplan check on tile-route-4, engine-route-10 |
+| placed standard cells, buffers and spares included | 33,270 | 87,865 | 354,025 | floorplan check on tile-route-4, engine-route-11 |
 | spare cells among them, with their tie cells | 288 | 765 | 3,069 | same |
 
 C = 4 gave 220,269 cells over all levels by sign-off's count, 29% under the requirements' figure; C = 5 is the largest
@@ -72,7 +71,7 @@ levels stay under.
 
 Made by `make pictures` and `make congestion-map` from the release layouts; `doc/images/README.rst` says how.
 
-![Top level after routing (engine-route-10): signal wires over the tile row and the SRAM macros, power
+![Top level after routing (engine-route-11): signal wires over the tile row and the SRAM macros, power
 hidden](doc/images/engine_layout.png)
 
 ![Tile after placement (tile-route-4): standard cells coloured by input channel, shared capture and output logic in
@@ -81,12 +80,14 @@ white](doc/images/tile_placement.png)
 ![Tile after routing (tile-route-4): signal wires, power hidden](doc/images/tile_layout.png)
 
 Congestion of the top's global route that detailed routing starts from, each edge over its adjusted capacity marked
-by its overflow: engine-route-9 (341 tracks, along the tile row and at the macros) and engine-route-10 (51 tracks, at
-the macros' pin corners).
+by its overflow: engine-route-9 (341 tracks, along the tile row and at the macros), engine-route-10 (51 tracks, at the
+macros' pin corners) and engine-route-11 (none).
 
 ![Global-route overflow of engine-route-9](doc/images/engine_congestion_route9.png)
 
-![Global-route overflow of engine-route-10](doc/images/engine_congestion.png)
+![Global-route overflow of engine-route-10](doc/images/engine_congestion_route10.png)
+
+![Global-route overflow of engine-route-11: no edge over its capacity](doc/images/engine_congestion.png)
 
 ## Layout of the repository
 
@@ -99,7 +100,7 @@ the macros' pin corners).
 | `tb/`, `tests/` | self-checking top-level testbench, generated cases (`tests/cases/`, from `tests/gen_cases.py`), unit benches (`tests/tile`, `tests/accumulate`, `tests/engine`), gate-level scan and reset benches (`tests/gates`), bad inputs of the project's checks (`tests/cases/`) |
 | `constraints/` | SDC by level and mode: the flow's file, one per sign-off mode (`func`, `shift`) and the top's port budgets for its view check |
 | `flow/` | layout stages by level (`tile/`, `engine/`) and shared stages (`common/`): floorplan, pins, power grid, scan, placement, spare cells, clock tree, routing, ECO, views, pictures; the hierarchy and view timing sessions (`hierarchy/`); the hand-off folder (`handoff.mk`) |
-| `views/` | the committed LEF and Liberty (SS, TT, FF) of both levels, made by `make handoff` and compared by sign-off |
+| `views/` | the committed LEF and Liberty (SS, TT, FF; the top's for each sign-off mode) of both levels, made by `make handoff` and compared by sign-off |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `scripts/` | the project's own checks: flow reports, floorplan, SLVT and scan targets, hierarchy and view timing, tile clock targets |
@@ -117,7 +118,7 @@ sign-off. Make `build/` a link to scratch space before the first build.
 | `make test` | the testbench's runs in the simulator at the package's C: sign-off's twelve, the stream-rate runs and the internal probes |
 | `make test-channels` | the RTL at C = 2, 3, 4 and 5 against the model's cases |
 | `make test-units` | the tile, accumulation and engine unit benches in two and four states, and the tile latency |
-| `make handoff` | every view of both levels (GDS, LEF, netlist, SPEF, SDC by mode, Liberty at SS, TT and FF) in `build/handoff/` with a manifest of sizes and SHA-256 sums, and the committed views compared with the built ones |
+| `make handoff` | every view of both levels (GDS, LEF, netlist, SPEF, SDC by mode, Liberty at SS, TT and FF, the top's by mode) in `build/handoff/` with a manifest of sizes and SHA-256 sums, and the committed views compared with the built ones |
 | `make views-update` | copies the built LEF and Liberty views to `views/` after a layout changes |
 | `make pictures` | the placed and routed pictures of both levels in `doc/images/` |
 | `make signoff` | every level from RTL to GDS, then the whole sign-off of the tile and of the top with `--record`, and the project's checks on the same layouts (`make signoff-checks`: tile targets, tile latency on the routed netlist, hierarchy timing, the top's view check, scan shift, four-state reset, flow and floorplan checks) |
@@ -126,20 +127,20 @@ sign-off. Make `build/` a link to scratch space before the first build.
 | `make congestion-map` | the map of the top's global-route overflow in `doc/images/engine_congestion.png` |
 | `make tile-route`, `make engine-route` | one level's flow up to the routed database |
 | `make hierarchy-timing` | flat timing of the routed hierarchy against the top on the tile's views, SS and FF, both modes, with clock insertion and skew over every register |
-| `make engine-views-check` | the top's ports timed flat and on the top's own views under the sign-off port budgets, SS and FF, both modes |
+| `make engine-views-check` | the top's ports timed flat and on the top's own view of each mode under the sign-off port budgets, SS and FF |
 | `make scan-shift`, `make reset-four-state` | the gate-level scan shift through every chain and the four-state reset run |
 
 ## Hand-off
 
 `make handoff` writes the views of both levels to `build/handoff/` with `manifest.csv`. In release 1.0 they come from
-the layouts tile-route-4 and engine-route-10 (tile sign-off 4, top sign-off 5); the manifest of the release build is in
+the layouts tile-route-4 and engine-route-11 (tile sign-off 5, top sign-off 6); the manifest of the release build is in
 `doc/release_notes.rst`, and `make handoff-repeat` gave the same one:
 
 | View | Tile | Top |
 |---|---|---|
 | GDS | `wgrad_tile.gds` | `wgrad_engine.gds` (SRAMs as empty cells, the kit has no layout of them) |
 | LEF abstract | `wgrad_tile.lef`, pins north (M5), east and west (M4), supply on M6 | `wgrad_engine.lef`, 517 signal pins north on M5, supply on M9 |
-| Liberty | `wgrad_tile_{ss,tt,ff}.lib` | `wgrad_engine_{ss,tt,ff}.lib` |
+| Liberty | `wgrad_tile_{ss,tt,ff}.lib`, one view of both modes | `wgrad_engine_{func,shift}_{ss,tt,ff}.lib`, one view for each sign-off mode |
 | netlist, SPEF | `wgrad_tile.v`, `wgrad_tile.spef` | `wgrad_engine.v`, `wgrad_engine.spef` |
 | SDC | `wgrad_tile.sdc` | `wgrad_engine_func.sdc`, `wgrad_engine_shift.sdc` |
 
@@ -149,23 +150,20 @@ with the built ones. `doc/integration.rst` is the integration guide for the team
 ## Sign-off status
 
 `signoff run` passes whole on `signoff/wgrad_tile.toml` and then on `signoff/wgrad_engine.toml`, in both modes at SS,
-TT and FF, from the release build (`runs/release_1_0.rst`). Sign-off has nothing open. The project's own checks pass
-on the same layouts (hierarchy timing, the top's view check, tile targets, tile latency on the routed netlists, scan
-shift through every chain, the four-state reset, and the flow and floorplan checks), with one row of the hierarchy
-timing on the pending list.
+TT and FF, from the release build (`runs/release_1_0.rst`), and `signoff run --release` passes at both levels. Nothing
+is on the pending list. The project's own checks pass on the same layouts (hierarchy timing, the top's view check,
+tile targets, tile latency on the routed netlists, scan shift through every chain, the four-state reset, and the flow
+and floorplan checks), and global routing of the top ends with no overflow before detailed routing.
 
-What is still open or weak:
+What is still weak:
 
-- Hierarchy timing: 3 of the 6,002 port checks of each SS session are over the 10 ps bound, tile 0's `scan_out[0]` to
-  `[2]` into the top's scan ports (10.0 to 10.7 ps, the views on the pessimistic side). They stand in
-  `signoff/pending`, so CI passes with them open. On engine-route-9 every check was within 9.0 ps.
-- Global routing of the top ends with 51 tracks over the adjusted capacity before detailed routing, one each at the
-  macros' pin corners, on edges that still have free tracks; detailed routing is clean (`runs/engine_route_10.rst`).
 - Sign-off's mutant check counts four survivors that change no port (three at the top, one in the tile). The bench's
   internal probes catch each of them in `make test`, but sign-off builds its bench without probes
   (`runs/mutants_2.rst`).
 - Sign-off's DRC samples windows (260 of the top's 1,300, 36 of the tile's 77), its LVS traces metal to the cells'
   pins since the kit has no LVS deck, and the top's SRAM timing and power rest on typical-only views.
+- The top's first global route, before the repair on global routes, ends with one track over; the new route of the
+  repaired top, from which detailed routing starts, has none (`runs/engine_route_11.rst`).
 
 Where the project's checks stand in for or add to sign-off, each is seen to fail on a bad input: `make hierarchy-bad`,
 `engine-views-bad`, `checks-bad`, `bench-bad`, `scan-shift-bad`, `reset-four-state-bad` and `tile-latency-bad` run in
