@@ -12,9 +12,10 @@ south edge, and the top's standard cells coloured by unit](doc/images/engine_pla
 
 **Release 1.0.** One build of a clean checkout of 5ab25fb, with an empty build folder, passed the whole sign-off
 at both levels with `--record` (SIGNOFF PASS, tile sign-off 5 with 28 checks and top sign-off 6 with 30 checks, both
-modes at SS, TT and FF), the project's own checks on the same layouts with an empty pending list, and then `signoff
-run --release` at both levels (SIGNOFF PASS, 29 checks at the tile and 31 at the top, the record compared, nothing pending). `doc/release_notes.rst` lists what the release holds, what changed
-since the last signed-off layouts and what is open; `runs/release_1_0.rst` is its record.
+modes at SS, TT and FF), the project's own checks on the same layouts with an empty pending list, and then
+`signoff run --release` at both levels (SIGNOFF PASS, 29 checks at the tile and 31 at the top, the record compared,
+nothing pending). `doc/release_notes.rst` lists what the release holds, what changed since the last signed-off
+layouts and what is open; `runs/release_1_0.rst` is its record.
 
 The RTL is frozen at 770ec1b, which reopened the freeze of 54d7e64 for design review F7 (the drain queue behind
 `m_axis_tready`). Later changes are to the layout scripts, the checks and the documents.
