@@ -43,7 +43,7 @@ s_axil_rdata[31:0]      out    axil_clk
 s_axil_rresp[1:0]       out    axil_clk   OKAY (0) or SLVERR (2)
 s_axil_rvalid           out    axil_clk
 s_axil_rready           in     axil_clk
-irq                     out    axil_clk   level, STATUS.DONE and IRQ_ENABLE.DONE
+irq                     out    axil_clk   level, (DONE AND IRQ_ENABLE[0]) OR (TLAST_ERR AND IRQ_ENABLE[1])
 scan_en                 in     (static)   scan shift enable, 0 in functional mode
 test_mode               in     (static)   bypasses the reset synchronizers, 0 in functional mode
 scan_in[7:0]            in     (shift)    chain inputs, chains 0 to 3 through the tile row
@@ -132,7 +132,7 @@ Address  Name        Access  Fields
 0x04     CAPS        RO      [3:0] CHANNELS (C), [11:4] lanes (64), [16:12] smallest K (8), [21:17] largest K (22)
 0x08     CTRL        WO      [0] START, write 1 to start a job; reads as 0
 0x0C     STATUS      RO/W1C  [0] BUSY, [1] DONE (W1C), [2] TLAST_ERR (W1C), [3] CORE_RESET, [4] DRAINING
-0x10     IRQ_ENABLE  RW      [0] DONE, reset 0
+0x10     IRQ_ENABLE  RW      [0] DONE, [1] TLAST_ERR, reset 0
 0x14     K           RW      [4:0] output channels, reset 8
 0x18     ROWS        RW      [9:0] rows per strip H, reset 1
 0x1C     STRIPS      RW      [9:0] strips S, reset 1
@@ -143,12 +143,21 @@ Address  Name        Access  Fields
 STATUS fields:
 
 - BUSY is 1 from an accepted START until the job's drain has ended or the core is reset.
-- DONE is set when a job's drain has ended, and cleared by writing 1. ``irq`` is DONE AND IRQ_ENABLE[0].
+- DONE is set when a job's drain has ended, and cleared by writing 1.
 - TLAST_ERR is set when the input stream's tlast disagrees with the beat count, and cleared by writing 1.
 - CORE_RESET is 1 while ``rst_n`` is seen asserted in the register domain, and for the synchronizer's two cycles after.
 - DRAINING is 1 while the gradient stream drains. It is a synchronized copy and may lag by up to 3 axil_clk cycles.
 
 TAPS and ACTIVE are copied when DONE is set and are stable until the next job ends.
+
+``irq`` is the level (DONE AND IRQ_ENABLE[0]) OR (TLAST_ERR AND IRQ_ENABLE[1]), formed from axil_clk registers only.
+It is 0 from the first axil_clk edge at which ``axil_rst_n`` is seen asserted. After a write of IRQ_ENABLE or STATUS
+it takes its new value in the cycle in which ``s_axil_bvalid`` rises, so a write of 1 to TLAST_ERR drops ``irq``
+unless DONE is also set and enabled. Both enable bits are written under ``s_axil_wstrb[0]``, also while BUSY, so a
+write of 0xFFFFFFFF reads back 0x3. ``rst_n`` alone changes none of IRQ_ENABLE, DONE and TLAST_ERR.
+
+Bit 1 of IRQ_ENABLE and the TLAST_ERR term of ``irq`` are new in release 1.1, whose ID is still 0x57470100. Software
+tells the releases apart by writing 0x3 to IRQ_ENABLE and reading it back: release 1.0 returns 0x1.
 
 Requests that meet
 ------------------
@@ -164,6 +173,7 @@ START written as 0                                     OKAY, no effect
 write and read pending in the same cycle               the write is served first, so a read of the same register returns the new value
 write of STATUS bits that are 0 or read-only           no effect, OKAY
 DONE set in the cycle of a write of 1 to DONE          DONE stays set (the new event wins)
+TLAST_ERR set in the cycle of a write of 1 to it       TLAST_ERR stays set (the new event wins), and so does ``irq`` if IRQ_ENABLE[1] is 1
 stream write and row read on one buffer macro          the read goes first, the beat waits in the write queue or in the stream
 stream write and shadow-load read on the activations   the write goes first, the shadow load waits
 s_axis beat while no job runs                          not accepted (tready 0)

@@ -13,20 +13,20 @@ CHANNELS_LINE = re.compile(r"(localparam\s+int\s+CHANNELS\s*=\s*)\d+")
 RUN_SECONDS = 120
 
 
-def source_list(rtl: Path) -> list[Path]:
+def source_list(rtl: Path, sources: Path) -> list[Path]:
     files = [rtl / "wgrad_pkg.sv"]
     for folder in RTL_FOLDERS:
         files += sorted((rtl / folder).glob("*.sv"))
     files += sorted((ROOT / "sim" / "models").glob("*.v"))
-    files += sorted((ROOT / "tb").glob("*.sv"))
+    files += sorted((sources / "tb").glob("*.sv"))
     return files
 
 
-def copy_rtl(channels: int | None, work: Path, patch: Path | None = None) -> Path:
+def copy_rtl(channels: int | None, work: Path, sources: Path, patch: Path | None = None) -> Path:
     rtl = work / "rtl"
     if rtl.exists():
         shutil.rmtree(rtl)
-    shutil.copytree(ROOT / "rtl", rtl)
+    shutil.copytree(sources / "rtl", rtl)
     if channels is not None:
         package = rtl / "wgrad_pkg.sv"
         text, count = CHANNELS_LINE.subn(rf"\g<1>{channels}", package.read_text())
@@ -58,13 +58,13 @@ def read_bad_case(path: Path) -> tuple[list[str], list[str]]:
     return runs, expected
 
 
-def build(rtl: Path, work: Path, compiler: list[str], flags: list[str], threads: int) -> Path | None:
+def build(rtl: Path, sources: Path, work: Path, compiler: list[str], flags: list[str], threads: int) -> Path | None:
     objects = work / "obj"
     if objects.exists():
         shutil.rmtree(objects)
     log = work / "build.log"
     command = [*compiler, *flags, "-j", str(threads), "-Mdir", str(objects), "-o", "wgrad_tb",
-               *[str(f) for f in source_list(rtl)]]
+               *[str(f) for f in source_list(rtl, sources)]]
     with log.open("w") as out:
         result = subprocess.run(command, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT)
     if result.returncode != 0:
@@ -142,6 +142,8 @@ def main() -> int:
     parser.add_argument("--compiler", required=True, help="command that builds the bench, with Verilator's options")
     parser.add_argument("--flags", required=True, help="Verilator options of the build")
     parser.add_argument("--build", default="build", help="build folder")
+    parser.add_argument("--sources", type=Path, default=ROOT,
+                        help="folder holding the rtl and tb folders to build from, such as a patched copy")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--period-ns", default="0.9")
     parser.add_argument("--seed", type=int, default=1)
@@ -150,19 +152,24 @@ def main() -> int:
         parser.error("give either --runs or --bad")
     if options.bad and options.channels:
         parser.error("--bad builds the RTL at the package's C")
+    sources = options.sources.resolve()
+    for folder in ("rtl", "tb"):
+        if not (sources / folder).is_dir():
+            parser.error(f"{sources} has no {folder} folder")
 
     # Each variant: label, work folder, RTL, runs, expected messages
     variants = []
     for patch in options.bad:
         runs, expected = read_bad_case(patch)
         work = ROOT / options.build / "bench_bad" / patch.stem
-        variants.append((patch.stem, work, lambda work=work, patch=patch: copy_rtl(None, work, patch), runs, expected))
+        variants.append((patch.stem, work, lambda work=work, patch=patch: copy_rtl(None, work, sources, patch), runs,
+                         expected))
     for channels in options.channels:
         work = ROOT / options.build / "channels" / f"c{channels}"
-        variants.append((f"C={channels}", work, lambda work=work, channels=channels: copy_rtl(channels, work),
+        variants.append((f"C={channels}", work, lambda work=work, channels=channels: copy_rtl(channels, work, sources),
                          options.runs, None))
     if not variants:
-        variants.append(("package", ROOT / options.build / "bench", lambda: ROOT / "rtl", options.runs, None))
+        variants.append(("package", ROOT / options.build / "bench", lambda: sources / "rtl", options.runs, None))
 
     flags = options.flags.split()
     passed = 0
@@ -170,7 +177,7 @@ def main() -> int:
     for label, work, make_rtl, runs, expected in variants:
         work.mkdir(parents=True, exist_ok=True)
         rtl = make_rtl()
-        executable = build(rtl, work, options.compiler.split(), flags, options.threads)
+        executable = build(rtl, sources, work, options.compiler.split(), flags, options.threads)
         if executable is None:
             for entry in runs:
                 print(f"FAIL  {label:8} {entry:28} the build failed, see {work / 'build.log'}")
