@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import re
 import sys
 import tomllib
@@ -308,6 +309,30 @@ def read_limits(path):
     return routing
 
 
+def read_used_spares(path):
+    # The spare cells that a metal-only change connected, one row each under the header.
+    try:
+        with open(path, newline="") as handle:
+            rows = list(csv.reader(handle))
+    except (OSError, UnicodeDecodeError, csv.Error) as error:
+        raise ReadError(f"cannot read used spares {path}: {error}") from error
+    if not rows or [word.strip() for word in rows[0]] != ["instance", "master", "function"]:
+        raise ReadError(f"{path} does not begin with the header instance,master,function")
+    used = {}
+    for number, row in enumerate(rows[1:], 2):
+        if not row:
+            continue
+        if len(row) != 3 or not all(word.strip() for word in row):
+            raise ReadError(f"{path}:{number}: cannot read '{','.join(row)}'")
+        instance, master = row[0].strip(), row[1].strip()
+        if instance in used:
+            raise ReadError(f"{path}:{number}: {instance} is listed twice")
+        used[instance] = master
+    if not used:
+        raise ReadError(f"{path} lists no spare cell")
+    return used
+
+
 # GEOMETRY
 
 
@@ -449,29 +474,35 @@ class Connectivity:
                         todo.append(out)
         return found_inputs, found_blocks, found_ports
 
-    def clock_source(self, inst):
-        # The port that a flop's clock pin traces back to, through buffers, inverters and clock gates.
-        net = self.net_of.get((inst, "CLK"))
+    def source(self, net, through_gates):
+        # The input port that a net traces back to through buffers and inverters, and through clock gates if asked,
+        # with the number of inverters on the way.
+        inverters = 0
         for _ in range(200):
             if net is None:
-                return None
+                return None, inverters
             driver = None
             for member, pin in self.members.get(net, []):
                 if member == "PIN":
                     if self.layout.pins.get(pin) and self.layout.pins[pin].direction == "INPUT":
-                        return pin
+                        return pin, inverters
                 elif member in self.layout.components and pin in self.master(member).outputs:
                     driver = (member, pin)
             if driver is None:
-                return None
+                return None, inverters
             cell = self.master(driver[0])
             if self.is_repeater(driver[0]):
+                inverters += cell.name.startswith("INV")
                 net = self.net_of.get((driver[0], cell.inputs[0]))
-            elif "CLK" in cell.inputs and driver[1] == "GCLK":
+            elif through_gates and "CLK" in cell.inputs and driver[1] == "GCLK":
                 net = self.net_of.get((driver[0], "CLK"))
             else:
-                return None
-        return None
+                return None, inverters
+        return None, inverters
+
+    def clock_source(self, inst):
+        # The port that a flop's clock pin traces back to, through buffers, inverters and clock gates.
+        return self.source(self.net_of.get((inst, "CLK")), True)[0]
 
     def follow_chain(self, start, end, on_chain, chain, failures):
         # Flops from a scan input port's net to a scan output port, in order.
@@ -801,7 +832,35 @@ def check_channels(layout, library, settings, limit):
     return detail, failures
 
 
-def check_scan_chains(layout, library, settings, scan_cell, flop_cell):
+def check_used_spares(net, used, prefix, flop_cell, on_chain, enable_port, clock=None):
+    # Listed spares must be spares of the layout with the listed cell. A listed flop on a chain must take its scan
+    # enable from the port through buffers or pairs of inverters, and its clock from the given port if one is given.
+    failures = []
+    for inst, master in sorted(used.items()):
+        component = net.layout.components.get(inst)
+        if not inst.startswith(prefix):
+            failures.append(f"used spare {inst} is no spare cell, as its name does not begin with {prefix}")
+        elif component is None:
+            failures.append(f"used spare {inst} is not in the layout")
+        elif component.master != master:
+            failures.append(f"used spare {inst} is listed as {master} but placed as {component.master}")
+        elif re.match(flop_cell, master) and inst in on_chain:
+            enable = net.net_of.get((inst, "SE"))
+            source, inverters = net.source(enable, False)
+            if source != enable_port or inverters % 2:
+                failures.append(f"used spare flop {inst} takes its scan enable from net {enable}, not from "
+                                f"{enable_port}")
+            source = net.clock_source(inst) if clock else None
+            if clock and source != clock:
+                failures.append(f"used spare flop {inst} is clocked from {source or 'no input port'}, not from {clock}")
+    return failures
+
+
+def used_detail(used):
+    return "" if used is None else f"; {len(used)} used spare cells taken as ordinary cells"
+
+
+def check_scan_chains(layout, library, settings, scan_cell, flop_cell, used=None):
     failures = []
     chains = int(setting(settings, "scan_chains"))
     pins = signal_pins(layout)
@@ -815,11 +874,14 @@ def check_scan_chains(layout, library, settings, scan_cell, flop_cell):
             continue
         net.follow_chain(start.net, end, on_chain, chain, failures)
     # Spare flops wait for a metal-only change with their inputs tied, so they belong on no chain. The flow's spare
-    # stage names them with the settings' prefix.
+    # stage names them with the settings' prefix. Spares that a change has used count as ordinary cells.
     prefix = setting(settings, "spare_prefix")
     flops = [inst for inst, component in layout.components.items() if re.match(flop_cell, component.master)]
-    spares = [inst for inst in flops if inst.startswith(prefix)]
-    flops = [inst for inst in flops if not inst.startswith(prefix)]
+    spares = [inst for inst in flops if inst.startswith(prefix) and inst not in (used or {})]
+    flops = [inst for inst in flops if inst not in spares]
+    if used is not None:
+        failures += check_used_spares(net, used, prefix, flop_cell, on_chain, setting(settings, "scan_enable_port"),
+                                      setting(settings, "clock_port"))
     plain = [inst for inst in flops if not net.is_scan(inst)]
     if plain:
         failures.append(f"{len(plain)} flops are no scan flops, such as {plain[0]}")
@@ -833,11 +895,12 @@ def check_scan_chains(layout, library, settings, scan_cell, flop_cell):
         failures.append("the layout has no flops")
     lengths = [sum(1 for c in on_chain.values() if c == chain) for chain in range(chains)]
     detail = (f"{len(flops)} flops, chains of {' '.join(map(str, lengths))}; {len(spares) - len(chained)} spare flops "
-              f"off the chains")
+              f"off the chains{used_detail(used)}")
     return detail, failures
 
 
-def check_top_scan(layout, library, settings, tile_chains, chain_clocks, off_chain_pattern, scan_cell, flop_cell):
+def check_top_scan(layout, library, settings, tile_chains, chain_clocks, off_chain_pattern, scan_cell, flop_cell,
+                   used=None):
     # Chains of the tile row run from tile 7 to tile 0 with no flop of the top between; each of the top's own
     # chains holds the flops of one clock domain.
     failures = []
@@ -884,11 +947,14 @@ def check_top_scan(layout, library, settings, tile_chains, chain_clocks, off_cha
             flop, source = foreign[0]
             failures.append(f"{len(foreign)} flops of chain {chain} are not on {clock}, such as {flop} on {source}")
     # Spare flops wait for a metal-only change with their inputs tied, so they belong on no chain. The flow's spare
-    # stage names them with the settings' prefix.
+    # stage names them with the settings' prefix. Spares that a change has used count as ordinary cells, and the
+    # chains' clocks are checked above.
     prefix = setting(settings, "spare_prefix")
     flops = [inst for inst, component in layout.components.items() if re.match(flop_cell, component.master)]
-    spares = [inst for inst in flops if inst.startswith(prefix)]
-    flops = [inst for inst in flops if not inst.startswith(prefix)]
+    spares = [inst for inst in flops if inst.startswith(prefix) and inst not in (used or {})]
+    flops = [inst for inst in flops if inst not in spares]
+    if used is not None:
+        failures += check_used_spares(net, used, prefix, flop_cell, on_chain, setting(settings, "scan_enable_port"))
     plain = [inst for inst in flops if not net.is_scan(inst) and not re.search(off_chain_pattern, inst)]
     if plain:
         failures.append(f"{len(plain)} flops are no scan flops, such as {plain[0]}")
@@ -901,7 +967,7 @@ def check_top_scan(layout, library, settings, tile_chains, chain_clocks, off_cha
     kept_off = [inst for inst in flops if re.search(off_chain_pattern, inst)]
     detail = (f"chains {' '.join(map(str, tile_chains))} through {len(tiles)} tiles; top chains of "
               f"{' '.join(lengths)} flops; {len(kept_off)} synchronizer flops and {len(spares) - len(chained)} spare "
-              f"flops off the chains")
+              f"flops off the chains{used_detail(used)}")
     return detail, failures
 
 
@@ -931,6 +997,7 @@ def main():
                         help="pattern of flop instances that stay off the chains at the top")
     parser.add_argument("--scan-cell", default=r"SDFH", help="pattern of scan flop cells")
     parser.add_argument("--flop-cell", default=r"(DFF|SDF)", help="pattern of all flop cells")
+    parser.add_argument("--used-spares", help="CSV of the spare cells that a metal-only change connected")
     args = parser.parse_args()
 
     try:
@@ -938,6 +1005,7 @@ def main():
         settings = read_settings(args.config)
         limits = read_limits(args.limits)
         layout = read_def(args.def_file)
+        used = None if args.used_spares is None else read_used_spares(args.used_spares)
         layers = tuple(args.signal_layers) if args.signal_layers else None
         if args.level == "tile":
             target = args.utilization or float(setting(settings, "core_utilization"))
@@ -951,7 +1019,8 @@ def main():
                 "clock_pin": lambda: check_clock_pin(layout, library, settings),
                 "layers": lambda: check_layers(layout, library, settings, limits, layers),
                 "supply_pins": lambda: check_supply_pins(layout, settings),
-                "scan_chains": lambda: check_scan_chains(layout, library, settings, args.scan_cell, args.flop_cell),
+                "scan_chains": lambda: check_scan_chains(layout, library, settings, args.scan_cell, args.flop_cell,
+                                                          used),
             }
         else:
             if args.utilization is None:
@@ -969,7 +1038,7 @@ def main():
                 "layers": lambda: check_layers(layout, library, settings, limits, layers),
                 "power_mesh": lambda: check_power_mesh(layout, limits, args.mesh_layers),
                 "scan_chains": lambda: check_top_scan(layout, library, settings, args.tile_chains, chain_clocks,
-                                                      args.off_chain, args.scan_cell, args.flop_cell),
+                                                      args.off_chain, args.scan_cell, args.flop_cell, used),
             }
         results = {name: check() for name, check in checks.items()}
     except (ReadError, KeyError, IndexError, ValueError) as error:

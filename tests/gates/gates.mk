@@ -4,7 +4,7 @@
 GATES_BUILD := $(BUILD)/gates
 GATES_BAD := $(GATES_BUILD)/bad
 GATES_SEED ?= 1
-GATES_ENGINE := $(ENGINE_BUILD)/final.v
+GATES_ENGINE := $(ENGINE_RELEASE).v
 GATES_TILE := $(TILE_BUILD)/views/wgrad_tile.v
 
 # CELL MODELS
@@ -40,13 +40,18 @@ GATES_CHAIN_CLOCKS := 0=clk 1=clk 2=clk 3=clk 4=clk 5=clk 6=clk 7=axil_clk
 GATES_SHIFT_MARGIN ?= 256
 GATES_TRACE := tests/gates/trace_chains.py tests/gates/netlist.py
 
+# A netlist after a metal-only change comes with the list of spare cells that the change used, which the trace then
+# takes as ordinary cells.
+GATES_USED_SPARES ?= $(if $(filter $(ENGINE_RELEASE).v,$(GATES_ENGINE)),$(ENGINE_USED_SPARES))
+
 # gates_trace: top-level netlist, output folder
 define gates_trace
 python3 tests/gates/trace_chains.py --top $(1) --block $(GATES_TILE) --models $(GATES_MODELS) --chains $(GATES_CHAINS) \
-	$(addprefix --clock ,$(GATES_CHAIN_CLOCKS)) --json $(2)/chains.json --expected $(2)/chains.txt > $(2)/chains.log 2>&1
+	$(addprefix --clock ,$(GATES_CHAIN_CLOCKS)) $(if $(GATES_USED_SPARES),--used-spares $(GATES_USED_SPARES)) \
+	--json $(2)/chains.json --expected $(2)/chains.txt > $(2)/chains.log 2>&1
 endef
 
-$(GATES_BUILD)/chains.txt: $(GATES_ENGINE) $(GATES_TILE) $(GATES_TRACE)
+$(GATES_BUILD)/chains.txt: $(GATES_ENGINE) $(GATES_TILE) $(GATES_TRACE) $(GATES_USED_SPARES)
 	@mkdir -p $(@D)
 	@$(call gates_trace,$(GATES_ENGINE),$(@D)) || { cat $(@D)/chains.log; exit 1; }
 	@cat $(@D)/chains.log
@@ -66,6 +71,14 @@ scan-shift: $(GATES_BUILD)/chains.txt $(GATES_BUILD)/scan_shift.f $(GATES_ENGINE
 # Each bad input must fail the shift bench, which keeps the expectations traced from the good netlist: chain 5 cut
 # in its middle, the middle links of chains 4 and 5 swapped, and chain 4 expected one flop longer than traced. The
 # cut must also fail the trace.
+# On the tile's netlist with one spare flop connected as a metal-only change connects it, the trace must pass with
+# the flop and its inverter listed as used. Each for its one reason alone, it must fail a spare flop on a chain that
+# the list leaves out or with no list given, a listed one off its chain or with its scan enable on the tie net, a
+# listed cell that is missing, is no spare or is of another cell, and a list that is missing or has the wrong header.
+GATES_USED_CASES := $(GATES_BAD)/used
+GATES_TILE_CHAINS := 4
+GATES_TILE_CHAIN_CLOCKS := 0=clk 1=clk 2=clk 3=clk
+
 # gates_must_fail: name, file list, expectations, log file, chain that must show wrong bits
 define gates_must_fail
 start=$$(date +%s); \
@@ -94,6 +107,30 @@ scan-shift-bad: $(GATES_BUILD)/chains.txt $(GATES_BUILD)/lvt_cells.v $(GATES_ENG
 	@$(call gates_must_fail,chain 5 cut,$(GATES_BAD)/cut.f,$(GATES_BUILD)/chains.txt,$(GATES_BAD)/cut.log,5)
 	@$(call gates_must_fail,chains 4 and 5 swapped,$(GATES_BAD)/swap.f,$(GATES_BUILD)/chains.txt,$(GATES_BAD)/swap.log,4)
 	@$(call gates_must_fail,chain 4 one flop longer,$(GATES_BAD)/good.f,$(GATES_BAD)/longer.txt,$(GATES_BAD)/longer.log,4)
+	@rm -rf $(GATES_USED_CASES)
+	@python3 tests/cases/gates/used_spare.py $(GATES_TILE) $(GATES_USED_CASES) > $(GATES_BAD)/used_spare.log 2>&1 \
+		|| { cat $(GATES_BAD)/used_spare.log; exit 1; }
+	@status=0; \
+	for expected in $(GATES_USED_CASES)/*.expected; do \
+		case=$${expected%.expected}; \
+		name=$$(basename $$case); \
+		text=$$(cat $$expected); \
+		python3 tests/gates/trace_chains.py $$(cat $$case.args) --models $(GATES_MODELS) --chains $(GATES_TILE_CHAINS) \
+			$(addprefix --clock ,$(GATES_TILE_CHAIN_CLOCKS)) --json $$case/chains.json --expected $$case/chains.txt \
+			> $$case.log 2>&1; \
+		code=$$?; \
+		problems=$$(grep '^chain trace: ' $$case.log | grep -v '^chain trace: \(PASS\|FAIL\)$$'); \
+		if [ $${name%%_*} = good ]; then \
+			if [ $$code -eq 0 ]; then \
+				echo "scan-shift-bad: $$name: the trace passes with '$$(grep '^scan flops' $$case.log)'"; \
+			else echo "scan-shift-bad: $$name: the trace failed, log in $$case.log"; status=1; fi; \
+		elif [ $$code -eq 1 ] && [ $$(echo "$$problems" | grep -c .) -eq 1 ] && echo "$$problems" | grep -qF "$$text"; then \
+			echo "scan-shift-bad: $$name: the trace fails as it should with '$${problems#chain trace: }'"; \
+		else \
+			echo "scan-shift-bad: $$name: exit $$code without '$$text' as the only problem, log in $$case.log"; status=1; \
+		fi; \
+	done; \
+	exit $$status
 
 # FOUR-STATE RESET
 # The RTL runs first as a quick check, then the routed hierarchy from unknown flops.

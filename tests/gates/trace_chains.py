@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import json
 import re
 import sys
@@ -16,7 +17,8 @@ BUFFER_CELL = re.compile(r"^(BUF|HB\d)x")
 INVERTER_CELL = re.compile(r"^INVx")
 CLOCK_GATE_CELL = re.compile(r"^ICGx")
 CLOCK_PORTS = ("clk", "axil_clk")
-# Spare flops of the layout wait for a metal-only change with their inputs tied; they belong on no chain.
+# Spare flops of the layout wait for a metal-only change with their inputs tied; they belong on no chain. Spares of
+# the top that a change has used count as ordinary cells.
 SPARE_PREFIX = "spare_"
 
 
@@ -217,15 +219,53 @@ def summarize(index: int, result: dict) -> dict:
             "lockup_latches": [display_name(item[1]) for item in result["sequence"] if item[0] == "latch"]}
 
 
+# USED SPARES
+def read_used_spares(path: Path) -> dict[str, str]:
+    try:
+        with path.open(newline="") as handle:
+            rows = list(csv.reader(handle))
+    except (OSError, UnicodeDecodeError, csv.Error) as error:
+        raise ChainError(f"cannot read used spares {path}: {error}") from error
+    if not rows or [word.strip() for word in rows[0]] != ["instance", "master", "function"]:
+        raise ChainError(f"{path} does not begin with the header instance,master,function")
+    used = {}
+    for number, row in enumerate(rows[1:], 2):
+        if not row:
+            continue
+        if len(row) != 3 or not all(word.strip() for word in row):
+            raise ChainError(f"{path}:{number}: cannot read '{','.join(row)}'")
+        name, master = row[0].strip(), row[1].strip()
+        if name in used:
+            raise ChainError(f"{path}:{number}: {name} is listed twice")
+        used[name] = master
+    if not used:
+        raise ChainError(f"{path} lists no spare cell")
+    return used
+
+
+def used_spare_faults(level: Level, used: dict[str, str]) -> list[str]:
+    cells = {display_name(instance.name): instance.cell for instance in level.module.instances}
+    faults = []
+    for name, master in sorted(used.items()):
+        if not name.startswith(SPARE_PREFIX):
+            faults.append(f"used spare {name} is no spare cell, as its name does not begin with {SPARE_PREFIX}")
+        elif name not in cells:
+            faults.append(f"used spare {name} is not in {level.module.name}")
+        elif cells[name] != master:
+            faults.append(f"used spare {name} is listed as {master} but is a {cells[name]}")
+    return faults
+
+
 # COVERAGE
-def is_spare(instance) -> bool:
-    return display_name(instance.name).startswith(SPARE_PREFIX)
+def is_spare(instance, used=()) -> bool:
+    name = display_name(instance.name)
+    return name.startswith(SPARE_PREFIX) and name not in used
 
 
-def scan_flops(level: Level, prefix: str, blocks: dict[str, Level], spares: bool = False) -> list[str]:
+def scan_flops(level: Level, prefix: str, blocks: dict[str, Level], spares: bool = False, used=()) -> list[str]:
     names = []
     for instance in level.module.instances:
-        if SCAN_CELL.match(instance.cell) and is_spare(instance) == spares:
+        if SCAN_CELL.match(instance.cell) and is_spare(instance, used) == spares:
             names.append(prefix + display_name(instance.name))
         elif instance.cell in blocks:
             names += scan_flops(blocks[instance.cell], f"{prefix}{display_name(instance.name)}/", blocks, spares)
@@ -242,10 +282,10 @@ def other_sequentials(level: Level, prefix: str, blocks: dict[str, Level]) -> li
     return names
 
 
-def enable_faults(level: Level, blocks: dict[str, Level]) -> list[str]:
+def enable_faults(level: Level, blocks: dict[str, Level], used=()) -> list[str]:
     faults = []
     for instance in level.module.instances:
-        if SCAN_CELL.match(instance.cell) and is_spare(instance):
+        if SCAN_CELL.match(instance.cell) and is_spare(instance, used):
             continue
         if SCAN_CELL.match(instance.cell) or CLOCK_GATE_CELL.match(instance.cell):
             pin = "SE"
@@ -269,11 +309,13 @@ def main() -> int:
     parser.add_argument("--json", type=Path, required=True)
     parser.add_argument("--expected", type=Path, required=True)
     parser.add_argument("--clock", action="append", default=[], metavar="CHAIN=PORT")
+    parser.add_argument("--used-spares", type=Path, help="CSV of the top's spare cells that a metal-only change used")
     arguments = parser.parse_args()
     arguments.expected.unlink(missing_ok=True)
     clocks = {int(chain): port for chain, port in (item.split("=") for item in arguments.clock)}
 
     try:
+        used = None if arguments.used_spares is None else read_used_spares(arguments.used_spares)
         cells = read_cell_ports(arguments.models)
         block_modules = {}
         for path in arguments.block:
@@ -298,9 +340,9 @@ def main() -> int:
         print(f"chain trace: FAIL: {error}")
         return 1
 
-    problems = []
-    expected_flops = scan_flops(top, "", blocks)
-    spare_flops = [display_name(name) for name in scan_flops(top, "", blocks, spares=True)]
+    problems = used_spare_faults(top, used) if used is not None else []
+    expected_flops = scan_flops(top, "", blocks, used=used or ())
+    spare_flops = [display_name(name) for name in scan_flops(top, "", blocks, spares=True, used=used or ())]
     seen = {}
     for chain in chains:
         if chain["length"] == 0:
@@ -328,7 +370,8 @@ def main() -> int:
         problems.append(f"{len(unknown)} chain members are not scan flops of the hierarchy")
     if chained_spares:
         problems.append(f"{len(chained_spares)} spare flops are on a chain, e.g. {', '.join(chained_spares[:5])}")
-    for level in [top, *blocks.values()]:
+    problems += enable_faults(top, blocks, used or ())[:10]
+    for level in blocks.values():
         problems += enable_faults(level, blocks)[:10]
 
     lockup_latches = {name for chain in chains for name in chain["lockup_latches"]}
@@ -348,8 +391,9 @@ def main() -> int:
     for chain in chains:
         print(f"{chain['index']:>5} {chain['length']:>6} {chain['inverted']:>8} {chain['latches']:>7}  "
               f"{','.join(chain['domains']):<9} {chain['first']} -> {chain['last']}")
+    used_text = "" if used is None else f", used spares taken as ordinary cells: {len(used)}"
     print(f"scan flops in the hierarchy: {len(expected_names)}, on chains: {sum(seen.values())}, "
-          f"spare flops off the chains: {len(spare_flops)}")
+          f"spare flops off the chains: {len(spare_flops)}{used_text}")
     print(f"sequential cells off the chains: {len(off_chain)}")
     for name in off_chain:
         print(f"  {name}")
