@@ -8,6 +8,11 @@ ENGINE_SDC := constraints/wgrad_engine.sdc
 ENGINE_CONFIG := flow/engine/settings.tcl
 ENGINE_NETLIST := $(ENGINE_BUILD)/synth/wgrad_engine.v
 
+# The layout that is handed off, which the views, the pictures and the project's checks of the top read: from
+# release 1.1 on, ECO 1 on this flow's final layout (flow/eco.mk).
+ENGINE_RELEASE_BUILD := $(BUILD)/wgrad_engine_eco
+ENGINE_RELEASE := $(ENGINE_RELEASE_BUILD)/final
+
 .PHONY: engine-synth engine-floorplan engine-place engine-cts engine-route engine-gds engine-eco engine-early FORCE
 
 # MACRO VIEWS
@@ -126,18 +131,23 @@ engine-eco: $(ENGINE_BUILD)/eco.gds
 # time stamps and in a fixed order of cells and layers.
 ENGINE_CELL_GDS := $(foreach vt,$(ASAP7_VTS),$(ASAP7_PLATFORM)/gds/asap7sc7p5t_28_$(call asap7_tag,$(vt))_220121a.gds)
 
-$(ENGINE_BUILD)/klayout.lyt: $(ASAP7_PLATFORM)/KLayout/asap7.lyt
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-		--lef-files $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(ENGINE_SRAM_LEFS) $(TILE_LEF) --reference-dir $(ENGINE_BUILD)
+# engine_gds: build folder
+define engine_gds
+$(1)/klayout.lyt: $(ASAP7_PLATFORM)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ \
+		--lef-files $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(ENGINE_SRAM_LEFS) $(TILE_LEF) --reference-dir $(1)
 
-$(ENGINE_BUILD)/%.gds: $(ENGINE_BUILD)/%.odb $(ENGINE_BUILD)/klayout.lyt $(TILE_GDS) flow/common/rewrite_gds.py
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(ENGINE_TOP) -rd in_def=$(ENGINE_BUILD)/$*.def \
+$(1)/%.gds: $(1)/%.odb $(1)/klayout.lyt $(TILE_GDS) flow/common/rewrite_gds.py
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(ENGINE_TOP) -rd in_def=$(1)/$$*.def \
 		-rd in_files="$(ENGINE_CELL_GDS) $(TILE_GDS)" -rd seal_file= -rd layer_map= \
-		-rd tech_file=$(ENGINE_BUILD)/klayout.lyt -rd out_file=$(ENGINE_BUILD)/$*_merged.gds \
-		-r $(FLOW_HOME)/util/def2stream.py > $(ENGINE_BUILD)/logs/$*_gds.log 2>&1 || { tail -20 $(ENGINE_BUILD)/logs/$*_gds.log; exit 1; }
-	klayout -zz -rd in_file=$(ENGINE_BUILD)/$*_merged.gds -rd out_file=$@ -r flow/common/rewrite_gds.py \
-		>> $(ENGINE_BUILD)/logs/$*_gds.log 2>&1 || { tail -20 $(ENGINE_BUILD)/logs/$*_gds.log; exit 1; }
-	rm $(ENGINE_BUILD)/$*_merged.gds
+		-rd tech_file=$(1)/klayout.lyt -rd out_file=$(1)/$$*_merged.gds \
+		-r $(FLOW_HOME)/util/def2stream.py > $(1)/logs/$$*_gds.log 2>&1 || { tail -20 $(1)/logs/$$*_gds.log; exit 1; }
+	klayout -zz -rd in_file=$(1)/$$*_merged.gds -rd out_file=$$@ -r flow/common/rewrite_gds.py \
+		>> $(1)/logs/$$*_gds.log 2>&1 || { tail -20 $(1)/logs/$$*_gds.log; exit 1; }
+	rm $(1)/$$*_merged.gds
+endef
+
+$(eval $(call engine_gds,$(ENGINE_BUILD)))
 
 engine-gds: $(ENGINE_BUILD)/final.gds
 
@@ -158,7 +168,7 @@ ENGINE_VIEW_FILES := $(ENGINE_VIEW_LIBS) \
 	$(foreach mode,func shift,$(ENGINE_VIEWS)/$(ENGINE_TOP)_$(mode).sdc) \
 	$(addprefix $(ENGINE_VIEWS)/$(ENGINE_TOP),.lef .v .gds .spef)
 
-$(ENGINE_VIEW_STAMP): $(ENGINE_BUILD)/final.odb FORCE
+$(ENGINE_VIEW_STAMP): $(ENGINE_RELEASE).odb FORCE
 	$(call engine_stamp,final)
 
 # engine_view_lib: mode, corner
@@ -167,7 +177,7 @@ $(ENGINE_VIEWS)/$(ENGINE_TOP)_$(1)_$(2).lib: $(ENGINE_VIEW_STAMP) $(TILE_VIEWS)/
 		constraints/wgrad_engine_$(1).sdc $(ENGINE_SDC)
 	$$(call run_pnr,$$(ENGINE_PNR_ENV) SDC_FILE=constraints/wgrad_engine_$(1).sdc \
 		LIB_FILES="$$(ENGINE_CELL_LIBS_$(2)) $(TILE_VIEWS)/wgrad_tile_$(2).lib $$(ENGINE_SRAM_LIBS)" \
-		VIEW_MODE=$(1) VIEW_CORNER=$(2) INPUT_DB=$(ENGINE_BUILD)/final.odb SPEF_FILE=$(ENGINE_BUILD)/final.spef \
+		VIEW_MODE=$(1) VIEW_CORNER=$(2) INPUT_DB=$(ENGINE_RELEASE).odb SPEF_FILE=$(ENGINE_RELEASE).spef \
 		OUTPUT=$(ENGINE_VIEWS)/$(ENGINE_TOP),flow/common/views.tcl,$(ENGINE_BUILD)/logs/views_$(1)_$(2).log)
 	$$(call lib_header,flow/common/views.tcl,$(ENGINE_TOP) (final.odb))
 endef
@@ -177,18 +187,18 @@ $(foreach mode,$(ENGINE_VIEW_MODES),$(foreach corner,ss tt ff,$(eval $(call engi
 $(ENGINE_VIEWS)/$(ENGINE_TOP)_%.sdc: $(ENGINE_VIEW_STAMP) constraints/wgrad_engine_%.sdc $(ENGINE_SDC) $(TILE_LIB_SLOW) \
 		flow/engine/mode_sdc.tcl
 	$(call run_pnr,DESIGN_TOP=$(ENGINE_TOP) LIB_FILES="$(ASAP7_SS_LIBS) $(TILE_LIB_SLOW) $(ENGINE_SRAM_LIBS)" \
-		NETLIST=$(ENGINE_BUILD)/final.v SPEF_FILE=$(ENGINE_BUILD)/final.spef SDC_FILE=constraints/wgrad_engine_$*.sdc \
+		NETLIST=$(ENGINE_RELEASE).v SPEF_FILE=$(ENGINE_RELEASE).spef SDC_FILE=constraints/wgrad_engine_$*.sdc \
 		OUTPUT=$@,flow/engine/mode_sdc.tcl,$(ENGINE_BUILD)/logs/views_$*_sdc.log)
 
 $(ENGINE_VIEWS)/$(ENGINE_TOP).lef: $(ENGINE_VIEW_STAMP) flow/common/abstract.tcl
-	$(call run_pnr,$(ENGINE_PNR_ENV) INPUT_DB=$(ENGINE_BUILD)/final.odb OUTPUT=$(ENGINE_VIEWS)/$(ENGINE_TOP),flow/common/abstract.tcl,$(ENGINE_BUILD)/logs/abstract.log)
+	$(call run_pnr,$(ENGINE_PNR_ENV) INPUT_DB=$(ENGINE_RELEASE).odb OUTPUT=$(ENGINE_VIEWS)/$(ENGINE_TOP),flow/common/abstract.tcl,$(ENGINE_BUILD)/logs/abstract.log)
 	$(call lef_header,flow/common/abstract.tcl,$(ENGINE_TOP) (final.odb))
 
-$(ENGINE_VIEWS)/$(ENGINE_TOP).gds: $(ENGINE_VIEW_STAMP) $(ENGINE_BUILD)/final.gds
-	cp $(ENGINE_BUILD)/final.gds $@
+$(ENGINE_VIEWS)/$(ENGINE_TOP).gds: $(ENGINE_VIEW_STAMP) $(ENGINE_RELEASE).gds
+	cp $(ENGINE_RELEASE).gds $@
 
 $(ENGINE_VIEWS)/$(ENGINE_TOP).%: $(ENGINE_VIEW_STAMP)
-	cp $(ENGINE_BUILD)/final.$* $@
+	cp $(ENGINE_RELEASE).$* $@
 
 .PHONY: engine-views
 engine-views: $(ENGINE_VIEW_FILES)

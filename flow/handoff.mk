@@ -42,7 +42,7 @@ handoff-folder: $(HANDOFF)/manifest.csv
 # equal the first one, byte for byte.
 handoff-repeat: $(HANDOFF)/manifest.csv
 	cp $(HANDOFF)/manifest.csv $(BUILD)/handoff_first.csv
-	rm -rf $(HANDOFF) $(TILE_LAYOUT_BASE).gds $(TILE_VIEWS)/$(TILE_TOP).gds $(ENGINE_BUILD)/final.gds \
+	rm -rf $(HANDOFF) $(TILE_LAYOUT_BASE).gds $(TILE_VIEWS)/$(TILE_TOP).gds $(ENGINE_RELEASE).gds \
 		$(ENGINE_VIEWS)/$(ENGINE_TOP).gds
 	$(MAKE) handoff-folder
 	@if cmp -s $(BUILD)/handoff_first.csv $(HANDOFF)/manifest.csv; then \
@@ -91,7 +91,7 @@ $(ENGINE_VIEWS_BUILD)/$(1)_$(2)/flat_ports.csv: flow/hierarchy/engine_ports.tcl 
 	@rm -f $$(@D)/*
 	$$(call run_pnr,DESIGN_TOP=$(ENGINE_TOP) ANALYSIS=flat OUTPUT=$$(@D) \
 		LIB_FILES="$(ENGINE_CELL_LIBS_$(1)) $(TILE_VIEWS)/wgrad_tile_$(1).lib $(ENGINE_SRAM_LIBS)" \
-		NETLIST=$(ENGINE_BUILD)/final.v SPEF_FILE=$(ENGINE_BUILD)/final.spef \
+		NETLIST=$(ENGINE_RELEASE).v SPEF_FILE=$(ENGINE_RELEASE).spef \
 		SDC_FILE=constraints/wgrad_engine_$(2).sdc PORTS_SDC=$(ENGINE_VIEWS_PORTS_SDC),flow/hierarchy/engine_ports.tcl,$$(@D)/flat.log)
 
 $(ENGINE_VIEWS_BUILD)/$(1)_$(2)/view_ports.csv: $(ENGINE_VIEWS_BUILD)/$(1)_$(2)/flat_ports.csv

@@ -19,7 +19,7 @@ HIERARCHY_ENV := DESIGN_TOP=$(ENGINE_TOP) \
 	TILE_TOP=$(TILE_TOP) \
 	TILE_CLOCK_PORTS=clk \
 	SRAM_CELLS="$(ENGINE_SRAMS)" \
-	TOP_SPEF=$(ENGINE_BUILD)/final.spef \
+	TOP_SPEF=$(ENGINE_RELEASE).spef \
 	TILE_SPEF=$(TILE_VIEWS)/$(TILE_TOP).spef
 
 # SESSIONS
@@ -35,7 +35,7 @@ $(HIERARCHY_BUILD)/$(1)_$(2)/flat_ports.csv: $(HIERARCHY_BUILD)/$(1)_$(2)/views_
 	@start=$$$$(date +%s); \
 	$$(call run_pnr,$(HIERARCHY_ENV) ANALYSIS=flat SDC_FILE=constraints/wgrad_engine_$(2).sdc OUTPUT=$$(@D) \
 		LIB_FILES="$(HIERARCHY_CELL_LIBS_$(1)) $(ENGINE_SRAM_LIBS)" \
-		NETLIST_FILES="$(ENGINE_BUILD)/final.v $(TILE_VIEWS)/$(TILE_TOP).v",flow/hierarchy/timing.tcl,$$(@D)/flat.log); \
+		NETLIST_FILES="$(ENGINE_RELEASE).v $(TILE_VIEWS)/$(TILE_TOP).v",flow/hierarchy/timing.tcl,$$(@D)/flat.log); \
 	echo "flat $$$$(( $$$$(date +%s) - start )) s" > $$(@D)/flat_time.txt
 
 $(HIERARCHY_BUILD)/$(1)_$(2)/views_ports.csv: flow/hierarchy/timing.tcl constraints/wgrad_engine_$(2).sdc FORCE
@@ -44,7 +44,7 @@ $(HIERARCHY_BUILD)/$(1)_$(2)/views_ports.csv: flow/hierarchy/timing.tcl constrai
 	@start=$$$$(date +%s); \
 	$$(call run_pnr,$(HIERARCHY_ENV) ANALYSIS=views SDC_FILE=constraints/wgrad_engine_$(2).sdc OUTPUT=$$(@D) \
 		LIB_FILES="$(HIERARCHY_CELL_LIBS_$(1)) $(HIERARCHY_TILE_LIB_$(1)) $(ENGINE_SRAM_LIBS)" \
-		NETLIST_FILES=$(ENGINE_BUILD)/final.v,flow/hierarchy/timing.tcl,$$(@D)/views.log); \
+		NETLIST_FILES=$(ENGINE_RELEASE).v,flow/hierarchy/timing.tcl,$$(@D)/views.log); \
 	echo "views $$$$(( $$$$(date +%s) - start )) s" > $$(@D)/views_time.txt
 endef
 

@@ -42,8 +42,8 @@ ENGINE_PICTURE_LEFS := $(ASAP7_CELL_LEFS) $(ENGINE_SRAM_LEFS) $(TILE_LEF)
 $(PICTURE_DIR)/engine_placement.png: $(ENGINE_BUILD)/place.def $(PICTURE_INPUTS)
 	$(call placement_picture,engine,$(ENGINE_PICTURE_LEFS),1600,$(ENGINE_BUILD))
 
-$(PICTURE_DIR)/engine_layout.png: $(ENGINE_BUILD)/final.def $(PICTURE_TCL) $(PICTURE_INPUTS)
-	$(call routed_picture,$(ASAP7_TECH_LEF) $(ENGINE_PICTURE_LEFS),1520,$(ENGINE_BUILD))
+$(PICTURE_DIR)/engine_layout.png: $(ENGINE_RELEASE).def $(PICTURE_TCL) $(PICTURE_INPUTS)
+	$(call routed_picture,$(ASAP7_TECH_LEF) $(ENGINE_PICTURE_LEFS),1520,$(ENGINE_RELEASE_BUILD))
 
 # CONGESTION MAP
 # The overflow of the global route that detailed routing starts from, the new route of the repaired top. It stays out
