@@ -78,8 +78,13 @@ $(ECO_BUILD)/reports/eco_routes.csv: $(ECO_BUILD)/final.odb scripts/route_change
 .PHONY: eco-layout eco-bad
 eco-layout: $(ECO_BUILD)/final.gds $(ECO_BUILD)/reports/eco_routes.csv
 
-# BAD INPUT
-# One M9 strap of the release, moved by one database unit, must fail the comparison of held layers.
+# BAD INPUTS
+# One M9 strap of the release, moved by one database unit, must fail the comparison of held layers. The ECO's list of
+# used spares without one of its gates must fail the floorplan check on the ECO's layout, for that reason alone.
+ECO_FLOORPLAN_CHECK := python3 scripts/check_floorplan.py --level engine --def $(ECO_BUILD)/final.def \
+	--config $(ENGINE_CONFIG) --limits signoff/wgrad_engine.limits.toml --signal-layers M1 M7 --utilization 62 \
+	--lef $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(ENGINE_SRAM_LEFS) $(TILE_LEF)
+
 eco-bad: $(ECO_BUILD)/final.odb
 	@mkdir -p $(ECO_BUILD)/bad
 	python3 tests/cases/eco/move_strap.py --layer M9 $(ECO_BUILD)/final.def $(ECO_BUILD)/bad/moved_strap.def
@@ -90,6 +95,17 @@ eco-bad: $(ECO_BUILD)/final.odb
 		echo "pass moved_strap: refused with '$$(grep -o 'FAIL: .*' $(ECO_BUILD)/bad/moved_strap.log)'"; \
 	else \
 		cat $(ECO_BUILD)/bad/moved_strap.log; echo "FAIL moved_strap: exit $$code without a held-layer failure"; exit 1; \
+	fi
+	@grep -v '^spare_9_11_ao0,' $(ENGINE_USED_SPARES) > $(ECO_BUILD)/bad/unlisted_gate.csv
+	@$(ECO_FLOORPLAN_CHECK) --used-spares $(ECO_BUILD)/bad/unlisted_gate.csv > $(ECO_BUILD)/bad/unlisted_gate.log 2>&1; \
+	code=$$?; \
+	if [ $$code -eq 1 ] && [ $$(grep -c '^FAIL' $(ECO_BUILD)/bad/unlisted_gate.log) -eq 1 ] \
+		&& grep -q '1 spare cells drive a net but are not listed as used, such as spare_9_11_ao0' \
+		$(ECO_BUILD)/bad/unlisted_gate.log; then \
+		echo "pass unlisted_gate: refused with '$$(grep -o '1 spare cells drive.*' $(ECO_BUILD)/bad/unlisted_gate.log)'"; \
+	else \
+		cat $(ECO_BUILD)/bad/unlisted_gate.log; echo "FAIL unlisted_gate: exit $$code without the unlisted gate as the only failure"; \
+		exit 1; \
 	fi
 
 # RELEASED BENCH ON THE ECO NETLIST

@@ -853,6 +853,19 @@ def check_used_spares(net, used, prefix, flop_cell, on_chain, enable_port, clock
             source = net.clock_source(inst) if clock else None
             if clock and source != clock:
                 failures.append(f"used spare flop {inst} is clocked from {source or 'no input port'}, not from {clock}")
+
+    # A spare gate or flop that drives a net must be listed too. Tie cells, which have no input, drive their
+    # cluster's tie net, and an unlisted spare flop on a chain is refused as such.
+    unlisted = []
+    for inst in sorted(net.layout.components):
+        if not inst.startswith(prefix) or inst in used or inst in on_chain or not net.master(inst).inputs:
+            continue
+        for pin in net.master(inst).outputs:
+            driven = net.net_of.get((inst, pin))
+            if driven is not None and len(net.members.get(driven, [])) > 1:
+                unlisted.append(f"{inst} ({driven})")
+    if unlisted:
+        failures.append(f"{len(unlisted)} spare cells drive a net but are not listed as used, such as {unlisted[0]}")
     return failures
 
 

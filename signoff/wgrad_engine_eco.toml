@@ -22,6 +22,12 @@ layers = ["M8", "V8", "M9"]
 except = ["spare_9_10_flop0"]
 reason = "ECO 1 connects spare_9_10_flop0 as IRQ_ENABLE[1] of the register file, whose bits are clocked by the gated axil_clk net of its configuration, so its clock pin moves from a clk leaf to that net by a metal change"
 
+# The spare flop that is IRQ_ENABLE[1] keeps its placed name, since a metal-only change renames no cell, so the RTL
+# check cannot pair it by name. equiv proves it against the synthesis of the patched RTL, which names it.
+[[retimed]]
+registers = ["u_registers.irq_enable[1]"]
+reason = "ECO 1 makes IRQ_ENABLE[1] from the spare flop spare_9_10_flop0, which keeps its name because a metal-only change renames no cell; equiv proves its next state and the irq and read-back logic against the synthesis of the patched RTL, which names it u_registers.irq_enable[1]"
+
 [[goal]]
 figure = "cells_added"
 max = 0
