@@ -7,7 +7,9 @@ changed as the fix column says. Findings R9 to R13 were found while the specific
 same way. Findings R14 to R17 come from a second reading of the plan against the requirements after the first full pass.
 Findings F1 to F6 come from a reading of the signed-off engine at C = 4 (README, run records, constraints, floorplan
 scripts, pending list and pictures), and F7 to F10 from a reading of the signed-off engine at C = 5 ahead of release
-1.0. The last column names the test or run that covers each finding. Where it is not yet run, the row says so.
+1.0. E1 to E5 come from a reading of the plan of ECO 1 (``irq`` on TLAST_ERR, a metal-only change of the release
+top) against the released register file, spare cells, scan stitching and checks, before the change was made. The last
+column names the test or run that covers each finding. Where it is not yet run, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -243,3 +245,47 @@ scripts, pending list and pictures), and F7 to F10 from a reading of the signed-
      - low
      - ``tests/cases/floorplan/spare_on_chain.py`` splices a spare flop into a chain of the tile's DEF.
      - ``make checks-bad`` (in CI) expects the scan check to refuse it for that reason alone.
+   * - E1
+     - The ECO splices a spare flop into the axil_clk chain, and both the scan trace of the shift simulation and the
+       floorplan check refuse any spare flop on a chain (F10), so the shift simulation never runs and the floorplan
+       check fails.
+     - high
+     - The ECO stage writes the spare cells that it used (``reports/eco_spares.csv``). Both checks take the list
+       (``--used-spares``) and treat the listed cells as ordinary cells: a listed flop must be on its chain, clocked
+       from its chain's clock and scan-enabled from ``scan_en``. Every other spare flop on a chain is still refused,
+       and the floorplan check also refuses a spare gate that drives a net without being listed.
+     - ``make scan-shift`` and ``make engine-check`` on the ECO layout (11 used spares, chain 7 of 200 flops);
+       ``make checks-bad`` and ``make scan-shift-bad`` (spare on a chain, listed flop off its chain, with its scan
+       enable or clock tied, and faults of the list) and ``make eco-bad`` (unlisted gate), all in CI.
+   * - E2
+     - With ``clock_tree`` not kept, the sink that moves from clk to axil_clk is never compared, so its ``except``
+       entry matches nothing and the frozen check fails, and the rest of the tree goes unproved. Compared with the
+       routed database before fill, every filler also reads as new.
+     - medium
+     - The ECO's sign-off configuration keeps ``clock_tree`` with the moved sink (``spare_9_10_flop0``) under
+       ``except``, and starts from the filled layout that release 1.0 signed off.
+     - Frozen check of the ECO's sign-off (``runs/eco_1.rst``): base layers, clock tree, ports, pins, outline and
+       the wiring of M8, V8 and M9 unchanged, the exception matched once, 26 nets rerouted, no cell added, removed,
+       resized or moved.
+   * - E3
+     - No cell may be added, the new flop's clock comes from another axil_clk leaf, and 1.0's worst hold at FF is a
+       scan hop at +21.9 ps after buffering. If the new leaf is later at FF than the predecessor's by more than the
+       hop's delay, shift-mode hold fails with nothing to fix it.
+     - medium
+     - The new flop follows IRQ_ENABLE[0] on the chain and takes the same clock net, the gated axil_clk net of the
+       register file's configuration. Its scan input takes the net that fed the successor's, and a spare inverter
+       drives the successor. The route is accepted on hold at FF in both modes on the extracted layout.
+     - The ECO stage's reports (hold +37.0 ps into the new flop and +68.3 ps out of it at FF, flow constraints) and
+       the slack check of the ECO's sign-off in both modes at FF (``runs/eco_1.rst``).
+   * - E4
+     - One more QN-to-SI flop makes the axil_clk chain 200 flops and flips its polarity at ``scan_out``, so 1.0's
+       patterns miscompare.
+     - low
+     - The spare inverter in the new hop keeps the polarity. The integration guide gives the new length.
+     - ``make scan-shift`` on the ECO netlist: chain 7 of 200 flops, still inverted at ``scan_out[7]`` as in 1.0.
+   * - E5
+     - The spare cells and their tie nets are dont_touch, so the first disconnect or connect of the ECO stops.
+     - low
+     - The ECO stage clears dont_touch on the cells that it connects and on the tie nets that they leave, and sets it
+       again after routing.
+     - The ECO stage itself (``eco/eco_1/layout.tcl``), which CI runs through detailed routing.
