@@ -28,6 +28,23 @@ def remove_outputs(text, top, ports):
     return text
 
 
+def rename_instances(text, path):
+    # Each instance of the CSV's first column takes the name of its second, as an escaped identifier.
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[0] != "instance,register":
+        raise ValueError(f"{path} does not begin with the header instance,register")
+    for line in lines[1:]:
+        fields = line.split(",")
+        if len(fields) != 2 or not all(fields):
+            raise ValueError(f"{path}: unparsed line {line!r}")
+        instance, register = fields
+        pattern = re.compile(rf"^(\s*\S+\s+){re.escape(instance)}(\s*\()", re.M)
+        text, count = pattern.subn(lambda match: f"{match.group(1)}\\{register} {match.group(2)}", text)
+        if count != 1:
+            raise ValueError(f"the netlist has {count} instances named {instance}")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes an eqcheck job and the netlist copy that it reads.")
     parser.add_argument("--top", required=True)
@@ -41,12 +58,15 @@ def main():
     parser.add_argument("--budget", type=int, required=True, help="wall seconds")
     parser.add_argument("--threads", type=int, required=True)
     parser.add_argument("--job", required=True)
+    parser.add_argument("--rename", help="CSV of instances of the netlist and the register names that they take")
     args = parser.parse_args()
 
     job = Path(args.job)
     try:
-        text = Path(args.netlist).read_text()
-        Path(args.copy).write_text(remove_outputs(text, args.top, args.remove_port))
+        text = remove_outputs(Path(args.netlist).read_text(), args.top, args.remove_port)
+        if args.rename:
+            text = rename_instances(text, args.rename)
+        Path(args.copy).write_text(text)
     except (OSError, ValueError) as error:
         print(f"ERROR: {error}")
         return 2
