@@ -144,4 +144,4 @@ tile-equiv: tile-report
 	$(call run_equiv,$(TILE_TOP),$(TILE_RTL),,$(ASAP7_SS_LIBS),$(TILE_CHECKS)/report/netlist.v,$(TILE_CHECKS)/equiv,clk,scan_out)
 
 engine-equiv: engine-report $(if $(ENGINE_CHECK_ECO),$(ECO_SOURCES)/rtl/top/engine_registers.sv)
-	$(call run_equiv,$(ENGINE_TOP),$(if $(ENGINE_CHECK_ECO),$(ECO_RTL),$(ENGINE_RTL)),wgrad_tile,$(ASAP7_SS_LIBS) $(ENGINE_SRAM_LIBS),$(ENGINE_CHECKS)/report/netlist.v,$(ENGINE_CHECKS)/equiv,clk axil_clk,scan_out)
+	$(call run_equiv,$(ENGINE_TOP),$(if $(ENGINE_CHECK_ECO),$(ECO_RTL),$(ENGINE_RTL)),wgrad_tile,$(ASAP7_SS_LIBS) $(ENGINE_SRAM_LIBS),$(ENGINE_CHECKS)/report/netlist.v,$(ENGINE_CHECKS)/equiv,clk axil_clk,scan_out,$(if $(ENGINE_CHECK_ECO),$(ECO_REGISTERS)))

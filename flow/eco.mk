@@ -58,10 +58,12 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.md5 | $(ENGINE_BUILD)/final.odb
 .PHONY: eco-route
 eco-route: $(ECO_BUILD)/final.odb
 
-# The spare cells that the change used, which the scan and floorplan checks take as ordinary cells
+# The spare cells that the change used, which the scan and floorplan checks take as ordinary cells, and the RTL
+# register that its flop stands for, by which the equivalence check pairs it
 ENGINE_USED_SPARES := $(ECO_BUILD)/reports/eco_spares.csv
+ECO_REGISTERS := $(ECO_BUILD)/reports/eco_registers.csv
 
-$(ENGINE_USED_SPARES) $(addprefix $(ECO_BUILD)/final.,def v sdc spef): $(ECO_BUILD)/final.odb
+$(ENGINE_USED_SPARES) $(ECO_REGISTERS) $(addprefix $(ECO_BUILD)/final.,def v sdc spef): $(ECO_BUILD)/final.odb
 
 $(eval $(call engine_gds,$(ECO_BUILD)))
 

@@ -284,6 +284,13 @@ foreach {inst function} $used {
     puts $file "[$inst getName],[[$inst getMaster] getName],$function"
 }
 close $file
+# The spare flop keeps its placed name. The equivalence check pairs it with the register that synthesis of the
+# patched RTL names.
+set file [open $reports/eco_registers.csv w]
+puts $file "instance,register"
+puts $file "${write_cluster}_flop0,u_registers.irq_enable\[1\]\$_SDFFE_PP0P_"
+close $file
+
 set file [open $reports/eco_nets.csv w]
 puts $file "net,change"
 foreach net $touched {
