@@ -63,7 +63,7 @@ eco-route: $(ECO_BUILD)/final.odb
 ENGINE_USED_SPARES := $(ECO_BUILD)/reports/eco_spares.csv
 ECO_REGISTERS := $(ECO_BUILD)/reports/eco_registers.csv
 
-$(ENGINE_USED_SPARES) $(ECO_REGISTERS) $(addprefix $(ECO_BUILD)/final.,def v sdc spef): $(ECO_BUILD)/final.odb
+$(ENGINE_USED_SPARES) $(ECO_REGISTERS) $(ECO_BUILD)/reports/eco_nets.csv $(addprefix $(ECO_BUILD)/final.,def v sdc spef): $(ECO_BUILD)/final.odb
 
 $(eval $(call engine_gds,$(ECO_BUILD)))
 

@@ -1,18 +1,21 @@
 Layout pictures
 ===============
 
-Four pictures show both levels as placed and as routed, and three maps show the overflow of the top's global route.
+Four pictures show both levels as placed and as routed, one shows the nets of ECO 1, and three maps show the overflow
+of the top's global route.
 ``make pictures`` makes the pictures from the DEFs of the build folder (``make picture`` is the same target), and
-``make congestion-map`` the current map. ``make pictures`` reads each level's ``place.def`` and ``final.def`` and the LEF views where
-they stand, so no layout is rebuilt for it. The rules are in ``flow/pictures.mk``, and every PNG names its generator
+``make congestion-map`` the current map. ``make pictures`` reads each level's ``place.def`` and ``final.def``, the top's
+routed view from its ECO 1 layout, and the LEF views where they stand, so no layout is rebuilt for it. The rules are in ``flow/pictures.mk``, and every PNG names its generator
 and its DEF in a ``Comment`` text chunk.
 
 ===========================  =============================  ===============================================================
 Picture                      Made from                      Steps
 ===========================  =============================  ===============================================================
 ``engine_placement.png``     ``wgrad_engine/place.def``     ``flow/common/picture.py placement --level engine``
-``engine_layout.png``        ``wgrad_engine/final.def``     ``flow/common/picture.tcl`` in OpenROAD, then
+``engine_layout.png``        ``wgrad_engine_eco/final.def`` ``flow/common/picture.tcl`` in OpenROAD, then
                                                             ``flow/common/picture.py palette``
+``engine_eco_1.png``         ``wgrad_engine_eco/final.def`` ``eco/eco_1/picture.tcl`` in OpenROAD's GUI off screen, then
+                             and ``reports/eco_nets.csv``   ``flow/common/picture.py palette``
 ``tile_placement.png``       ``wgrad_tile/place.def``       ``flow/common/picture.py placement --level tile``
 ``tile_layout.png``          ``wgrad_tile/final.def``       as for ``engine_layout.png``
 ``engine_congestion.png``    ``wgrad_engine/reroute.def``   ``flow/common/picture.py congestion`` (``make congestion-map``),
@@ -89,3 +92,12 @@ Picture                            Pixels        Size
 ``engine_congestion_route10.png``  1600 x 937    22 kB
 ``engine_congestion_route9.png``   1600 x 937    24 kB
 =================================  ============  =======
+
+ECO 1 picture
+-------------
+
+``engine_eco_1.png`` shows the register file and the two spare clusters that ECO 1 used, from x = 250 to 296 um and
+y = 232 to 256 um of the top, with the cells and without power or other signal wires. Every net in the ECO's list of
+changed nets is drawn selected, in green, whole: the new nets between the clusters (``spare_9_10`` at the left,
+``spare_9_11`` at the right) and the register file, and the older nets that gained a branch, such as the register
+reset, which runs down to its other loads.
