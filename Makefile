@@ -36,8 +36,9 @@ engine-handoff: engine-gds eco-layout engine-views
 
 # SIGN-OFF
 # Every level from the RTL to GDS, ECO 1 included, then the whole sign-off of the tile before the top, which reads
-# its views and power, and the project's own checks on the same layouts. The top is signed off as ECO 1.
-signoff: handoff
+# its views and power, and the project's own checks on the same layouts. The top is signed off as ECO 1, against the
+# patched RTL and bench and the synthesis of the patched RTL.
+signoff: handoff eco-synth
 	signoff run signoff/wgrad_tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
 	signoff run signoff/wgrad_engine_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
 	$(MAKE) signoff-checks
