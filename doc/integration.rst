@@ -83,12 +83,13 @@ Clocks
 Clock      Period   In shift  Mean arrival at registers               Insertion and skew over the hierarchy
 =========  =======  ========  ======================================  ========================================
 clk        900 ps   5 ns      341.0 ps SS, 206.5 ps FF                383.4 / 106.6 ps SS, 237.4 / 66.7 ps FF
-axil_clk   1800 ps  5 ns      78.2 ps SS, 46.3 ps FF                  102.3 / 45.0 ps SS, 60.8 / 27.1 ps FF
+axil_clk   1800 ps  5 ns      78.4 ps SS, 46.4 ps FF                  102.4 / 45.0 ps SS, 60.8 / 27.1 ps FF
 =========  =======  ========  ======================================  ========================================
 
-Mean arrivals are those of the 862 clk and 74 axil_clk port registers in top sign-off 6 (port skew check). Insertion
-and skew over every register of the top and the tiles and every SRAM clock pin are from ``make hierarchy-timing`` on
-engine-route-11, for axil_clk over the top's registers.
+Mean arrivals are those of the clk and axil_clk port registers in ECO sign-off 1 (port skew check). Insertion and
+skew over every register of the top and the tiles and every SRAM clock pin are from ``make hierarchy-timing`` on the
+ECO 1 layout, for axil_clk over the top's 204 registers. ECO 1 added one sink to axil_clk, which moved its mean
+arrival by 0.2 ps at SS and 0.1 ps at FF from release 1.0's.
 
 axil_clk runs at 555 MHz and is divided by two from clk outside the engine. The engine treats the two clocks as
 unrelated. Every crossing ends in a two-flop synchronizer or is data held for a handshake that waits for one. The
@@ -184,7 +185,7 @@ Address  Name        Access  Use
 0x04     CAPS        RO      C, lanes, smallest and largest K (0x002C8405 at C = 5)
 0x08     CTRL        WO      bit 0 START
 0x0C     STATUS      RO/W1C  BUSY, DONE (W1C), TLAST_ERR (W1C), CORE_RESET, DRAINING
-0x10     IRQ_ENABLE  RW      bit 0 enables ``irq`` on DONE, reset 0
+0x10     IRQ_ENABLE  RW      bit 0 enables ``irq`` on DONE, bit 1 on TLAST_ERR, reset 0
 0x14     K           RW      output channels, 8 to 22, reset 8
 0x18     ROWS        RW      rows per strip H, reset 1
 0x1C     STRIPS      RW      strips S, reset 1
@@ -198,9 +199,14 @@ Field positions are in Weight-gradient engine: interface, Registers. A job is ru
 2. Write 1 to CTRL.START. An OKAY response means that the start was accepted. BUSY is set and the settings are copied
    into command registers that the core takes with the start.
 3. Send the job's beats on the input stream and take the drain on the gradient stream.
-4. When the drain has ended, DONE is set, BUSY is cleared and TAPS and ACTIVE are copied. ``irq`` is the level
-   DONE AND IRQ_ENABLE[0] and stays high until DONE is cleared by writing 1 to it or by ``axil_rst_n``.
+4. When the drain has ended, DONE is set, BUSY is cleared and TAPS and ACTIVE are copied.
 5. Check TLAST_ERR, which is set when ``s_axis_tlast`` disagrees with the beat count. The data is used as counted.
+
+``irq`` is the level (DONE AND IRQ_ENABLE[0]) OR (TLAST_ERR AND IRQ_ENABLE[1]). It stays high until the enabled
+status bits are cleared by writing 1 to them, their enables are cleared, or ``axil_rst_n`` is asserted, so a framing
+fault on the input stream can raise an interrupt without polling. Bit 1 of IRQ_ENABLE is new in release 1.1, made by
+ECO 1 as a metal-only change. The ID register is unchanged, so software tells 1.1 from 1.0 by writing 0x3 to
+IRQ_ENABLE and reading it back (1.0 returns 0x1).
 
 ACTIVE equal to TAPS means that no pass waited for the stream. These requests return SLVERR and have no effect:
 
@@ -230,16 +236,19 @@ Chain  Pins       Clock       Flops   Path
 4      bit 4      clk         3,884   west third of the top's clk flops
 5      bit 5      clk         3,884   middle third
 6      bit 6      clk         3,882   east third
-7      bit 7      axil_clk    199     the register file, shifts out inverted
+7      bit 7      axil_clk    200     the register file, shifts out inverted
 =====  =========  ==========  ======  ======================================================
 
-Lengths and inversions are from ``make scan-shift`` on engine-route-11, which shifted every chain of the routed
-netlists clean. In the tile the four chains hold 1,064, 1,064, 1,064 and 1,062 flops. The eight flops of the reset
-synchronizers and the 341 spare flops (32 in each tile and 85 in the top) are on no chain.
+Lengths and inversions are from ``make scan-shift`` on the ECO 1 layout of release 1.1, which shifted every chain of
+the routed netlists clean. In the tile the four chains hold 1,064, 1,064, 1,064 and 1,062 flops. Chain 7 held 199 flops
+in release 1.0. ECO 1 put the spare flop that became IRQ_ENABLE[1] on it, after IRQ_ENABLE[0], with a spare inverter
+in the next hop, so the chain is one flop longer and still shifts out inverted: patterns of 1.0 need the extra bit. The
+eight flops of the reset synchronizers and the other 340 spare flops (32 in each tile and 84 in the top) are on no
+chain.
 
 In shift mode both clocks run at 200 MHz (5 ns), and ``scan_en`` and ``test_mode`` are 1. ``scan_en`` also drives
 the clock gates' test enable. In functional mode both are 0, and they must hold still and change only between modes.
-Shift mode is signed off at SS, TT and FF in top sign-off 6, with the slack given under Timing at the boundary. A
+Shift mode is signed off at SS, TT and FF in ECO sign-off 1, with the slack given under Timing at the boundary. A
 capture mode with ``test_mode`` at 1 and ``scan_en`` at 0 is not a timed mode, and no test patterns or fault coverage
 have been made.
 
@@ -262,6 +271,12 @@ A cell is named ``spare_ROW_COLUMN_KINDn`` after the grid cell and its kind (``i
 cluster's tie net is ``spare_ROW_COLUMN_low``. The gates and tie cells are fixed against sizing and removal. The
 flops are clocked by clk through its tree and count among the sinks of the insertion and skew figures under Clocks.
 They are left off the scan chains, with data, scan input and scan enable tied low and the outputs open.
+
+ECO 1 (release 1.1) used eleven cells of the two clusters nearest to the register file, ``spare_9_10`` and
+``spare_9_11``: the flop, the AO22, both NOR2, both inverters and one NAND2 of the first, and one inverter, NOR2, NAND2
+and the AO22 of the second. ``runs/eco_1.rst`` lists each cell's function. The flop of ``spare_9_10`` left clk for the
+register file's gated axil_clk net and joined chain 7. The other 83 clusters of the top and every tile cluster are
+untouched.
 
 Timing at the boundary
 ----------------------
@@ -319,15 +334,16 @@ What the figures rest on
 ================================  ==============================================  ===============================
 Figure                            Value                                           Run
 ================================  ==============================================  ===============================
-functional setup, SS / TT / FF    +32.7 / +153.7 / +219.0 ps                      top sign-off 6
-hold, both modes, SS / TT / FF    +45.9 / +33.7 / +21.9 ps                        top sign-off 6
-shift mode, setup SS / hold FF    +1.93 ns / +21.9 ps                             top sign-off 6
+functional setup, SS / TT / FF    +32.7 / +153.7 / +219.0 ps                      ECO sign-off 1
+hold, both modes, SS / TT / FF    +45.9 / +33.7 / +21.9 ps                        ECO sign-off 1
+shift mode, setup SS / hold FF    +1.92 ns / +21.9 ps                             ECO sign-off 1
 tile ports, views against flat    6,002 checks a session, within 2.2 ps at SS     ``make hierarchy-timing``,
-                                  and 1.1 ps at FF                                engine-route-11
+                                  and 1.1 ps at FF                                ECO 1 layout
 engine ports, view against flat   962 checks a session, within 2.4 ps at SS and   ``make engine-views-check``,
-                                  1.8 ps at FF, each mode on its own view         engine-route-11
+                                  1.8 ps at FF, each mode on its own view         ECO 1 layout
 tile setup / hold, both modes     +19.9 ps SS / +10.9 ps FF                       tile sign-off 5
 cells, tile / top / all levels    28,808 / 43,462 / 273,926                       tile sign-off 5, top sign-off 6
+                                  (the layout's; ECO 1 adds no cell)
 ================================  ==============================================  ===============================
 
 Cells are counted as sign-off's size check counts them, buffers and ties aside. The tile has 33,270 placed cells in
@@ -349,9 +365,9 @@ window every tile computes in every cycle.
 Figure                                     Value                                       Run
 =========================================  ==========================================  =================
 power of one tile                          16.63 mW                                    tile sign-off 5
-power of the engine, eight tiles included  317.3 mW                                    top sign-off 6
+power of the engine, eight tiles included  317.3 mW                                    ECO sign-off 1
 static IR drop in the tile                 0.37% (2.60 mV)                             tile sign-off 5
-static IR drop in the top                  1.59% (11.1 mV)                             top sign-off 6
+static IR drop in the top                  1.59% (11.1 mV)                             ECO sign-off 1
 =========================================  ==========================================  =================
 
 The requirement allows 3% per rail, shared as 1% inside the tile and 2% in the top. The top's analysis counts each tile
@@ -410,10 +426,14 @@ SPEF                ``wgrad_tile.spef``                               ``wgrad_en
 SDC                 ``wgrad_tile.sdc``                                ``wgrad_engine_func.sdc``, ``_shift.sdc``
 ==================  ================================================  ================================================
 
+From release 1.1 on, the engine's views come from its ECO 1 layout: the GDS, netlist, SPEF and Liberty are new. The
+LEF is byte for byte release 1.0's, since the change is metal-only and keeps the pins and the outline, and so are the
+two SDC files. Every view of the tile is release 1.0's.
+
 The LEF and Liberty views of both levels are also committed in ``views/``. ``make handoff`` ends by comparing them with
 the views just built (``make handoff-committed``), and ``make views-update`` copies the built ones there after a new
 layout. Sign-off's rebuilt check compares the committed views with the built ones at each level (tile sign-off 5 and
-top sign-off 6: the LEF equal, no Liberty entry different).
+ECO sign-off 1: the LEF equal, no Liberty entry different).
 
 The tile's SDC is the flow's constraints as the layout tool writes them after routing, with ``scan_en`` free and every
 port budget tied to a reference register in the tile. The engine's two SDC files are its sign-off modes, functional
@@ -441,10 +461,14 @@ Open items
 The project's pending list is empty. What remains weak or was not measured:
 
 - Sign-off's mutant check builds its bench without the bench's internal probes, so it still counts the mutants that
-  change nothing at the ports as survivors, one in the tile (tile sign-off 5) and three in the top (top sign-off 6).
+  change nothing at the ports as survivors, one in the tile (tile sign-off 6) and three in the top (ECO sign-off 1).
   The project's own bench runs catch each of them with an internal probe (run record Mutants 2).
-- Sign-off's DRC samples windows, 36 of the tile's 77 (tile sign-off 5) and 260 of the top's 1,300
-  (top sign-off 6).
+- Sign-off's DRC samples windows, 36 of the tile's 77 (tile sign-off 6) and 260 of the top's 1,300
+  (ECO sign-off 1). Whether the windows cover the area that ECO 1 rewired was not determined; the router's check of
+  the whole routed top found no violation there or elsewhere.
+- Sign-off's mutant draw put no mutant on the lines that ECO 1 changed. The directed run of the change was checked
+  against twenty mutants of those lines made by hand, of which one survives, a swap of both bits that no port shows
+  (``runs/eco_1.rst``).
 - Sign-off's LVS traces metal and vias to the cells' pins and extracts no device, because the kit has no LVS deck.
 - The kit has no layout for the SRAM macros, so the engine's GDS holds them as empty cells, and their timing and power
   rest on typical-only views with a 10% derate and planned powers. The engine's timing and power are estimates in that

@@ -7,6 +7,10 @@ cell area. Slack figures come from the flow's own reports unless the stage is ``
 made from its working tree, whose layout scripts were committed in 9da78cd. The ``ci-dry`` rows are the CI run of a clean
 clone of 9ecb2ca at four threads, whose checks are the ones of ``make ci``.
 
+The ``eco-1`` row is ECO 1's stage on engine-route-11 (flow slack at both corners, router violations, cell area), and
+``eco-signoff-1`` the sign-off of the top as ECO 1 changed it (``signoff/wgrad_engine_eco.toml``, named
+``wgrad_engine-eco1`` in ``signoff.csv``).
+
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level; ``signoff run --record`` writes it, and
 sign-off's record check compares later runs with it.
 

@@ -57,3 +57,6 @@ engine-route-11,5ab25fb,top,global_route,6.7,0.0,21.4,0,,
 engine-route-11,5ab25fb,top,detailed_route,19.3,0.0,21.6,,0,10636
 tile-signoff-5,5ab25fb,tile,signoff,19.9,0.0,10.9,,0,4187
 engine-signoff-6,5ab25fb,top,signoff,32.7,0.0,21.9,,0,10508
+eco-1,7b99535,top,eco_route,19.2,0.0,21.6,,0,10636
+tile-signoff-6,7b99535,tile,signoff,19.9,0.0,10.9,,0,4187
+eco-signoff-1,7b99535,top,signoff,32.7,0.0,21.9,,0,10508
