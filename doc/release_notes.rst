@@ -1,5 +1,88 @@
-Weight-gradient engine: release 1.0
-===================================
+Weight-gradient engine: release notes
+=====================================
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1: ``irq`` is now also raised by TLAST_ERR, the input stream's framing error,
+under a new enable bit, IRQ_ENABLE[1]. The change is metal-only on the filled, signed-off 1.0 top. Eleven spare cells
+of two clusters next to the register file are connected, no cell is added, removed, resized or moved, and the tile is
+not touched. Its figures come from one build of a clean checkout of 7b99535 with an empty build folder: ``make
+release`` rebuilt the tile, the 1.0 top and the ECO top from the RTL, signed off the tile and the ECO top whole with
+``--record`` (tile sign-off 6 and ECO sign-off 1, SIGNOFF PASS with 28 and 31 checks), ran the project's checks on
+the same layouts, and passed ``signoff run --release`` at both levels with an empty pending list (SIGNOFF PASS, 29
+and 32 checks, the record compared). The records are ``runs/eco_1.rst`` and
+``runs/release_1_1.rst``.
+
+Release 1.0 stays the last release without the ECO. A build of its commit, 5ab25fb, rebuilds it, and the build of
+7b99535 rebuilds its top byte for byte as the start of the ECO (``final.def``).
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Registers. IRQ_ENABLE (0x10) bit 1, TLAST_ERR: read-write, reset 0, written under ``s_axil_wstrb[0]`` also while
+  BUSY. ``irq`` is (DONE AND IRQ_ENABLE[0]) OR (TLAST_ERR AND IRQ_ENABLE[1]), still a level on axil_clk from
+  registers of that domain. A write of 0xFFFFFFFF to IRQ_ENABLE reads back 0x3, where 1.0 returns 0x1; the ID
+  register is unchanged. Nothing else at the ports and registers changes.
+- Scan. The new register bit joins chain 7 (axil_clk) after IRQ_ENABLE[0], so the chain holds 200 flops in place of
+  199, still inverted at ``scan_out[7]``. Test patterns of 1.0 need the extra bit.
+- Views. The top's GDS, netlist, SPEF and Liberty are new. Its LEF and its two SDC files, and every view of the tile,
+  equal 1.0's byte for byte.
+- Source. The released RTL, bench and layout scripts are unchanged. The change is ``eco/eco_1/rtl.patch`` and
+  ``bench.patch``, applied by make to a copy, and the layout stage ``eco/eco_1/layout.tcl``, with its own sign-off
+  configuration ``signoff/wgrad_engine_eco.toml``.
+- Checks. The scan trace and the floorplan check take the ECO's list of used spare cells, and the floorplan check
+  refuses a spare gate that drives a net without being listed. New bad inputs cover a listed flop off its chain or
+  with its scan enable or clock tied, faults of the list, an unlisted gate, and a moved M9 strap. The equivalence
+  check pairs the spare flop with the RTL's register by the ECO's map.
+
+Views
+~~~~~
+
+The manifest of the release build, against release 1.0's below:
+
+===============================  ===========  ====================  ============
+File                                   Bytes  SHA-256, first 16     Against 1.0
+===============================  ===========  ====================  ============
+``wgrad_tile_ss.lib``                993,760  e599042a8550909d      equal
+``wgrad_tile_tt.lib``              1,044,339  dcc294d8b812373d      equal
+``wgrad_tile_ff.lib``              1,010,985  3713428041ce3805      equal
+``wgrad_tile.lef``                    63,928  e12d473677b404cf      equal
+``wgrad_tile.v``                   3,898,621  a25941d753aa8759      equal
+``wgrad_tile.gds``                40,292,996  7975690b9a0761a8      equal
+``wgrad_tile.spef``               30,426,464  67d39c217814d65f      equal
+``wgrad_tile.sdc``                   169,758  b2cf05f7ef06dc3a      equal
+``wgrad_engine_func_ss.lib``       1,328,071  e17217f6764aafba      new
+``wgrad_engine_func_tt.lib``       1,334,382  577bc6eabe606306      new
+``wgrad_engine_func_ff.lib``       1,336,317  00ce136769dac629      new
+``wgrad_engine_shift_ss.lib``      1,329,140  9d2ce032292fba5b      new
+``wgrad_engine_shift_tt.lib``      1,335,270  7a0e84ddf7e09f61      new
+``wgrad_engine_shift_ff.lib``      1,337,282  76c47cf9ddb3aa55      new
+``wgrad_engine_func.sdc``            257,281  eb91d1485643b314      equal
+``wgrad_engine_shift.sdc``           257,762  5f9b0980211cd6ec      equal
+``wgrad_engine.lef``                  90,762  d8713b4b0b2b0167      equal
+``wgrad_engine.v``                10,253,202  a49e6c8299f449e9      new
+``wgrad_engine.gds``             234,246,816  c61ba7071ce24c1b      new
+``wgrad_engine.spef``            143,190,240  a0007ccb3b59a727      new
+===============================  ===========  ====================  ============
+
+``make handoff-repeat`` in the release build folder merged both GDS files again and gave the same manifest. The CI
+run of a clean clone of 7b99535 and the main build folder gave it too.
+
+Open items
+~~~~~~~~~~
+
+Nothing is on the pending list. What stays weak, beyond the items of 1.0 below, which still hold:
+
+- Sign-off's mutant draw put no mutant on the lines that ECO 1 changed. Twenty mutants of those lines, made by hand,
+  were run against the directed test, and 19 fail; the survivor stores both bits swapped and swaps them back, which no
+  port shows.
+- The directed tests were written from the interface after the RTL patch had been read.
+- A TLAST_ERR set in the cycle of its write-1-to-clear is given by the interface but not tested.
+- The scan trace checks the used spare flops; only the floorplan check looks at the used spare gates.
+
+Release 1.0
+-----------
 
 Release 1.0 is the weight-gradient engine at C = 5: the tile macro ``wgrad_tile`` and the engine ``wgrad_engine``,
 which holds eight tiles and 16 SRAM macros, laid out on ASAP7 for 1.11 GHz at SS. Its figures come from one build of
@@ -14,7 +97,7 @@ the release open: global routing of the top ended with 51 tracks of overflow, an
 held three port checks on its pending list. Both are closed in this build; the earlier build is not the release.
 
 Contents
---------
+~~~~~~~~
 
 - RTL of both levels, frozen at 770ec1b, with the self-checking testbench, the unit and gate-level benches, the
   reference model and its generated cases.
@@ -24,7 +107,7 @@ Contents
 - Weight-gradient engine: specification, interface, integration and design review (``doc/``).
 
 Views
------
+~~~~~
 
 ``make handoff`` writes every view of both levels to ``build/handoff/`` with ``manifest.csv`` (size and SHA-256 of
 each file). ``make handoff-repeat`` merges both GDS files again and gives an equal manifest.
@@ -40,7 +123,7 @@ SPEF           ``wgrad_tile.spef``             ``wgrad_engine.spef``
 SDC            ``wgrad_tile.sdc``              ``wgrad_engine_func.sdc``, ``wgrad_engine_shift.sdc``
 =============  ==============================  ==============================================
 
-The manifest of the release build:
+The manifest of the release build, against release 1.0's below:
 
 =============================  ===========  ====================
 File                                 Bytes  SHA-256, first 16
@@ -72,7 +155,7 @@ release build folder merged both GDS files again and gave it once more. The tile
 release build: its layout (tile-route-4) came out byte for byte the same.
 
 Changes since the last signed-off layouts
------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The last signed-off layouts before release 1.0 were tile-route-4 and engine-route-9 (tile sign-off 3, top sign-off 4).
 
@@ -100,7 +183,7 @@ The last signed-off layouts before release 1.0 were tile-route-4 and engine-rout
   the top.
 
 Open items
-----------
+~~~~~~~~~~
 
 Nothing is on the pending list. What stays weak:
 

@@ -89,6 +89,39 @@ database found none. The stage takes 23 s at four threads (release build).
     route changes: wiring on M8 M9 V8 unchanged
 
 The 26 nets are exactly the ones that the stage touched (``reports/eco_nets.csv``): no neighbouring net was moved.
+Layers are those of each net's wiring, pin access on M1 included:
+
+========================  ==============  ========================  ========================
+Net                       Change          Layers before             Layers after
+========================  ==============  ========================  ========================
+``_002458_``              branch added    M1 M2 M3                  M1 M2 M3 M4
+``_011582_``              routed anew     M1 M2 M3 M4               M1 M2 M3 M4 M5
+``_011584_``              branch added    M1 M2 M3 M4               M1 M2 M3 M4 M5
+``_021087_``              branch added    M1 M2 M3 M4               M1 M2 M3 M4
+``_021088_``              branch added    M1 M2                     M1 M2 M3 M4 M5
+``_047671_``              branch added    M1 M2                     M1 M2 M3 M4 M5 M6
+``clknet_0__015170_``     branch added    M1 M2 M3 M4 M5 M6 M7      M1 M2 M3 M4 M5 M6 M7
+``clknet_leaf_110_clk``   routed anew     M1 M2 M3                  M1 M2 M3
+``eco1_done_irq_n``       new             \-                        M1 M2 M3
+``eco1_enable_1``         new             \-                        M1 M2 M3 M4
+``eco1_enable_1_held_n``  new             \-                        M1 M2 M3
+``eco1_enable_1_n``       new             \-                        M1 M2 M3 M4 M5 M6
+``eco1_enable_1_next``    new             \-                        M1 M2 M3
+``eco1_irq``              new             \-                        M1 M2 M3 M4 M5
+``eco1_read_data_1_n``    new             \-                        M1 M2 M3 M4
+``eco1_read_enable_1_n``  new             \-                        M1 M2 M3
+``eco1_read_select``      new             \-                        M1 M2 M3
+``eco1_tlast_irq``        new             \-                        M1 M2
+``eco1_tlast_irq_n``      new             \-                        M1 M2
+``net15367``              branch added    M1 M2 M3                  M1 M2 M3 M4 M5
+``net20249``              routed anew     M1 M2 M3                  M1 M2 M3 M4
+``net32474``              branch added    M1 M2 M3                  M1 M2 M3 M4
+``net38791``              routed anew     M1 M2 M3 M4 M5            M1 M2 M3 M4 M5 M6
+``net4312``               branch added    M1 M2 M3 M4               M1 M2 M3 M4 M5
+``spare_9_10_low``        routed anew     M1 M2 M3 M4               M1 M2 M3
+``spare_9_11_low``        routed anew     M1 M2 M3                  M1 M2 M3 M4
+========================  ==============  ========================  ========================
+
 ``make eco-bad`` moves one M9 strap by one database unit and the comparison refuses it.
 
 Frozen
@@ -118,19 +151,24 @@ place, orientation and status before and after, and stops on any difference.
 Timing
 ------
 
-Sign-off, release 1.0 (top sign-off 6) against the ECO (ECO sign-off 1, in the release 1.1 build), both modes:
+Sign-off's slack check on the 1.0 top (``signoff run signoff/wgrad_engine.toml --only slack`` on the main build
+folder's engine-route-11, whose DEF equals the release build's) against ECO sign-off 1 in the release 1.1 build. Each
+figure is the worst of its mode and corner, register paths and ports together:
 
-=====================================  ==============================  ==============================
-Figure                                 1.0                             ECO 1
-=====================================  ==============================  ==============================
-setup, func, SS / TT / FF              +32.7 / +153.7 / +219.0 ps      +32.7 / +153.7 / +219.0 ps
-hold, func and shift, FF               +21.9 ps                        +21.9 ps
-setup, shift, SS                       +1.93 ns                        +1.92 ns
-drain's output path, func, SS          +73.0 ps                        +73.0 ps
-=====================================  ==============================  ==============================
+==================================  ================================  ================================
+Mode, check                         1.0: SS / TT / FF                 ECO 1: SS / TT / FF
+==================================  ================================  ================================
+func, setup                         +32.7 / +153.7 / +219.0 ps        +32.7 / +153.7 / +219.0 ps
+func, hold                          +45.9 / +33.7 / +21.9 ps          +45.9 / +33.7 / +21.9 ps
+func, output setup (drain)          +73.0 / +182.6 / +240.9 ps        +73.0 / +182.6 / +240.9 ps
+shift, setup                        +1.930 / +2.029 / +2.081 ns       +1.917 / +2.023 / +2.081 ns
+shift, hold                         +45.9 / +33.7 / +21.9 ps          +45.9 / +33.7 / +21.9 ps
+==================================  ================================  ================================
 
-The worst paths are those of 1.0: ``s_axis_tvalid`` into the sequencer for setup, a reduction hop of channel 2 for
-hold at FF. In shift mode the worst output is ``irq``, from IRQ_ENABLE[0] through the new NAND2.
+The worst paths in functional mode and for hold are those of 1.0: ``s_axis_tvalid`` into the sequencer for setup
+(+32.729 ps before, +32.657 ps after), a reduction hop of channel 2 for hold at FF. In shift mode the worst setup is now the
+``irq`` output, from IRQ_ENABLE[0] through the new NAND2 (+1.917 ns at SS), where 1.0's was ``s_axil_awvalid`` into
+the write address (+1.930 ns).
 
 The paths that the change touched, in the flow's session on both layouts (flow constraints, SS for setup, FF for
 hold):

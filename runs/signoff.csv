@@ -17,6 +17,24 @@ wgrad_engine,setup_slack_ns,0.032729
 wgrad_engine,synth_cells,43682
 wgrad_engine,timed_endpoints,53966
 wgrad_engine,wire_length_um,1.1765e+06
+wgrad_engine-eco1,bench_channels,5
+wgrad_engine-eco1,bench_macs_per_cycle,320
+wgrad_engine-eco1,bench_sustained_from_ns,154.35
+wgrad_engine-eco1,bench_sustained_to_ns,1347.75
+wgrad_engine-eco1,cell_area_um2,10507.9
+wgrad_engine-eco1,core_area_um2,72290.7
+wgrad_engine-eco1,die_area_um2,127395
+wgrad_engine-eco1,excepted_endpoints,3255
+wgrad_engine-eco1,exceptions,11
+wgrad_engine-eco1,hold_slack_ns,0.02188
+wgrad_engine-eco1,mac_rate,1
+wgrad_engine-eco1,max_delays_ns,7.7
+wgrad_engine-eco1,period_ns,0.9
+wgrad_engine-eco1,power_mw,317.263
+wgrad_engine-eco1,setup_slack_ns,0.032657
+wgrad_engine-eco1,synth_cells,44952
+wgrad_engine-eco1,timed_endpoints,53970
+wgrad_engine-eco1,wire_length_um,1.17673e+06
 wgrad_tile,bench_channels,5
 wgrad_tile,bench_macs_per_cycle,320
 wgrad_tile,bench_sustained_from_ns,154.35

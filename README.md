@@ -10,44 +10,51 @@ lane, is 5.
 ![Top level after placement (engine-route-11): SRAM macros by kind along the north edge, the row of eight tiles along the
 south edge, and the top's standard cells coloured by unit](doc/images/engine_placement.png)
 
-**Release 1.0.** One build of a clean checkout of 5ab25fb, with an empty build folder, passed the whole sign-off
-at both levels with `--record` (SIGNOFF PASS, tile sign-off 5 with 28 checks and top sign-off 6 with 30 checks, both
-modes at SS, TT and FF), the project's own checks on the same layouts with an empty pending list, and then
-`signoff run --release` at both levels (SIGNOFF PASS, 29 checks at the tile and 31 at the top, the record compared,
-nothing pending). `doc/release_notes.rst` lists what the release holds, what changed since the last signed-off
-layouts and what is open; `runs/release_1_0.rst` is its record.
+**Release 1.1.** Release 1.1 adds an interrupt on the input stream's framing error: IRQ_ENABLE bit 1 lets TLAST_ERR
+raise `irq`. The change, ECO 1, is metal-only on the filled, signed-off 1.0 top. It connects eleven spare cells and
+adds, removes, resizes or moves no cell, and the tile is not touched (`runs/eco_1.rst`). One build of a clean checkout
+of 7b99535, with an empty build folder, rebuilt the tile, the 1.0 top and the ECO top and passed the whole
+sign-off with `--record` at the tile (tile sign-off 6, 28 checks) and at the ECO top (ECO sign-off 1,
+31 checks, its frozen check against the 1.0 layout included), the project's checks on the same layouts with
+an empty pending list, and then `signoff run --release` at both levels (SIGNOFF PASS, nothing pending). Release 1.0
+(5ab25fb) stays the last release without the ECO. `doc/release_notes.rst` lists both releases and what is open,
+and `runs/release_1_1.rst` is the record of the build.
 
 The RTL is frozen at 770ec1b, which reopened the freeze of 54d7e64 for design review F7 (the drain queue behind
-`m_axis_tready`). Later changes are to the layout scripts, the checks and the documents.
+`m_axis_tready`). ECO 1 changes the register file and the bench through patches in `eco/eco_1/`, which make applies
+to a copy, so that the released RTL and scripts still rebuild the 1.0 layout.
 
 ## Targets and results
 
-Figures come from the release build (commit 5ab25fb) and the runs named in the last column; the records are in
-`runs/`. Top figures rest on the SRAMs' typical-only views and are estimates in that respect.
+Figures come from the release 1.1 build (commit 7b99535) and the runs named in the last column; the records are in
+`runs/`. ECO sign-off 1 is the sign-off of the top as ECO 1 changed it, and the project's checks of the top ran on
+that layout. Top figures rest on the SRAMs' typical-only views and are estimates in that respect.
 
 | Target | Required | Tile | Top | Run |
 |---|---|---|---|---|
-| Setup slack at 900 ps, both modes, SS/TT/FF | >= 0 | +19.9 ps (SS) | +32.7 ps (SS) | tile sign-off 5, top sign-off 6 |
+| Setup slack at 900 ps, both modes, SS/TT/FF | >= 0 | +19.9 ps (SS) | +32.7 ps (SS) | tile sign-off 6, ECO sign-off 1 |
 | Hold slack, both modes, SS/TT/FF | >= 0 | +10.9 ps (FF, both modes) | +21.9 ps (FF, both modes) | same |
 | Outline (goal of the specification) | tile <= 6,550 um2, top <= 128,400 um2 | 6,483 um2 | 127,395 um2 | same |
+| ECO 1 metal-only: cells added, removed, resized, moved | 0 | | 0, 0, 0, 0; 26 nets rerouted, M8 and M9 unchanged | ECO sign-off 1 (frozen, goals) |
+| `irq` on TLAST_ERR (ECO 1), IRQ_ENABLE bit 1 | as `doc/interface.rst` gives it | | directed run and bench pass on the patched RTL and the ECO netlist; ECO netlist proved equal to the patched RTL's synthesis and to the RTL | bench `irq_tlast`, `registers_irq` (`make eco-test`), ECO sign-off 1 (bench, gatesim, equiv, rtl), `make engine-equiv` |
 | MACs per cycle (64·C) | 320 | 320 over two strips of nine rows, and over 40 passes at K = 8 | | bench `workload`, `rate` |
 | Sustained input rate at C = 5, K = 8 | (5K + 4C) / 9K = 0.83 beats a cycle | | ACTIVE = TAPS with the source idle one cycle in N for N = 8 to 16, and with 5% random gaps | bench `rate` runs (`make test`) |
 | Gradient stream under back-pressure | order, `tlast`, a beat every cycle while ready is held | | every beat and `tlast` right with ready random and held low for hundreds of cycles; no gap in any drain with ready held at 1 | bench `drain_stall` runs (`make test`) |
 | Tile latency, operand to partial-sum pins | <= 8, equal in every tile | 6 cycles on the RTL, the routed tile and all eight tiles of the engine bench | | `make tile-latency`, `tile-latency-netlist`, `test-engine-unit` |
 | Tile clock insertion / skew | <= 380 / 60 ps | 191.9 / 42.4 ps at SS (derated early against late) | | `make tile-targets` on tile-route-4 |
-| Top clock insertion / skew over every register of the hierarchy | <= 650 / 120 ps | | 383.4 / 106.6 ps at SS, 237.4 / 66.7 ps at FF | `make hierarchy-timing` on engine-route-11 |
+| Top clock insertion / skew over every register of the hierarchy | <= 650 / 120 ps | | 383.4 / 106.6 ps at SS, 237.4 / 66.7 ps at FF | `make hierarchy-timing` on the ECO 1 layout |
 | Tile views against flat timing, each tile port, setup and hold | within 10 ps | | all 6,002 checks of each session within 2.2 ps at SS and 1.1 ps at FF | same |
-| Top views against the top's flat timing, each top port | within 10 ps | | all 962 checks of each session within 2.4 ps at SS and 1.8 ps at FF, each mode on its own view | `make engine-views-check` on engine-route-11 |
+| Top views against the top's flat timing, each top port | within 10 ps | | all 962 checks of each session within 2.4 ps at SS and 1.8 ps at FF, each mode on its own view | `make engine-views-check` on the ECO 1 layout |
 | SLVT share per level | <= 25% | 0% | 0% | `make tile-check engine-check` |
-| Static IR drop | 1% tile, 2% top | 0.37% | 1.59%, each tile at 16.63 mW | tile sign-off 5, top sign-off 6 |
-| Utilization | 68% tile, 62% top | 68.9% | 61.8% | floorplan check on tile-route-4, engine-route-11 |
+| Static IR drop | 1% tile, 2% top | 0.37% | 1.59%, each tile at 16.63 mW | tile sign-off 6, ECO sign-off 1 |
+| Utilization | 68% tile, 62% top | 68.9% | 61.8% | floorplan check on tile-route-4 and the ECO 1 layout |
 | Tile aspect ratio | about 1.7 | 1.70 (60.0 x 102.1 um core) | | tile-route-4 |
 | Channels between macros | <= 10 um | | 9.976 um | engine-route-11 |
 | Global route before detailed routing | no overflow | 0 | 0 (51 tracks on engine-route-10, 341 on engine-route-9) | tile-route-4, engine-route-11 |
-| Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | tile sign-off 5, top sign-off 6 |
+| Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | tile sign-off 6, ECO sign-off 1 |
 | Power on the workload's sustained window (TT) | | 16.63 mW | 317.3 mW, tiles included | same |
 | Mutants caught, all / control logic | 85% / 70% | 30 of 30 / 19 of 20 | 28 of 30 / 19 of 20 | same |
-| Scan chains shifted through the routed netlists | all | 4 chains a tile, 8,496 to 8,512 flops through the row | 3,884, 3,884, 3,882 (clk) and 199 (axil_clk) flops | `make scan-shift` |
+| Scan chains shifted through the routed netlists | all | 4 chains a tile, 8,496 to 8,512 flops through the row | 3,884, 3,884, 3,882 (clk) and 200 (axil_clk, 199 in 1.0) flops | `make scan-shift` |
 | Control outputs known after reset, four states | all | | all 11, RTL and routed netlist | `make reset-four-state` |
 Die and utilization: the tile is 62.2 x 104.2 um (6,483 um2) at 68.9%, and the top 499.8 x 254.9 um (127,395 um2) at
 61.8%.
@@ -63,6 +70,10 @@ this design at C = 5 (`runs/synthesis_2.rst`); the drain queue of 770ec1b added 
 | sign-off's count, buffers and ties aside | 28,808 | 43,462 | 273,926 | same |
 | placed standard cells, buffers and spares included | 33,270 | 87,865 | 354,025 | floorplan check on tile-route-4, engine-route-11 |
 | spare cells among them, with their tie cells | 288 | 765 | 3,069 | same |
+
+ECO 1 adds no cell, so the layout's counts are release 1.0's. ECO sign-off 1 counts 44,952 synthesized cells at the
+top (44,792 buffers and ties aside) from the synthesis of the patched RTL, which is the reference of its equivalence
+check and is not laid out.
 
 C = 4 gave 220,269 cells over all levels by sign-off's count, 29% under the requirements' figure; C = 5 is the largest
 value that the requirements accept. The locked limits' cells entry (68,000 at each level) is a ceiling, which both
@@ -115,27 +126,32 @@ sign-off. Make `build/` a link to scratch space before the first build.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: model tests; sign-off's lock, design, bench, coverage and mutant checks at both levels; the RTL at C = 2 to 5; the unit benches; the bench's bad inputs; both levels synthesized, placed and routed at full size; the early sign-off, the flow and floorplan checks and equivalence at both levels; hierarchy timing and the top's view check; scan shift, four-state reset and tile latency on the routed netlists, and the bad inputs of these checks; the hand-off, its committed views and its repeat |
+| `make ci` | the test command of CI: model tests; sign-off's lock, design, bench, coverage and mutant checks at the tile and at the ECO top (patched RTL and bench); the RTL at C = 2 to 5; the unit benches; the bench's bad inputs; the patched bench; both levels synthesized, placed and routed at full size, and ECO 1 through detailed routing; the early sign-off, the flow and floorplan checks and equivalence at both levels (the top as ECO 1 against the patched RTL); the ECO's bad inputs; hierarchy timing and the top's view check; scan shift, four-state reset and tile latency on the routed netlists, and the bad inputs of these checks; the hand-off, its committed views and its repeat |
 | `make test` | the testbench's runs in the simulator at the package's C: sign-off's twelve, the stream-rate runs and the internal probes |
 | `make test-channels` | the RTL at C = 2, 3, 4 and 5 against the model's cases |
 | `make test-units` | the tile, accumulation and engine unit benches in two and four states, and the tile latency |
 | `make handoff` | every view of both levels (GDS, LEF, netlist, SPEF, SDC by mode, Liberty at SS, TT and FF, the top's by mode) in `build/handoff/` with a manifest of sizes and SHA-256 sums, and the committed views compared with the built ones |
 | `make views-update` | copies the built LEF and Liberty views to `views/` after a layout changes |
 | `make pictures` | the placed and routed pictures of both levels in `doc/images/` |
-| `make signoff` | every level from RTL to GDS, then the whole sign-off of the tile and of the top with `--record`, and the project's checks on the same layouts (`make signoff-checks`: tile targets, tile latency on the routed netlist, hierarchy timing, the top's view check, scan shift, four-state reset, flow and floorplan checks) |
+| `make signoff` | every level from RTL to GDS, ECO 1 included, then the whole sign-off of the tile and of the ECO top with `--record`, and the project's checks on the same layouts (`make signoff-checks`: tile targets, tile latency on the routed netlist, hierarchy timing, the top's view check, scan shift, four-state reset, flow and floorplan checks) |
 | `make release` | `make signoff`, then `signoff run --release` at both levels |
 | `make handoff-repeat` | merges both GDS files again and compares the hand-off manifest with the first one |
 | `make congestion-map` | the map of the top's global-route overflow in `doc/images/engine_congestion.png` |
 | `make tile-route`, `make engine-route` | one level's flow up to the routed database |
+| `make eco-route`, `make eco-layout` | ECO 1 on the 1.0 top through detailed routing, then its GDS and the list of nets and layers that changed |
+| `make eco-test` | the patched bench on the patched RTL: every released run and the directed runs `irq_tlast` and `registers_irq` |
+| `make eco-bad` | the ECO's bad inputs: a moved M9 strap, and a used spare gate left off the list |
+| `make eco-old-bench` | the 1.0 bench's register run on the 1.0 and the ECO netlists, which must pass and fail (not in CI) |
 | `make hierarchy-timing` | flat timing of the routed hierarchy against the top on the tile's views, SS and FF, both modes, with clock insertion and skew over every register |
 | `make engine-views-check` | the top's ports timed flat and on the top's own view of each mode under the sign-off port budgets, SS and FF |
 | `make scan-shift`, `make reset-four-state` | the gate-level scan shift through every chain and the four-state reset run |
 
 ## Hand-off
 
-`make handoff` writes the views of both levels to `build/handoff/` with `manifest.csv`. In release 1.0 they come from
-the layouts tile-route-4 and engine-route-11 (tile sign-off 5, top sign-off 6); the manifest of the release build is in
-`doc/release_notes.rst`, and `make handoff-repeat` gave the same one:
+`make handoff` writes the views of both levels to `build/handoff/` with `manifest.csv`. In release 1.1 they come from
+the layouts tile-route-4 and ECO 1 on engine-route-11 (tile sign-off 6, ECO sign-off 1). The top's LEF and SDC files and
+every view of the tile equal release 1.0's; the manifest of the release build is in `doc/release_notes.rst`, and
+`make handoff-repeat` gave the same one:
 
 | View | Tile | Top |
 |---|---|---|
@@ -150,9 +166,10 @@ with the built ones. `doc/integration.rst` is the integration guide for the team
 
 ## Sign-off status
 
-`signoff run` passes whole on `signoff/wgrad_tile.toml` and then on `signoff/wgrad_engine.toml`, in both modes at SS,
-TT and FF, from the release build (`runs/release_1_0.rst`), and `signoff run --release` passes at both levels. Nothing
-is on the pending list. The project's own checks pass on the same layouts (hierarchy timing, the top's view check,
+`signoff run` passes whole on `signoff/wgrad_tile.toml` and then on `signoff/wgrad_engine_eco.toml`, the top as ECO 1
+changed it, in both modes at SS, TT and FF, from the release build (`runs/release_1_1.rst`), and `signoff run
+--release` passes at both levels. Nothing is on the pending list. The ECO's configuration holds the top to the 1.0
+layout in its frozen check and to no added, removed, resized or moved cell in its goals. The project's own checks pass on the same layouts (hierarchy timing, the top's view check,
 tile targets, tile latency on the routed netlists, scan shift through every chain, the four-state reset, and the flow
 and floorplan checks), and global routing of the top ends with no overflow before detailed routing.
 
@@ -165,6 +182,9 @@ What is still weak:
   pins since the kit has no LVS deck, and the top's SRAM timing and power rest on typical-only views.
 - The top's first global route, before the repair on global routes, ends with one track over; the new route of the
   repaired top, from which detailed routing starts, has none (`runs/engine_route_11.rst`).
+- Sign-off's mutant draw put no mutant on the lines that ECO 1 changed; mutants of those lines were made by hand and
+  19 of 20 fail the directed run (`runs/eco_1.rst`). The RTL check rests `irq` and read data bit 1 on random runs,
+  because the spare flop keeps its placed name; the equivalence check proves both.
 
 Where the project's checks stand in for or add to sign-off, each is seen to fail on a bad input: `make hierarchy-bad`,
 `engine-views-bad`, `checks-bad`, `bench-bad`, `scan-shift-bad`, `reset-four-state-bad` and `tile-latency-bad` run in
