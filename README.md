@@ -83,8 +83,11 @@ levels stay under.
 
 Made by `make pictures` and `make congestion-map` from the release layouts; `doc/images/README.rst` says how.
 
-![Top level after routing (engine-route-11): signal wires over the tile row and the SRAM macros, power
+![Top level after routing (ECO 1 on engine-route-11): signal wires over the tile row and the SRAM macros, power
 hidden](doc/images/engine_layout.png)
+
+![ECO 1 on the top: the register file and the spare clusters spare_9_10 (left) and spare_9_11 (right), x = 250 to
+296 um, y = 232 to 256 um, with every net that the ECO added or rewired drawn in green](doc/images/engine_eco_1.png)
 
 ![Tile after placement (tile-route-4): standard cells coloured by input channel, shared capture and output logic in
 white](doc/images/tile_placement.png)
@@ -112,9 +115,10 @@ macros' pin corners) and engine-route-11 (none).
 | `tb/`, `tests/` | self-checking top-level testbench, generated cases (`tests/cases/`, from `tests/gen_cases.py`), unit benches (`tests/tile`, `tests/accumulate`, `tests/engine`), gate-level scan and reset benches (`tests/gates`), bad inputs of the project's checks (`tests/cases/`) |
 | `constraints/` | SDC by level and mode: the flow's file, one per sign-off mode (`func`, `shift`) and the top's port budgets for its view check |
 | `flow/` | layout stages by level (`tile/`, `engine/`) and shared stages (`common/`): floorplan, pins, power grid, scan, placement, spare cells, clock tree, routing, ECO, views, pictures; the hierarchy and view timing sessions (`hierarchy/`); the hand-off folder (`handoff.mk`) |
+| `eco/` | ECO 1: the patches of the register file and the bench, which make applies to a copy, the metal-only layout stage on the 1.0 top, and its picture |
 | `views/` | the committed LEF and Liberty (SS, TT, FF; the top's for each sign-off mode) of both levels, made by `make handoff` and compared by sign-off |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
-| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `signoff/` | sign-off configurations (the tile, the 1.0 top and the ECO top), the locked limits and the pending list |
 | `scripts/` | the project's own checks: flow reports, floorplan, SLVT and scan targets, hierarchy and view timing, tile clock targets |
 | `runs/` | table of runs (`runs.csv`), sign-off figures (`signoff.csv`) and a record of each run that decided something |
 
