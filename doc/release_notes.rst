@@ -22,7 +22,7 @@ Changes since release 1.0
 
 - Registers. IRQ_ENABLE (0x10) bit 1, TLAST_ERR: read-write, reset 0, written under ``s_axil_wstrb[0]`` also while
   BUSY. ``irq`` is (DONE AND IRQ_ENABLE[0]) OR (TLAST_ERR AND IRQ_ENABLE[1]), still a level on axil_clk from
-  registers of that domain. A write of 0xFFFFFFFF to IRQ_ENABLE reads back 0x3, where 1.0 returns 0x1; the ID
+  registers of that domain. A write of 0xFFFFFFFF to IRQ_ENABLE reads back 0x3, where 1.0 returns 0x1. The ID
   register is unchanged. Nothing else at the ports and registers changes.
 - Scan. The new register bit joins chain 7 (axil_clk) after IRQ_ENABLE[0], so the chain holds 200 flops in place of
   199, still inverted at ``scan_out[7]``. Test patterns of 1.0 need the extra bit.
