@@ -8,8 +8,6 @@ THREADS ?= 4
 include tools/tools.mk
 include flow/tile.mk
 include flow/engine.mk
-include flow/eco.mk
-include tests/eco_tests.mk
 include flow/hierarchy.mk
 include tests/tests.mk
 include tests/units.mk
@@ -28,19 +26,17 @@ all: handoff
 
 # HAND-OFF
 # The GDS, abstract, netlist, SPEF, SDC and Liberty at SS, TT and FF of both levels in one folder with a manifest,
-# and the committed abstracts and Liberty views compared with the built ones. The top's views come from ECO 1 on
-# the release 1.0 layout, which is built to GDS too.
+# and the committed abstracts and Liberty views compared with the built ones.
 handoff: tile-views engine-handoff handoff-folder handoff-committed
 
-engine-handoff: engine-gds eco-layout engine-views
+engine-handoff: engine-gds engine-views
 
 # SIGN-OFF
-# Every level from the RTL to GDS, ECO 1 included, then the whole sign-off of the tile before the top, which reads
-# its views and power, and the project's own checks on the same layouts. The top is signed off as ECO 1, against the
-# patched RTL and bench and the synthesis of the patched RTL.
-signoff: handoff eco-synth
+# Every level from the RTL to GDS, then the whole sign-off of the tile before the top, which reads its views and
+# power, and the project's own checks on the same layouts.
+signoff: handoff
 	signoff run signoff/wgrad_tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
-	signoff run signoff/wgrad_engine_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
+	signoff run signoff/wgrad_engine.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
 	$(MAKE) signoff-checks
 
 signoff-checks:
@@ -53,11 +49,10 @@ signoff-checks:
 # levels again under the release bars, which compare the figures with the record and fail on any open item.
 release: signoff
 	signoff run signoff/wgrad_tile.toml --release -j $(SIGNOFF_CORES)
-	signoff run signoff/wgrad_engine_eco.toml --release -j $(SIGNOFF_CORES)
+	signoff run signoff/wgrad_engine.toml --release -j $(SIGNOFF_CORES)
 
 # CONTINUOUS INTEGRATION
-# The function checks and the layout run side by side; the checks of the layouts follow. The function checks of
-# sign-off take the top as ECO 1 changes it, and the layout runs on to the ECO's detailed route.
+# The function checks and the layout run side by side; the checks of the layouts follow.
 ci:
 	$(MAKE) ci-model
 	$(MAKE) -j 2 ci-function ci-layout
@@ -68,24 +63,21 @@ ci-model:
 	python3 model/check_direct.py
 
 ci-function:
-	$(MAKE) eco-sources
-	signoff run signoff/wgrad_engine_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
-		--out $(BUILD)/ci_function/wgrad_engine_eco
+	signoff run signoff/wgrad_engine.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+		--out $(BUILD)/ci_function/wgrad_engine
 	signoff run signoff/wgrad_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 		--out $(BUILD)/ci_function/wgrad_tile
 	$(MAKE) test-channels
 	$(MAKE) test-units
 	$(MAKE) bench-bad
-	$(MAKE) eco-test
 
 ci-layout:
 	$(MAKE) tile-route tile-views
 	$(MAKE) engine-route
-	$(MAKE) eco-route
 
 ci-checks:
 	$(MAKE) tile-early engine-early
-	$(MAKE) tile-check engine-check checks-bad eco-bad
+	$(MAKE) tile-check engine-check checks-bad
 	$(MAKE) tile-equiv engine-equiv
 	$(MAKE) hierarchy-timing hierarchy-bad
 	$(MAKE) engine-views-check engine-views-bad

@@ -74,7 +74,7 @@
       "+test=spread",
       "+test=backpressure +seed=1",
       "+test=start_busy",
-      "+test=registers",
+      "+test=registers_irq",
       "+test=reset_core",
       "+test=reset_axil",
       "+test=reset_start"

@@ -9,10 +9,11 @@ PENDING := signoff/pending
 # A level is checked on its routed database once the flow has reached it, and on its placement before. The choice
 # is made when make starts, so a run that routes first and checks after sets the stage to final.
 TILE_CHECK_STAGE ?= $(if $(wildcard $(TILE_BUILD)/final.odb),final,place)
-# At the top that is the layout handed off, ECO 1, once it is built.
-ENGINE_CHECK_BUILD ?= $(if $(wildcard $(ENGINE_RELEASE).odb),$(ENGINE_RELEASE_BUILD),$(ENGINE_BUILD))
+ENGINE_CHECK_BUILD ?= $(ENGINE_RELEASE_BUILD)
 ENGINE_CHECK_STAGE ?= $(if $(wildcard $(ENGINE_CHECK_BUILD)/final.odb),final,place)
-ENGINE_CHECK_ECO := $(filter $(ENGINE_RELEASE_BUILD),$(ENGINE_CHECK_BUILD))
+# A metal-only change that connects spare cells lists them here (one name a line), for the floorplan check and the
+# scan trace. The default build uses none.
+ENGINE_USED_SPARES ?=
 
 # REPORT STAGE
 # check_report: layout environment, stage, build folder, report folder
@@ -53,11 +54,11 @@ tile-check: tile-report
 engine-check: engine-report
 	@status=0; \
 	python3 scripts/check_flow.py --design $(ENGINE_TOP) --reports $(ENGINE_CHECKS)/report --pending $(PENDING) \
-		--config $(if $(ENGINE_CHECK_ECO),signoff/wgrad_engine_eco.toml,signoff/wgrad_engine.toml) || status=1; \
+		--config signoff/wgrad_engine.toml || status=1; \
 	python3 scripts/check_floorplan.py --level engine --def $(ENGINE_CHECK_BUILD)/$(ENGINE_CHECK_STAGE).def \
 		--config $(ENGINE_CONFIG) --limits signoff/wgrad_engine.limits.toml --signal-layers M1 M7 \
 		--utilization 62 --lef $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(ENGINE_SRAM_LEFS) $(TILE_LEF) \
-		$(if $(ENGINE_CHECK_ECO),--used-spares $(ENGINE_USED_SPARES)) || status=1; \
+		$(if $(ENGINE_USED_SPARES),--used-spares $(ENGINE_USED_SPARES)) || status=1; \
 	exit $$status
 
 # BAD INPUTS
@@ -143,5 +144,5 @@ checks-bad: $(TILE_BUILD)/final.odb $(TILE_BUILD)/spares.odb
 tile-equiv: tile-report
 	$(call run_equiv,$(TILE_TOP),$(TILE_RTL),,$(ASAP7_SS_LIBS),$(TILE_CHECKS)/report/netlist.v,$(TILE_CHECKS)/equiv,clk,scan_out)
 
-engine-equiv: engine-report $(if $(ENGINE_CHECK_ECO),$(ECO_SOURCES)/rtl/top/engine_registers.sv)
-	$(call run_equiv,$(ENGINE_TOP),$(if $(ENGINE_CHECK_ECO),$(ECO_RTL),$(ENGINE_RTL)),wgrad_tile,$(ASAP7_SS_LIBS) $(ENGINE_SRAM_LIBS),$(ENGINE_CHECKS)/report/netlist.v,$(ENGINE_CHECKS)/equiv,clk axil_clk,scan_out,$(if $(ENGINE_CHECK_ECO),$(ECO_REGISTERS)))
+engine-equiv: engine-report
+	$(call run_equiv,$(ENGINE_TOP),$(ENGINE_RTL),wgrad_tile,$(ASAP7_SS_LIBS) $(ENGINE_SRAM_LIBS),$(ENGINE_CHECKS)/report/netlist.v,$(ENGINE_CHECKS)/equiv,clk axil_clk,scan_out)

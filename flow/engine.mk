@@ -8,9 +8,9 @@ ENGINE_SDC := constraints/wgrad_engine.sdc
 ENGINE_CONFIG := flow/engine/settings.tcl
 ENGINE_NETLIST := $(ENGINE_BUILD)/synth/wgrad_engine.v
 
-# The layout that is handed off, which the views, the pictures and the project's checks of the top read: from
-# release 1.1 on, ECO 1 on this flow's final layout (flow/eco.mk).
-ENGINE_RELEASE_BUILD := $(BUILD)/wgrad_engine_eco
+# The layout that is handed off, which the views, the pictures and the project's checks of the top read: this
+# flow's final layout. (Release 1.1 handed off ECO 1 on the 1.0 layout; from 1.2 on its function is in the RTL.)
+ENGINE_RELEASE_BUILD := $(ENGINE_BUILD)
 ENGINE_RELEASE := $(ENGINE_RELEASE_BUILD)/final
 
 .PHONY: engine-synth engine-floorplan engine-place engine-cts engine-route engine-gds engine-eco engine-early FORCE

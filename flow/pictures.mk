@@ -6,7 +6,7 @@ PICTURE_SCRIPT := flow/common/picture.py
 PICTURE_TCL := flow/common/picture.tcl
 PICTURE_INPUTS := $(PICTURE_SCRIPT) flow/pictures.mk
 PICTURE_COLOURS ?= 64
-PICTURES := $(addprefix $(PICTURE_DIR)/,engine_placement.png engine_layout.png engine_eco_1.png tile_placement.png \
+PICTURES := $(addprefix $(PICTURE_DIR)/,engine_placement.png engine_layout.png tile_placement.png \
 	tile_layout.png)
 
 # BLAS threads pinned to the flow's count
@@ -45,19 +45,6 @@ $(PICTURE_DIR)/engine_placement.png: $(ENGINE_BUILD)/place.def $(PICTURE_INPUTS)
 
 $(PICTURE_DIR)/engine_layout.png: $(ENGINE_RELEASE).def $(PICTURE_TCL) $(PICTURE_INPUTS)
 	$(call routed_picture,$(ASAP7_TECH_LEF) $(ENGINE_PICTURE_LEFS),1520,$(ENGINE_RELEASE_BUILD))
-
-# ECO 1
-# The register file and the two spare clusters that ECO 1 used, with the nets that it added or rewired. Selection
-# needs the GUI, which runs off screen.
-$(PICTURE_DIR)/engine_eco_1.png: $(ECO_BUILD)/final.def $(ECO_BUILD)/reports/eco_nets.csv eco/eco_1/picture.tcl \
-		$(PICTURE_INPUTS)
-	@mkdir -p $(PICTURE_DIR) $(ECO_BUILD)/logs
-	QT_QPA_PLATFORM=offscreen LEF_FILES="$(ASAP7_TECH_LEF) $(ENGINE_PICTURE_LEFS)" PICTURE_DEF=$< \
-		ECO_NETS=$(ECO_BUILD)/reports/eco_nets.csv PICTURE_PNG=$(ECO_BUILD)/reports/eco_1.png \
-		openroad -gui -threads $(THREADS) -no_splash -exit eco/eco_1/picture.tcl > $(ECO_BUILD)/logs/eco_picture.log 2>&1 \
-		|| { tail -20 $(ECO_BUILD)/logs/eco_picture.log; exit 1; }
-	$(PICTURE_PYTHON) palette --input $(ECO_BUILD)/reports/eco_1.png --def $< --colours $(PICTURE_COLOURS) --png $@ \
-		>> $(ECO_BUILD)/logs/eco_picture.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/eco_picture.log; exit 1; }
 
 # CONGESTION MAP
 # The overflow of the global route that detailed routing starts from, the new route of the repaired top. It stays out

@@ -13,7 +13,7 @@ RATE_RUNS := test=rate $(foreach n,$(RATE_IDLE_EVERY),test=rate,idle_every=$(n))
 DRAIN_RUNS := test=drain_stall,seed=1 test=drain_stall,seed=2
 
 BENCH_RUNS := test=workload test=k22 test=odd_k test=special test=taps test=spread test=backpressure,seed=1 \
-              $(DRAIN_RUNS) test=start_busy test=registers test=reset_core test=reset_axil test=reset_start $(RATE_RUNS)
+              $(DRAIN_RUNS) test=start_busy test=registers_irq test=irq_tlast test=reset_core test=reset_axil test=reset_start $(RATE_RUNS)
 CHANNEL_RUNS := test=odd_k test=k22 test=workload test=drain_stall,seed=1 $(RATE_RUNS)
 CHANNEL_VALUES := 2 3 4 5
 

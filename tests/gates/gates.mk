@@ -42,7 +42,7 @@ GATES_TRACE := tests/gates/trace_chains.py tests/gates/netlist.py
 
 # A netlist after a metal-only change comes with the list of spare cells that the change used, which the trace then
 # takes as ordinary cells.
-GATES_USED_SPARES ?= $(if $(filter $(ENGINE_RELEASE).v,$(GATES_ENGINE)),$(ENGINE_USED_SPARES))
+GATES_USED_SPARES ?= $(ENGINE_USED_SPARES)
 
 # gates_trace: top-level netlist, output folder
 define gates_trace
