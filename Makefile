@@ -12,6 +12,9 @@ include flow/hierarchy.mk
 include tests/tests.mk
 include tests/units.mk
 include tests/gates/gates.mk
+include tests/tlast/tlast.mk
+include tests/power.mk
+include tests/idle.mk
 include flow/checks.mk
 include flow/pictures.mk
 include flow/handoff.mk
@@ -41,8 +44,9 @@ signoff: handoff
 
 signoff-checks:
 	$(MAKE) tile-targets tile-latency-netlist hierarchy-timing engine-views-check
-	$(MAKE) scan-shift reset-four-state
+	$(MAKE) scan-shift reset-four-state tlast-clear-gates
 	$(MAKE) tile-check engine-check
+	$(MAKE) power-breakdown
 
 # RELEASE
 # Sign-off records its figures in a run of its own, so the recorded runs and the checks come first, and then both
@@ -82,6 +86,7 @@ ci-checks:
 	$(MAKE) hierarchy-timing hierarchy-bad
 	$(MAKE) engine-views-check engine-views-bad
 	$(MAKE) scan-shift scan-shift-bad reset-four-state reset-four-state-bad tile-latency-netlist
+	$(MAKE) tlast-clear tlast-clear-bad power-breakdown-bad idle-power-bad
 	$(MAKE) handoff handoff-repeat
 
 clean:

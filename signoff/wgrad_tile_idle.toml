@@ -1,0 +1,100 @@
+include = "signoff/wgrad_tile.limits.toml"
+design = "designs/wgrad_tile_idle.json"
+
+# The build folder and the routed tile, which -D can point elsewhere
+[vars]
+build = "build"
+tile = "$build/wgrad_tile"
+layout = "final"
+
+[files]
+synth = "$tile/synth/wgrad_tile.v"
+def = "$tile/$layout.def"
+gds = "$tile/$layout.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wgrad_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wgrad_tile_shift.sdc"]
+
+# PORT BUDGETS
+[[timing.port]]
+name = "op_data*"
+input_ns = [0.0, 0.585]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "op_ctrl*"
+input_ns = [0.0, 0.585]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "ps_data*"
+output_ns = [0.0, 0.585]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "ps_valid"
+output_ns = [0.0, 0.585]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.585]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.585]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "sh_in*"
+input_ns = [0.02, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "sh_out*"
+output_ns = [-0.04, 0.65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.02, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [-0.04, 0.65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into four chains by the layout"
+
+# POWER
+# Activity of the idle run, from 100 clk cycles after the reset release over the next 1,000 cycles with no job
+[power]
+from_ns = "idle_from_ns"
+to_ns = "idle_to_ns"
