@@ -17,6 +17,7 @@ module wgrad_tile
 
   localparam logic [PSUM_WIDTH-1:0] NAN_WORD = {9'h1FF, 31'd0};
 
+  logic capture_clk;
   logic [LANES-1:0][15:0] capture_data;
   logic [7:1] capture_ctrl;
   logic capture_valid;
@@ -60,10 +61,22 @@ module wgrad_tile
   end
 
   // CAPTURE
-  always_ff @(posedge clk) begin
+  // The captured word is read only by a gradient load or an activation load in the next cycle, so it is clocked
+  // only when the incoming control asks for one of them. Release 1.1 clocked these 128 registers on every edge, the
+  // only ones of the tile behind no gate (registers row of the tile's power breakdown, power recovery 1), while the
+  // workload asks for a load in 39% of cycles.
+  clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (op_ctrl[CTRL_LOAD_DY] | op_ctrl[CTRL_LOAD_ACT]),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk)
     capture_data <= op_data;
+
+  always_ff @(posedge clk)
     capture_ctrl <= op_ctrl[7:1];
-  end
 
   assign capture_load_act = capture_ctrl[CTRL_LOAD_ACT];
   assign capture_chan = capture_ctrl[CTRL_CHAN_LSB +: 3];
