@@ -42,3 +42,12 @@ set_input_delay {*}$outside -max 700 $east_inputs
 set_input_delay {*}$outside -min 20 $east_inputs
 set_output_delay {*}$outside -max 650 $west_outputs
 set_output_delay {*}$outside -min -40 $west_outputs
+
+# LAYOUT HOLD MARGIN AT THE INPUTS
+# Layout only: the flow repairs hold at the input ports this much further than inside the tile, because sign-off
+# read the input hold at FF 15 ps below the flow's own report (op_data to capture_data at C = 5). Sign-off's modes
+# leave port_hold_margin unset.
+if {[info exists port_hold_margin]} {
+    set_input_delay {*}$outside -min [expr {-$port_hold_margin}] $north_inputs
+    set_input_delay {*}$outside -min [expr {20 - $port_hold_margin}] $east_inputs
+}

@@ -62,6 +62,9 @@ $(ENGINE_NETLIST): $(ENGINE_BUILD)/synth/inputs.md5
 engine-synth: $(ENGINE_NETLIST)
 
 # LAYOUT STAGES
+# The steps price the power of the workload test (POWER_VCD); ENGINE_POWER_VCD= leaves the top to the tool's own
+# estimate of activity.
+ENGINE_POWER_VCD ?= $(POWER_VCD)
 ENGINE_PNR_ENV := DESIGN_TOP=$(ENGINE_TOP) \
 	LEF_FILES="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(ENGINE_SRAM_LEFS) $(TILE_LEF)" \
 	LIB_FILES="$(ASAP7_SS_LIBS) $(TILE_LIB_SLOW) $(ENGINE_SRAM_LIBS)" \
@@ -69,6 +72,7 @@ ENGINE_PNR_ENV := DESIGN_TOP=$(ENGINE_TOP) \
 	RC_FILE=$(ASAP7_RC) \
 	TRACKS_FILE=$(ASAP7_TRACKS) \
 	FLOW_CONFIG=$(ENGINE_CONFIG) \
+	$(if $(ENGINE_POWER_VCD),POWER_VCD=$(ENGINE_POWER_VCD)) \
 	REPORTS=$(ENGINE_BUILD)/reports
 
 # From the clock tree on, stages load the slow and the fast corner together, the tile and the SRAMs in both. The
@@ -81,7 +85,7 @@ ENGINE_CORNERS_ENV := $(ENGINE_PNR_ENV) \
 
 # engine_stage: stage, input, script, name of the environment (default ENGINE_PNR_ENV), files that the script sources
 define engine_stage
-$(ENGINE_BUILD)/$(1).md5: $(2:.odb=.md5) $(3) $(5) $(ENGINE_CONFIG) $(ENGINE_SDC) flow/common/load.tcl $(if $(4),flow/common/corners.tcl $(TILE_LIB_FAST)) FORCE
+$(ENGINE_BUILD)/$(1).md5: $(2:.odb=.md5) $(3) $(5) $(ENGINE_CONFIG) $(ENGINE_SDC) flow/common/load.tcl $(PNR_HOOK) $(ENGINE_POWER_VCD) $(if $(4),flow/common/corners.tcl $(TILE_LIB_FAST)) FORCE
 	$$(call engine_stamp,$$($(or $(4),ENGINE_PNR_ENV)) $$(THREADS))
 
 $(ENGINE_BUILD)/$(1).odb: $(ENGINE_BUILD)/$(1).md5 | $(2)
@@ -106,7 +110,8 @@ $(eval $(call engine_stage,cts,$(ENGINE_BUILD)/spares.odb,flow/common/cts.tcl,EN
 $(eval $(call engine_stage,groute,$(ENGINE_BUILD)/cts.odb,flow/common/groute.tcl,ENGINE_CORNERS_ENV,flow/common/capacity.tcl))
 $(eval $(call engine_stage,reroute,$(ENGINE_BUILD)/groute.odb,flow/engine/reroute.tcl,ENGINE_CORNERS_ENV,flow/common/capacity.tcl))
 $(eval $(call engine_stage,route,$(ENGINE_BUILD)/reroute.odb,flow/common/route.tcl,ENGINE_CORNERS_ENV))
-$(eval $(call engine_stage,final,$(ENGINE_BUILD)/route.odb,flow/common/finish.tcl,ENGINE_CORNERS_ENV))
+$(eval $(call engine_stage,recover,$(ENGINE_BUILD)/route.odb,flow/common/recover.tcl,ENGINE_CORNERS_ENV))
+$(eval $(call engine_stage,final,$(ENGINE_BUILD)/recover.odb,flow/common/finish.tcl,ENGINE_CORNERS_ENV))
 
 engine-floorplan: $(ENGINE_BUILD)/grid.odb
 

@@ -48,6 +48,7 @@ TILE_PNR_ENV := DESIGN_TOP=$(TILE_TOP) \
 	RC_FILE=$(ASAP7_RC) \
 	TRACKS_FILE=$(ASAP7_TRACKS) \
 	FLOW_CONFIG=$(TILE_CONFIG) \
+	POWER_VCD=$(POWER_VCD) \
 	REPORTS=$(TILE_BUILD)/reports
 
 # From the clock tree on, stages load the slow and the fast corner together.
@@ -61,7 +62,7 @@ TILE_CORNERS_ENV := $(TILE_PNR_ENV) \
 
 # tile_stage: stage, input, script, name of the environment (default TILE_PNR_ENV), files that the script sources
 define tile_stage
-$(TILE_BUILD)/$(1).md5: $(2) $(3) $(5) $(TILE_CONFIG) $(TILE_SDC) flow/common/load.tcl $(if $(4),flow/common/corners.tcl) FORCE
+$(TILE_BUILD)/$(1).md5: $(2) $(3) $(5) $(TILE_CONFIG) $(TILE_SDC) flow/common/load.tcl $(PNR_HOOK) $(POWER_VCD) $(if $(4),flow/common/corners.tcl) FORCE
 	$$(call content_stamp,$$($(or $(4),TILE_PNR_ENV)) $$(THREADS))
 
 $(TILE_BUILD)/$(1).odb: $(TILE_BUILD)/$(1).md5
@@ -83,7 +84,8 @@ $(eval $(call tile_stage,spares,$(TILE_BUILD)/place.odb,flow/common/spares.tcl))
 $(eval $(call tile_stage,cts,$(TILE_BUILD)/spares.odb,flow/common/cts.tcl,TILE_CORNERS_ENV))
 $(eval $(call tile_stage,groute,$(TILE_BUILD)/cts.odb,flow/common/groute.tcl,TILE_CORNERS_ENV,flow/common/capacity.tcl))
 $(eval $(call tile_stage,route,$(TILE_BUILD)/groute.odb,flow/common/route.tcl,TILE_CORNERS_ENV))
-$(eval $(call tile_stage,final,$(TILE_BUILD)/route.odb,flow/common/finish.tcl,TILE_CORNERS_ENV))
+$(eval $(call tile_stage,recover,$(TILE_BUILD)/route.odb,flow/common/recover.tcl,TILE_CORNERS_ENV))
+$(eval $(call tile_stage,final,$(TILE_BUILD)/recover.odb,flow/common/finish.tcl,TILE_CORNERS_ENV))
 
 tile-floorplan: $(TILE_BUILD)/grid.odb
 

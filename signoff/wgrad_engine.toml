@@ -1,15 +1,16 @@
 include = "signoff/wgrad_engine.limits.toml"
 design = "designs/wgrad_engine.json"
 
-# The routed top, or its ECO with -D layout=eco
+# The build folder and the routed layout, which -D can point elsewhere
 [vars]
-tile_views = "build/wgrad_tile/views"
+build = "build"
+tile_views = "$build/wgrad_tile/views"
 layout = "final"
 
 [files]
-synth = "build/wgrad_engine/synth/wgrad_engine.v"
-def = "build/wgrad_engine/$layout.def"
-gds = "build/wgrad_engine/$layout.gds"
+synth = "$build/wgrad_engine/synth/wgrad_engine.v"
+def = "$build/wgrad_engine/$layout.def"
+gds = "$build/wgrad_engine/$layout.gds"
 
 # MODES
 [[mode]]
@@ -134,8 +135,8 @@ to_ns = "sustained_to_ns"
 # COMMITTED VIEWS
 [[rebuilt]]
 committed = "views/wgrad_engine.lef"
-built = "build/wgrad_engine/views/wgrad_engine.lef"
+built = "$build/wgrad_engine/views/wgrad_engine.lef"
 
 [[rebuilt]]
 committed = "views/wgrad_engine_*.lib"
-built = "build/wgrad_engine/views/wgrad_engine_*.lib"
+built = "$build/wgrad_engine/views/wgrad_engine_*.lib"

@@ -1,14 +1,15 @@
 include = "signoff/wgrad_tile.limits.toml"
 design = "designs/wgrad_tile.json"
 
-# The routed tile, or its ECO with -D layout=eco
+# The build folder and the routed layout, which -D can point elsewhere
 [vars]
+build = "build"
 layout = "final"
 
 [files]
-synth = "build/wgrad_tile/synth/wgrad_tile.v"
-def = "build/wgrad_tile/$layout.def"
-gds = "build/wgrad_tile/$layout.gds"
+synth = "$build/wgrad_tile/synth/wgrad_tile.v"
+def = "$build/wgrad_tile/$layout.def"
+gds = "$build/wgrad_tile/$layout.gds"
 
 [[mode]]
 name = "func"
@@ -100,8 +101,8 @@ to_ns = "sustained_to_ns"
 # COMMITTED VIEWS
 [[rebuilt]]
 committed = "views/wgrad_tile.lef"
-built = "build/wgrad_tile/views/wgrad_tile.lef"
+built = "$build/wgrad_tile/views/wgrad_tile.lef"
 
 [[rebuilt]]
 committed = "views/wgrad_tile_*.lib"
-built = "build/wgrad_tile/views/wgrad_tile_*.lib"
+built = "$build/wgrad_tile/views/wgrad_tile_*.lib"

@@ -12,7 +12,7 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 # TIMING REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental

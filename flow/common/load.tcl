@@ -22,3 +22,8 @@ if {[info exists ::env(NETLIST)]} {
 # CONSTRAINTS AND WIRES
 read_sdc $::env(SDC_FILE)
 source $::env(RC_FILE)
+
+# TOOL SETTINGS
+if {[info exists ::env(LAYOUT_HOOK)]} {
+    source $::env(LAYOUT_HOOK)
+}

@@ -8,6 +8,20 @@ set reports $::env(REPORTS)
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer
 
+# SECOND PASS
+# Where the first call stops with violations, a second one goes on from its wires.
+proc drc_count {report} {
+    set file [open $report]
+    set count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    return $count
+}
+if {[drc_count $reports/route_drc.rpt] > 0} {
+    file rename -force $reports/route_drc.rpt $reports/route_drc_first.rpt
+    detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $min_routing_layer \
+        -top_routing_layer $max_routing_layer
+}
+
 # ABUTTED PINS
 # Pins of neighbouring blocks that touch, such as the shift and scan ports along the tile row, need no routing, but
 # extraction annotates only nets with a wire: each such net gets one from the centre of one pin to the other's.

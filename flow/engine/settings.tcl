@@ -1,10 +1,12 @@
 # FLOORPLAN
 # The core is as wide as the tile row, and high enough for 62% utilization once the synthesized cells have grown
-# by the share for scan, clock tree, hold and repair buffers (74% on the routed top at C = 4, engine-route-6). The
-# floorplan rounds the rows up to a whole number of M4 track pitches.
+# by the share for scan, clock tree, hold and repair buffers. That share was 74% on the routed top at C = 4
+# (engine-route-6) and gave 61.5% in release 1.1. With buffers for length only and hold repaired on the extracted
+# wires it is about 36% (power-1 trial E2, which read 60% in the 1.1 outline). The floorplan rounds the rows up to a
+# whole number of M4 track pitches.
 set site_name asap7sc7p5t
 set core_utilization 62
-set cell_growth 74
+set cell_growth 36
 set core_margin 1.08
 
 # ROUTING
@@ -87,11 +89,20 @@ set clock_max_skew 40
 set clock_max_slew 60
 
 # TIMING REPAIR
-# Hold is repaired 30 ps past zero. With the cells spread at a density of 0.4, neighbouring scan flops of the
-# reduction hang on clock leaves up to 30 ps apart, and a chain hop lost 20 ps of hold from the global routes to the
-# extracted layout; at a margin of 20 sign-off read -0.2 ps on it at FF (engine-route-10 trials).
-set hold_margin 30
+# A scan hop of the reduction lost 20 ps of hold from the global routes to the extracted layout (engine-route-10
+# trials), which release 1.1 covered with a margin of 30 ps on every endpoint. Hold is now repaired 10 ps past zero
+# on global routes and once more on the extracted wires after routing, where only the hops that need it get cells.
+set hold_margin 10
 set setup_margin 5
+
+# Long nets are buffered for length alone, and not against crosstalk (tools/layout_hook.tcl). Without any buffer on
+# them, the nets into the gradient banks crowded the banks' pin columns and detailed routing stopped with 27 to 51
+# violations there (power-1 trial T1).
+set max_wire_length 100
+
+# RECOVERY AFTER ROUTING
+set recover_setup_margin 10
+set recover_hold_margin 5
 
 # FILL
 # Plain fillers only: decap cells placed after routing can break spacing to the wires beside them.

@@ -47,10 +47,20 @@ set clock_max_skew 40
 set clock_max_slew 60
 
 # TIMING REPAIR
-# Hold is repaired 20 ps past zero: the tile reads a few picoseconds worse in flat timing of the top than alone, and
-# sign-off read the input hold at FF 15 ps below the flow's own report at C = 5 (op_data to capture_data).
-set hold_margin 20
+# Hold is repaired 10 ps past zero on global routes and again on the extracted wires after routing, since the tile
+# reads a few picoseconds worse in flat timing of the top than alone. The input ports get 10 ps more through the
+# constraints' port_hold_margin (wgrad_tile.sdc). In release 1.1 a margin of 20 everywhere took 2,444 hold buffers,
+# most of them on scan hops, which switch with the data in functional mode.
+set hold_margin 10
+set port_hold_margin 10
 set setup_margin 5
+
+# Longest unbuffered wire that the repair on global routes leaves, in um (0 for no limit)
+set max_wire_length 0
+
+# RECOVERY AFTER ROUTING
+set recover_setup_margin 20
+set recover_hold_margin 10
 
 # FILL
 # Plain fillers only: decap cells placed after routing can break spacing to the wires beside them.
