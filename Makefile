@@ -46,7 +46,7 @@ signoff-checks:
 	$(MAKE) tile-targets tile-latency-netlist hierarchy-timing engine-views-check
 	$(MAKE) scan-shift reset-four-state tlast-clear-gates
 	$(MAKE) tile-check engine-check
-	$(MAKE) power-breakdown
+	$(MAKE) power-breakdown power-target
 
 # RELEASE
 # Sign-off records its figures in a run of its own, so the recorded runs and the checks come first, and then both
@@ -86,7 +86,7 @@ ci-checks:
 	$(MAKE) hierarchy-timing hierarchy-bad
 	$(MAKE) engine-views-check engine-views-bad
 	$(MAKE) scan-shift scan-shift-bad reset-four-state reset-four-state-bad tile-latency-netlist
-	$(MAKE) tlast-clear tlast-clear-bad power-breakdown-bad idle-power-bad
+	$(MAKE) tlast-clear tlast-clear-bad power-breakdown-bad power-target-bad idle-power-bad
 	$(MAKE) handoff handoff-repeat
 
 clean:

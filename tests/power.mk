@@ -64,3 +64,37 @@ power-breakdown-bad:
 		done; \
 	done; \
 	exit $$status
+
+# TARGET
+# The engine's standard-cell power (tile copies and the top's own cells) at least 10% below release 1.1's, from the
+# top's breakdown against the committed breakdown of release 1.1 (runs/power_1/). A miss stays open only with a
+# power.wgrad_engine.std_cells row in the pending list.
+POWER_BASELINE := runs/power_1/engine_power_1_1.csv
+POWER_TARGET_CASES := tests/cases/power_target
+
+.PHONY: power-target power-target-bad
+
+power-target:
+	python3 scripts/power_target.py --csv $(POWER_OUT)/engine_power.csv --baseline $(POWER_BASELINE) \
+		--pending $(PENDING) --out $(POWER_OUT)/target.txt
+
+# Folders named good* must pass; every other must fail with the line of its expected.txt.
+power-target-bad:
+	@mkdir -p $(POWER_OUT)/target_bad
+	@status=0; \
+	for case in $(POWER_TARGET_CASES)/*/; do \
+		name=$$(basename $$case); \
+		log=$(POWER_OUT)/target_bad/$$name.log; \
+		pending=/dev/null; [ -f $$case/pending ] && pending=$$case/pending; \
+		python3 scripts/power_target.py --csv $$case/engine.csv --baseline $(POWER_TARGET_CASES)/baseline.csv \
+			--pending $$pending > $$log 2>&1; \
+		code=$$?; \
+		if [ $${name%%_*} = good ]; then \
+			if [ $$code -eq 0 ]; then echo "pass $$name: accepted"; else echo "FAIL $$name: refused (exit $$code)"; status=1; fi; \
+		elif [ $$code -eq 1 ] && grep -qF -f $$case/expected.txt $$log; then \
+			echo "pass $$name: refused with '$$(cat $$case/expected.txt)'"; \
+		else \
+			echo "FAIL $$name: exit $$code without '$$(cat $$case/expected.txt)'"; status=1; \
+		fi; \
+	done; \
+	exit $$status
