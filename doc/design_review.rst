@@ -8,7 +8,9 @@ same way. Findings R14 to R17 come from a second reading of the plan against the
 Findings F1 to F6 come from a reading of the signed-off engine at C = 4 (README, run records, constraints, floorplan
 scripts, pending list and pictures), and F7 to F10 from a reading of the signed-off engine at C = 5 ahead of release
 1.0. E1 to E5 come from a reading of the plan of ECO 1 (``irq`` on TLAST_ERR, a metal-only change of the release
-top) against the released register file, spare cells, scan stitching and checks, before the change was made. The last
+top) against the released register file, spare cells, scan stitching and checks, before the change was made. P1 to P5 come from a reading of the plan of power recovery 1 (release 1.2) against
+the requirements, the architecture, the 1.1 run records, the sign-off configurations, the bench and the SRAM views,
+before any change; nothing was run for that reading. The last
 column names the test or run that covers each finding. Where it is not yet run, the row says so.
 
 .. list-table::
@@ -289,3 +291,41 @@ column names the test or run that covers each finding. Where it is not yet run, 
      - The ECO stage clears dont_touch on the cells that it connects and on the tie nets that they leave, and sets it
        again after routing.
      - The ECO stage itself (``eco/eco_1/layout.tcl``), which CI runs through detailed routing.
+   * - P1
+     - The SRAM views charge a flat energy on every clock edge, enabled or not (about 3 mW a pin, 62.9 mW in all in
+       1.1). Gating the macro clocks would remove much of it, all from placeholder views that no compiled macro
+       stands behind.
+     - high
+     - The target is on the standard cells alone; the SRAM views and the planned macro powers have rows of their own.
+       No SRAM clock gate was built.
+     - Breakdowns of release 1.1 and power-route-1 (``runs/power_1.rst``): SRAM views 62.87 and 62.82 mW on their
+       own rows, apart from the target's 186.40 and 174.56 mW.
+   * - P2
+     - Removing area takes a fixed outline out of the floorplan check's utilization window (68% and 62%, within a
+       point).
+     - high
+     - Decided before the layout: the tile's outline is pinned, the top's is not. The top's core now sizes with a
+       growth of 36% (74%), 912 rows against 936; its LEF and Liberty views are new.
+     - ``make tile-check engine-check`` on power-route-1: utilization 61.6% at the top, within the window; the
+       tile's LEF equal to 1.1's byte for byte. The integration notes were not yet updated for the new top outline.
+   * - P3
+     - A fifth of the figure cannot move (68 mW of planned macro power), and an earlier figure of "SRAM power" held
+       the tiles too.
+     - medium
+     - The breakdown gives planned macro power, SRAM views and tile copies rows of their own, from sign-off's
+       per-instance table, and the target is stated against the standard cells.
+     - ``make power-breakdown`` and ``power-breakdown-bad`` (in CI); release 1.1's rows sum to 317.263 mW, its
+       sign-off figure (``runs/power_1.rst``).
+   * - P4
+     - Slack is spent per level, but the tightest margins are across the hierarchy.
+     - medium
+     - The recovery stage keeps a setup margin (20 ps in the tile, 10 at the top); hierarchy timing after each
+       sizing or tree change.
+     - Not yet run: ``make hierarchy-timing`` on power-route-1 was not run in this job, nor the adjacent tiles'
+       clock-pin spread at FF. Sign-off's slack check alone reads the tile at +9.8 ps (SS) and +14.7 ps hold (FF),
+       the top at +12.4 and +11.4 ps.
+   * - P5
+     - Sign-off's activity counts no glitch, so glitch work cannot show in the figure.
+     - medium
+     - No glitch work and no operand isolation: the breakdown showed no net toggling while its result is unused.
+     - The breakdowns and access rates in ``runs/power_1.rst``.

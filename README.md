@@ -20,6 +20,18 @@ an empty pending list, and then `signoff run --release` at both levels (SIGNOFF 
 (5ab25fb) stays the last release without the ECO. `doc/release_notes.rst` lists both releases and what is open,
 and `runs/release_1_1.rst` is the record of the build.
 
+**Release 1.2 (open, not released).** From 3d21442 on, ECO 1's function is ordinary RTL in
+`rtl/top/engine_registers.sv`, the bench is the locked one, and the default build lays the top out anew; the ECO stage
+and its patches have left the build, and release 1.1 rebuilds from 7b99535. Power recovery 1 (`runs/power_1.rst`)
+brought the engine's standard-cell power on the workload window from 186.40 mW (release 1.1) to 174.56 mW
+(power-route-1, flow of 0802896), 6.3% down against a target of 10%: the miss stands in the pending list
+(`power.wgrad_engine.std_cells`). The tile reads 15.88 mW against 16.63, the top's own cells 47.51 mW against 53.35.
+The changes: the tile's capture registers behind a clock gate (fe8b799), no crosstalk buffering and buffers for
+length only, hold repaired to 10 ps and again on extracted wires, a recovery stage after routing, and placement and
+repair priced by the workload's activity. The top's outline is smaller (912 rows for 936); the tile's is unchanged.
+Not yet run on these layouts: the whole sign-off with `--record`, the release build, idle power and hierarchy
+timing; the figures below and the sign-off status are release 1.1's.
+
 The RTL is frozen at 770ec1b, which reopened the freeze of 54d7e64 for design review F7 (the drain queue behind
 `m_axis_tready`). ECO 1 changes the register file and the bench through patches in `eco/eco_1/`, which make applies
 to a copy, so that the released RTL and scripts still rebuild the 1.0 layout.
