@@ -129,6 +129,23 @@ What limits the figure
   wires they drive, which the floorplan fixes.
 - The top's registers row rose by 2.0 mW and its logic by 1.25 mW from 1.1; this was not traced.
 
+Hierarchy timing (P4)
+---------------------
+
+``make hierarchy-timing`` on power-route-1, flat against views, every session passes:
+
+==========  ==========  =========  ===========  ==========  =================  ==========  ===========
+session     flat setup  flat hold  views setup  views hold  port checks, |d|   clk ins.    clk skew
+==========  ==========  =========  ===========  ==========  =================  ==========  ===========
+ss_func     +6.3        +32.3      +8.7         +32.3       6,002, 3.6 ps      389.9       110.9
+ss_shift    +1768.3     +32.3      +1768.3      +32.3       6,002, 3.6 ps      389.9       110.9
+ff_func     +200.9      +11.9      +200.9       +11.9       6,002, 1.7 ps      250.5       68.7
+ff_shift    +2019.9     +11.9      +2019.9      +11.9       6,002, 1.7 ps      250.5       68.7
+==========  ==========  =========  ===========  ==========  =================  ==========  ===========
+
+Times in ps. Flat setup fell from +12.7 ps (release 1.1) to +6.3 ps; skew stays within 120 ps and insertion within
+650. The spread of adjacent tiles' clock pins at FF was not recorded.
+
 Outlines (P2)
 -------------
 
