@@ -12,7 +12,7 @@ and its DEF in a ``Comment`` text chunk.
 Picture                      Made from                      Steps
 ===========================  =============================  ===============================================================
 ``engine_placement.png``     ``wgrad_engine/place.def``     ``flow/common/picture.py placement --level engine``
-``engine_layout.png``        ``wgrad_engine_eco/final.def`` ``flow/common/picture.tcl`` in OpenROAD, then
+``engine_layout.png``        ``wgrad_engine/final.def``     ``flow/common/picture.tcl`` in OpenROAD, then
                                                             ``flow/common/picture.py palette``
 ``engine_eco_1.png``         ``wgrad_engine_eco/final.def`` ``eco/eco_1/picture.tcl`` in OpenROAD's GUI off screen, then
                              and ``reports/eco_nets.csv``   ``flow/common/picture.py palette``

@@ -7,7 +7,7 @@ the top level (`wgrad_engine`), which holds 16 SRAM macros, the cross-tile reduc
 sequencer, a 256-bit input stream, a 128-bit gradient stream and an AXI4-Lite register file. C, the input channels per
 lane, is 5.
 
-![Top level after placement (engine-route-11): SRAM macros by kind along the north edge, the row of eight tiles along the
+![Top level after placement (power-route-1): SRAM macros by kind along the north edge, the row of eight tiles along the
 south edge, and the top's standard cells coloured by unit](doc/images/engine_placement.png)
 
 **Release 1.1.** Release 1.1 adds an interrupt on the input stream's framing error: IRQ_ENABLE bit 1 lets TLAST_ERR
@@ -95,16 +95,16 @@ levels stay under.
 
 Made by `make pictures` and `make congestion-map` from the release layouts; `doc/images/README.rst` says how.
 
-![Top level after routing (ECO 1 on engine-route-11): signal wires over the tile row and the SRAM macros, power
+![Top level after routing (power-route-1): signal wires over the tile row and the SRAM macros, power
 hidden](doc/images/engine_layout.png)
 
 ![ECO 1 on the top: the register file and the spare clusters spare_9_10 (left) and spare_9_11 (right), x = 250 to
 296 um, y = 232 to 256 um, with every net that the ECO added or rewired drawn in green](doc/images/engine_eco_1.png)
 
-![Tile after placement (tile-route-4): standard cells coloured by input channel, shared capture and output logic in
+![Tile after placement (power-route-1): standard cells coloured by input channel, shared capture and output logic in
 white](doc/images/tile_placement.png)
 
-![Tile after routing (tile-route-4): signal wires, power hidden](doc/images/tile_layout.png)
+![Tile after routing (power-route-1): signal wires, power hidden](doc/images/tile_layout.png)
 
 Congestion of the top's global route that detailed routing starts from, each edge over its adjusted capacity marked
 by its overflow: engine-route-9 (341 tracks, along the tile row and at the macros), engine-route-10 (51 tracks, at the
