@@ -49,7 +49,21 @@ top setup / hold slack, SS / FF (ps)          +32.7/+21.9  +12.4/+11.4
 
 The target is missed: 174.56 mW against at most 167.76 mW. The pending list holds the miss
 (``power.wgrad_engine.std_cells``). Energy over the same window is down with the power, since the window and its
-beats are the locked bench's. Idle power and the whole sign-off of the new layouts were not run in this job.
+beats are the locked bench's. The whole sign-off of the new layouts was not run in this job.
+
+Idle power (``make idle-power``: engine after reset, both clocks running, no job, 97.65 to 997.65 ns, TT):
+
+==========================  ===========  =============
+Figure (mW)                 release 1.1  power-route-1
+==========================  ===========  =============
+tile                        0.488        0.236
+top's own cells             3.617        3.639
+SRAM views                  61.84        61.84
+planned macro power         68.00        68.00
+engine                      137.36       135.37
+==========================  ===========  =============
+
+The engine idles 2.0 mW lower; the top's own cells read 0.02 mW (0.6%) higher, which was not traced.
 
 Breakdown, top (mW)
 -------------------
