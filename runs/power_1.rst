@@ -51,7 +51,8 @@ The target is missed: 174.56 mW against at most 167.76 mW. The pending list hold
 (``power.wgrad_engine.std_cells``). Energy over the same window is down with the power, since the window and its
 beats are the locked bench's. The whole sign-off of the new layouts was not run in this job.
 
-Idle power (``make idle-power``: engine after reset, both clocks running, no job, 97.65 to 997.65 ns, TT):
+Idle power (``make idle-power``: engine after reset, both clocks running, no job, 97.65 to 997.65 ns, TT). The
+release 1.1 column is the same target run earlier on the 1.1 layouts; its output folder was not kept:
 
 ==========================  ===========  =============
 Figure (mW)                 release 1.1  power-route-1
