@@ -307,7 +307,8 @@ column names the test or run that covers each finding. Where it is not yet run, 
      - Decided before the layout: the tile's outline is pinned, the top's is not. The top's core now sizes with a
        growth of 36% (74%), 912 rows against 936; its LEF and Liberty views are new.
      - ``make tile-check engine-check`` on power-route-1: utilization 61.6% at the top, within the window; the
-       tile's LEF equal to 1.1's byte for byte. The integration notes were not yet updated for the new top outline.
+       tile's LEF equal to 1.1's byte for byte. The tile's flow check reads setup -3.0 ps in its own session (sign-off
+       +9.8 ps), open on the pending list as ``flow.wgrad_tile.setup``. The integration notes were not yet updated for the new top outline.
    * - P3
      - A fifth of the figure cannot move (68 mW of planned macro power), and an earlier figure of "SRAM power" held
        the tiles too.

@@ -143,6 +143,10 @@ What limits the figure
   in 97.7% of cycles. The repair buffers' 10 mW is mostly the switching of the long tile-to-reduction and feeder
   wires they drive, which the floorplan fixes.
 - The top's registers row rose by 2.0 mW and its logic by 1.25 mW from 1.1; this was not traced.
+- The tile's recovery stage downsized to its own timing: the stage read +2.1 ps of setup before and +1.5 ps after,
+  and the flow check's session reads -3.0 ps (total -9.4 ps), where sign-off reads +9.8 ps at SS. The tile kept no
+  setup reserve of its own; the flow check's row ``flow.wgrad_tile.setup`` stands in the pending list. Hierarchy
+  timing reads flat setup +6.3 ps.
 
 Hierarchy timing (P4)
 ---------------------
