@@ -142,7 +142,7 @@ sign-off. Make `build/` a link to scratch space before the first build.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: model tests; sign-off's lock, design, bench, coverage and mutant checks at the tile and at the ECO top (patched RTL and bench); the RTL at C = 2 to 5; the unit benches; the bench's bad inputs; the patched bench; both levels synthesized, placed and routed at full size, and ECO 1 through detailed routing; the early sign-off, the flow and floorplan checks and equivalence at both levels (the top as ECO 1 against the patched RTL); the ECO's bad inputs; hierarchy timing and the top's view check; scan shift, four-state reset and tile latency on the routed netlists, and the bad inputs of these checks; the hand-off, its committed views and its repeat |
+| `make ci` | the test command of CI: model tests; sign-off's lock, design, bench, coverage and mutant checks at the tile and the top; the RTL at C = 2 to 5; the unit benches; the bench's bad inputs; both levels synthesized, placed and routed at full size; the early sign-off, the flow and floorplan checks and equivalence at both levels; hierarchy timing and the top's view check; scan shift, four-state reset, tile latency and the TLAST_ERR set-and-clear run on the routed netlists; the bad inputs of these checks and of the power breakdown, power target and idle power scripts; the hand-off, its committed views and its repeat |
 | `make test` | the testbench's runs in the simulator at the package's C: sign-off's twelve, the stream-rate runs and the internal probes |
 | `make test-channels` | the RTL at C = 2, 3, 4 and 5 against the model's cases |
 | `make test-units` | the tile, accumulation and engine unit benches in two and four states, and the tile latency |
