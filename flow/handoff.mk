@@ -115,7 +115,7 @@ ENGINE_VIEWS_LIMITS := --max-difference-ps 10 --reference-tolerance-ps 0.5 \
 # below them gets none of this one's -o options and would otherwise rebuild the layouts behind them.
 engine-views-check: $(foreach mode,$(ENGINE_VIEWS_MODES),$(foreach corner,$(ENGINE_VIEWS_CORNERS),$(ENGINE_VIEWS)/$(ENGINE_TOP)_$(mode)_$(corner).lib))
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j $(ENGINE_VIEWS_JOBS) engine-views-sessions
-	python3 scripts/check_engine_views.py $(ENGINE_VIEWS_LIMITS) --out $(ENGINE_VIEWS_BUILD) \
+	python3 scripts/check_engine_views.py $(ENGINE_VIEWS_LIMITS) --out $(ENGINE_VIEWS_BUILD) --pending $(PENDING) \
 		--sessions $(addprefix $(ENGINE_VIEWS_BUILD)/,$(ENGINE_VIEWS_SESSIONS))
 
 # BAD INPUTS

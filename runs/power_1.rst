@@ -147,6 +147,10 @@ What limits the figure
   and the flow check's session reads -3.0 ps (total -9.4 ps), where sign-off reads +9.8 ps at SS. The tile kept no
   setup reserve of its own; the flow check's row ``flow.wgrad_tile.setup`` stands in the pending list. Hierarchy
   timing reads flat setup +6.3 ps.
+- The top's view check (``make engine-views-check``) finds five AXI4-Lite port checks a session at SS that read up
+  to 19.2 ps better with the port budgets as numbers than against the reference registers (s_axil_awready in func,
+  s_axil_rvalid in shift). This was not traced; the row ``views.wgrad_engine.reference`` of the pending list holds it
+  open. Sign-off's slack check passes on the same layout.
 
 Hierarchy timing (P4)
 ---------------------

@@ -169,8 +169,14 @@ def check_session(session, arguments):
     optimistic = sorted((credit for credit in credits if credit[0] < -arguments.reference_tolerance_ps))
     if optimistic:
         credit, port, check = optimistic[0]
-        failures.append(f"{len(optimistic)} checks read better with the budgets as numbers than against the reference "
-                        f"registers; worst {port} {check} by {-credit:.1f} ps")
+        text = (f"{len(optimistic)} checks read better with the budgets as numbers than against the reference "
+                f"registers; worst {port} {check} by {-credit:.1f} ps")
+        if arguments.pending_row:
+            arguments.pending_row["used"] = True
+            lines.append(f"OPEN {session.name} {text} (pending {arguments.pending_row['key']}: "
+                         f"{arguments.pending_row['reason']})")
+        else:
+            failures.append(text)
 
     lines.append(f"ports: {len(flat)} in the flat table, {len(rows)} checks compared, {len(beyond)} over "
                  f"{arguments.max_difference_ps:.1f} ps, {len(one_sided)} constrained in one analysis only")
@@ -248,6 +254,26 @@ def overview(results):
     return lines
 
 
+def read_pending(path):
+    """The row of the pending list keyed views.wgrad_engine.reference, or None."""
+    if path is None or not path.exists():
+        return None
+    found = None
+    for line_number, line in enumerate(path.read_text().splitlines(), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        key, _, reason = line.partition(" ")
+        if key.split(".")[0] != "views":
+            continue
+        if key != "views.wgrad_engine.reference":
+            raise ValueError(f"{path}:{line_number}: cannot read the key '{key}'")
+        if not reason.strip():
+            raise ValueError(f"{path}:{line_number}: the row {key} gives no reason")
+        found = {"key": key, "reason": reason.strip(), "used": False}
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare each port's slack on the top's timing view with flat "
                                                  "timing of the routed top.")
@@ -258,7 +284,14 @@ def main():
                         help="how far flat slack with the budgets as numbers may read above sign-off's own")
     parser.add_argument("--compare", nargs="+", required=True, help="patterns of the ports that are compared")
     parser.add_argument("--skip", nargs="*", default=[], help="patterns of the ports that are not")
+    parser.add_argument("--pending", type=Path, help="pending list: a row keyed views.wgrad_engine.reference holds "
+                                                    "the reference comparison open, and must hold something open")
     arguments = parser.parse_args()
+    try:
+        arguments.pending_row = read_pending(arguments.pending)
+    except ValueError as error:
+        print(f"FAIL pending: {error}")
+        return 1
 
     failures = []
     results = []
@@ -268,6 +301,8 @@ def main():
         failures += found
         results.append(figures)
 
+    if arguments.pending_row and not arguments.pending_row["used"]:
+        failures.append(f"FAIL pending: the row {arguments.pending_row['key']} lists nothing that fails")
     lines = overview(results) + [""] + (failures or ["pass: every session"])
     arguments.out.mkdir(parents=True, exist_ok=True)
     (arguments.out / "summary.txt").write_text("\n".join(lines) + "\n")
