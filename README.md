@@ -29,7 +29,9 @@ brought the engine's standard-cell power on the workload window from 186.40 mW (
 The changes: the tile's capture registers behind a clock gate (fe8b799), no crosstalk buffering and buffers for
 length only, hold repaired to 10 ps and again on extracted wires, a recovery stage after routing, and placement and
 repair priced by the workload's activity. The top's outline is smaller (912 rows for 936); the tile's is unchanged.
-Not yet run on these layouts: the whole sign-off with `--record`, the release build, idle power and hierarchy
+Two project checks are open on the pending list with these layouts: the tile's flow check reads setup -3.0 ps in
+its own session (sign-off +9.8 ps), and the top's view check finds AXI4-Lite port checks up to 19.2 ps apart between
+the budgets as numbers and the reference registers. Not yet run on these layouts: the whole sign-off with `--record`, the release build, idle power and hierarchy
 timing; the figures below and the sign-off status are release 1.1's.
 
 The RTL is frozen at 770ec1b, which reopened the freeze of 54d7e64 for design review F7 (the drain queue behind
