@@ -51,9 +51,12 @@ set clock_max_slew 60
 # reads a few picoseconds worse in flat timing of the top than alone. The input ports get 10 ps more through the
 # constraints' port_hold_margin (wgrad_tile.sdc). In release 1.1 a margin of 20 everywhere took 2,444 hold buffers,
 # most of them on scan hops, which switch with the data in functional mode.
+# Setup is repaired 15 ps past zero: the tile's worst paths cross its edge (shift outputs, partial sums, shift inputs),
+# and a margin of 5 left them at +1.5 ps after routing and -3.0 ps in the flow check of power-route-1, with no
+# reserve for the top's view of them (design review P4).
 set hold_margin 10
 set port_hold_margin 10
-set setup_margin 5
+set setup_margin 15
 
 # Longest unbuffered wire that the repair on global routes leaves, in um (0 for no limit)
 set max_wire_length 0
