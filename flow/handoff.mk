@@ -82,6 +82,7 @@ ENGINE_VIEWS_SESSIONS := $(foreach corner,$(ENGINE_VIEWS_CORNERS),$(foreach mode
 ENGINE_VIEWS_CASES := tests/cases/engine_views
 ENGINE_VIEWS_PORTS_SDC := constraints/wgrad_engine_ports.sdc
 ENGINE_VIEWS_JOBS ?= 2
+ENGINE_VIEWS_RESETS := rst_n axil_rst_n
 
 # engine_views_session: corner, mode
 define engine_views_session
@@ -92,7 +93,8 @@ $(ENGINE_VIEWS_BUILD)/$(1)_$(2)/flat_ports.csv: flow/hierarchy/engine_ports.tcl 
 	$$(call run_pnr,DESIGN_TOP=$(ENGINE_TOP) ANALYSIS=flat OUTPUT=$$(@D) \
 		LIB_FILES="$(ENGINE_CELL_LIBS_$(1)) $(TILE_VIEWS)/wgrad_tile_$(1).lib $(ENGINE_SRAM_LIBS)" \
 		NETLIST=$(ENGINE_RELEASE).v SPEF_FILE=$(ENGINE_RELEASE).spef \
-		SDC_FILE=constraints/wgrad_engine_$(2).sdc PORTS_SDC=$(ENGINE_VIEWS_PORTS_SDC),flow/hierarchy/engine_ports.tcl,$$(@D)/flat.log)
+		SDC_FILE=constraints/wgrad_engine_$(2).sdc PORTS_SDC=$(ENGINE_VIEWS_PORTS_SDC) \
+		RESET_PORTS="$(ENGINE_VIEWS_RESETS)",flow/hierarchy/engine_ports.tcl,$$(@D)/flat.log)
 
 $(ENGINE_VIEWS_BUILD)/$(1)_$(2)/view_ports.csv: $(ENGINE_VIEWS_BUILD)/$(1)_$(2)/flat_ports.csv
 	$$(call run_pnr,DESIGN_TOP=$(ENGINE_TOP) ANALYSIS=view OUTPUT=$$(@D) \
@@ -107,7 +109,8 @@ engine-views-sessions: $(foreach session,$(ENGINE_VIEWS_SESSIONS),$(ENGINE_VIEWS
 # The budgeted ports are compared, each bit in setup and hold, within 10 ps of flat timing. The resets are left
 # out, since their bound ignores the clock latency that a timing view folds into its arcs, and so are the test
 # controls, which every sign-off mode holds still. Flat slack with the budgets as numbers may not read better than
-# against the reference registers, where sign-off gives credit for shared clock paths.
+# against the reference registers, where sign-off gives credit for shared clock paths; in that comparison an output's
+# paths from the resets are left out of the reference side (flow/hierarchy/engine_ports.tcl says why).
 ENGINE_VIEWS_LIMITS := --max-difference-ps 10 --reference-tolerance-ps 0.5 \
 	--compare 's_axis_*' 'm_axis_*' 's_axil_*' irq 'scan_in*' 'scan_out*' --skip rst_n axil_rst_n scan_en test_mode
 

@@ -126,9 +126,53 @@ proc write_ports {path} {
     close $table
 }
 
-# Flat, the ports are timed first against the reference registers themselves, as sign-off times them.
+# Flat, the ports are timed first against the reference registers themselves, as sign-off times them. An output's
+# paths from the reset ports are left out of this table: they run under the reset's max-delay bound, which has no
+# clock path, so the timer applies the output budget there without the reference register's arrival. Against the
+# reference registers such a path reads worse by exactly that arrival (80.1 ps on s_axil_awready at SS on
+# power-route-1, where it became the port's worst path), and against the budgets as numbers it does not. The tables
+# of the budgets as numbers keep these paths, so they can only read worse than this one where a reset path binds.
+proc write_reference_ports {path resets} {
+    set skipped [lmap port [get_ports $resets] { get_full_name $port }]
+    set outputs [get_ports -filter "direction == output" *]
+    set best {}
+    foreach delay {max min} {
+        set ends [find_timing_paths -to $outputs -path_delay $delay -group_path_count 1000000 \
+            -endpoint_path_count [expr {[llength $skipped] + 2}] -unique_paths_to_endpoint]
+        foreach end $ends {
+            if {[get_full_name [get_property $end startpoint]] in $skipped} {
+                continue
+            }
+            set key [list [get_full_name [get_property $end endpoint]] $delay]
+            set slack [get_property $end slack]
+            if {![dict exists $best $key] || $slack < [dict get $best $key]} {
+                dict set best $key $slack
+            }
+        }
+    }
+    set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+    set table [open $path w]
+    puts $table "port,direction,setup_ps,hold_ps"
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {$name in $clock_ports} {
+            continue
+        }
+        set direction [get_property $port direction]
+        if {$direction eq "output"} {
+            set slacks {}
+            foreach delay {max min} {
+                lappend slacks [expr {[dict exists $best [list $name $delay]] ? [dict get $best [list $name $delay]] : "unconstrained"}]
+            }
+            puts $table "$name,$direction,[join $slacks ,]"
+        } else {
+            puts $table "$name,$direction,[slack $port slack_max],[slack $port slack_min]"
+        }
+    }
+    close $table
+}
 if {$flat} {
-    write_ports $output/signoff_ports.csv
+    write_reference_ports $output/signoff_ports.csv $::env(RESET_PORTS)
 }
 
 # PORT BUDGETS FROM NUMBERS
