@@ -311,6 +311,7 @@ def check_clocks(session, max_insertion, max_skew):
             lines.append(f"  {kind:<14} {len(group):>6} {first[2]:>9.1f} {last[3]:>9.1f} {last[3] - first[2]:>7.1f} "
                          f"{min(middle):>11.1f} {sum(middle) / len(middle):>6.1f} {max(middle):>6.1f}  "
                          f"{first[0]} / {last[0]}")
+        lines += tile_clocks(rows)
         lines += histogram(rows)
         if insertion > max_insertion:
             failures.append(f"insertion of {clock} is {insertion:.1f} ps at {latest[0]}, over {max_insertion:.0f} ps")
@@ -318,6 +319,38 @@ def check_clocks(session, max_insertion, max_skew):
             failures.append(f"skew of {clock} is {skew:.1f} ps, from {earliest[0]} (early {earliest[2]:.1f} ps) to "
                             f"{latest[0]} (late {latest[3]:.1f} ps), over {max_skew:.0f} ps")
     return failures, lines, figures
+
+
+# The tiles stand in one row in the order of their instance numbers, and the shift chain runs from each to the next.
+# Every tile has the same tree, so the difference of two tiles' earliest register arrivals is the difference of
+# their clock pins' arrivals, up to the input slew that each pin gets. This is a record, with no limit.
+def tile_clocks(rows):
+    tiles = {}
+    for sink, kind, early, late in rows:
+        if kind == "tile_register":
+            tiles.setdefault(sink.split("/")[0], []).append((early, late))
+    if not tiles:
+        return []
+    def number(name):
+        match = re.search(r"(\d+)$", name)
+        return (int(match.group(1)) if match else -1, name)
+    names = sorted(tiles, key=number)
+    lines = [f"  {'tile':<10} {'sinks':>6} {'early min':>9} {'late max':>9} {'nominal min':>11} {'mean':>6}  "
+             f"to the next tile (nominal min)"]
+    firsts = {}
+    for index, name in enumerate(names):
+        group = tiles[name]
+        middle = [(early + late) / 2 for early, late in group]
+        firsts[name] = min(middle)
+        lines.append(f"  {name:<10} {len(group):>6} {min(e for e, _ in group):>9.1f} {max(l for _, l in group):>9.1f} "
+                     f"{min(middle):>11.1f} {sum(middle) / len(middle):>6.1f}")
+    steps = [firsts[b] - firsts[a] for a, b in zip(names, names[1:])]
+    for index, step in enumerate(steps):
+        lines[index + 1] += f"  {step:+.1f}"
+    if steps:
+        lines.append(f"  adjacent tiles' clock pin spread: largest {max(abs(step) for step in steps):.1f} ps, "
+                     f"all tiles {max(firsts.values()) - min(firsts.values()):.1f} ps")
+    return lines
 
 
 def histogram(rows):
