@@ -101,7 +101,10 @@ set setup_margin 5
 set max_wire_length 100
 
 # RECOVERY AFTER ROUTING
-set recover_setup_margin 10
+# The stage times the ports against reference registers picked with both corners loaded. On power-route-2 it stopped
+# at +12.1 ps with a margin of 10, and the flow check's session, at SS alone, read -9.2 ps on the drain's outputs
+# (read pointer to m_axis_tdata): a margin of 30 covers that difference.
+set recover_setup_margin 30
 set recover_hold_margin 5
 
 # FILL
