@@ -98,6 +98,14 @@ reason = "scan flops are swapped in and stitched into four chains by the layout"
 from_ns = "sustained_from_ns"
 to_ns = "sustained_to_ns"
 
+# POWER GOAL
+# The tile's power on the workload window at TT may not rise above release 1.2's (15.97 mW on power-route-2; 16.63 in
+# release 1.1). Power recovery 1 aimed at the engine's standard-cell power 10% below release 1.1's and reached 6.0%:
+# the miss stands in the pending list (power.wgrad_engine.std_cells), and this bound holds what was reached.
+[[goal]]
+figure = "power_mw"
+max = 16.0
+
 # COMMITTED VIEWS
 [[rebuilt]]
 committed = "views/wgrad_tile.lef"
