@@ -14,7 +14,7 @@ fields where a reference serves.
 Outline and pins
 ----------------
 
-The engine is 499.824 x 254.88 um (engine-route-11). Signals are routed on M2 to M7, and M8 and M9 carry the supply
+The engine is 499.824 x 248.4 um (124,156 um2) from release 1.2 on (power-route-3), 6.48 um less tall than the 499.824 x 254.88 um of releases 1.0 and 1.1: power recovery 1 took about 2,000 um2 of cells out of the top, and its core now has 912 rows in place of 936. The width, the tile row and every pin's x are unchanged; the north pins moved down with the north edge. Signals are routed on M2 to M7, and M8 and M9 carry the supply
 mesh. The LEF abstract obstructs M1 to M9 over the whole outline, because no run has checked parent routing over it.
 
 All 517 signal pins are on the north edge on M5, at a pitch of 0.144 um, each 0.024 um wide and 0.084 um deep. The

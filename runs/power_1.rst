@@ -19,6 +19,13 @@ release 1.1         Clean clone of 7b99535 rebuilt (``make eco-layout THREADS=4`
                     the tile's run, so its own sum check reads the copies as a difference there.
 power-route-1       The flow of 0802896 (the RTL of fe8b799), ``make engine-gds THREADS=4``, then
                     ``signoff run --only power,slack`` at both levels. The same ``--only`` remark holds.
+power-route-2       The flow of 92c7890: the tile's setup repaired 15 ps past zero (5 before), the top laid out
+                    anew on the new tile views. ``signoff run --only power,slack`` at both levels. The top's
+                    flow check read -9.2 ps of setup in its own session; the top was not kept.
+power-route-3       The flow of f93c7d8: power-route-2's tile, and the top's recovery stage keeping 30 ps of
+                    setup (10 before). ``signoff run --only power,slack`` at the top; the tile's run is
+                    power-route-2's. These are the layouts of release 1.2 (``runs/release_1_2.rst``). The same ``--only``
+                    remark holds; ``runs/power_1/*_route_3.csv`` come from these two runs.
 trials T1 to TF     Earlier trial layouts, each with ``signoff run --only power`` (figures below; their
                     breakdowns were not kept).
 ==================  =========================================================================================
@@ -30,26 +37,29 @@ The target is the engine's standard-cell power (eight tile copies and the top's 
 planned macro powers apart) at least 10% below release 1.1's. ``make power-target`` (``scripts/power_target.py``)
 compares the two breakdowns.
 
-============================================  ===========  =============  ========
-Figure                                        release 1.1  power-route-1  change
-============================================  ===========  =============  ========
-standard-cell power of the engine (mW)        186.40       174.56         -6.3%
-target (mW)                                                167.76         -10%
-tile, sign-off power_mw (mW)                  16.63        15.88          -4.5%
-tile copies (8 x tile) (mW)                   133.04       127.06         -4.5%
-top's own cells (mW)                          53.35        47.51          -11.0%
-SRAM views, estimate on placeholder views     62.87        62.82
-planned macro power (mW)                      68.00        68.00
-engine, sign-off power_mw with the copies     317.26       305.38         -3.7%
-tile workload energy (nJ)                     --           18.95
-top workload energy without copies (nJ)       219.85       212.82         -3.2%
-tile setup / hold slack, SS / FF (ps)         +19.9/+10.9  +9.8/+14.7
-top setup / hold slack, SS / FF (ps)          +32.7/+21.9  +12.4/+11.4
-============================================  ===========  =============  ========
+============================================  ===========  =============  =============  ========
+Figure                                        release 1.1  power-route-1  power-route-3  change
+============================================  ===========  =============  =============  ========
+standard-cell power of the engine (mW)        186.40       174.56         175.24         -6.0%
+target (mW)                                                167.76         167.76         -10%
+tile, sign-off power_mw (mW)                  16.63        15.88          15.97          -4.0%
+tile copies (8 x tile) (mW)                   133.04       127.06         127.78         -4.0%
+top's own cells (mW)                          53.35        47.51          47.45          -11.1%
+SRAM views, estimate on placeholder views     62.87        62.82          62.83
+planned macro power (mW)                      68.00        68.00          68.00
+engine, sign-off power_mw with the copies     317.26       305.38         306.06         -3.5%
+tile workload energy (nJ)                     --           18.95          19.06
+top workload energy without copies (nJ)       219.85       212.82         212.76         -3.2%
+tile setup / hold slack, SS / FF (ps)         +19.9/+10.9  +9.8/+14.7     +11.5/+14.1
+top setup / hold slack, SS / FF (ps)          +32.7/+21.9  +12.4/+11.4    +13.1/+11.6
+============================================  ===========  =============  =============  ========
 
-The target is missed: 174.56 mW against at most 167.76 mW. The pending list holds the miss
-(``power.wgrad_engine.std_cells``). Energy over the same window is down with the power, since the window and its
-beats are the locked bench's. The whole sign-off of the new layouts was not run in this job.
+The change column compares power-route-3 with release 1.1. The target is missed: 175.24 mW against at most
+167.76 mW. The pending list holds the miss (``power.wgrad_engine.std_cells``), and the sign-off configurations bound
+what was reached (goals: the tile's power_mw at most 16.0 mW, the top's own cells at most 47.5 mW). Energy over the
+same window is down with the power, since the window and its beats are the locked bench's. Power-route-3 gives
+0.68 mW of power-route-1's saving back for setup reserves that the project's flow checks need (item 6 below). The
+whole sign-off of power-route-3 is release 1.2's (``runs/release_1_2.rst``).
 
 Idle power (``make idle-power``: engine after reset, both clocks running, no job, 97.65 to 997.65 ns, TT). The
 release 1.1 column is the same target run earlier on the 1.1 layouts; its output folder was not kept:
@@ -69,18 +79,18 @@ The engine idles 2.0 mW lower; the top's own cells read 0.02 mW (0.6%) higher, w
 Breakdown, top (mW)
 -------------------
 
-================================  =======================  =======================
-Row                               release 1.1 (cells, mW)  power-route-1 (cells, mW)
-================================  =======================  =======================
-clock gates                       114, 0.560               114, 0.774
-clock-tree buffers and inverters  460, 6.733               631, 7.063
-registers                         11,857, 19.606           11,858, 21.614
-logic (not buffers)               31,332, 5.491            31,434, 6.740
-repair buffers                    30,703, 19.058           10,445, 10.039
-hold buffers                      11,892, 1.672            5,875, 1.079
-port buffers                      480, 0.117               483, 0.094
-spare flops                       85, 0.113                77, 0.103
-================================  =======================  =======================
+================================  =======================  =========================  =========================
+Row                               release 1.1 (cells, mW)  power-route-1 (cells, mW)  power-route-3 (cells, mW)
+================================  =======================  =========================  =========================
+clock gates                       114, 0.560               114, 0.774                 114, 0.721
+clock-tree buffers and inverters  460, 6.733               631, 7.063                 488, 6.702
+registers                         11,857, 19.606           11,858, 21.614             11,858, 21.595
+logic (not buffers)               31,332, 5.491            31,434, 6.740              31,523, 6.937
+repair buffers                    30,703, 19.058           10,445, 10.039             11,554, 10.044
+hold buffers                      11,892, 1.672            5,875, 1.079               6,790, 1.261
+port buffers                      480, 0.117               483, 0.094                 485, 0.087
+spare flops                       85, 0.113                77, 0.103                  77, 0.104
+================================  =======================  =========================  =========================
 
 Of the registers' power, their clock pins take an estimated 15.75 mW in 1.1 and 15.93 mW in power-route-1
 (from the spare flops, which see only the clock). By unit the reduction fell from 24.87 to 22.13 mW (its buffers
@@ -90,17 +100,17 @@ from 6.73 to 7.06.
 Breakdown, tile (mW)
 --------------------
 
-================================  =======================  =======================
-Row                               release 1.1 (cells, mW)  power-route-1 (cells, mW)
-================================  =======================  =======================
-clock gates                       11, 0.039                12, 0.021
-clock-tree buffers and inverters  141, 1.890               166, 1.749
-registers                         4,254, 7.004             4,254, 6.628
-logic (not buffers)               24,449, 6.095            24,616, 6.008
-repair buffers                    1,304, 1.108             1,745, 1.171
-hold buffers                      2,444, 0.271             1,250, 0.082
-port buffers                      379, 0.181               379, 0.180
-================================  =======================  =======================
+================================  =======================  =========================  =========================
+Row                               release 1.1 (cells, mW)  power-route-1 (cells, mW)  power-route-3 (cells, mW)
+================================  =======================  =========================  =========================
+clock gates                       11, 0.039                12, 0.021                  12, 0.022
+clock-tree buffers and inverters  141, 1.890               166, 1.749                 166, 1.753
+registers                         4,254, 7.004             4,254, 6.628               4,254, 6.710
+logic (not buffers)               24,449, 6.095            24,616, 6.008              24,578, 5.980
+repair buffers                    1,304, 1.108             1,745, 1.171               2,104, 1.186
+hold buffers                      2,444, 0.271             1,250, 0.082               1,244, 0.101
+port buffers                      379, 0.181               379, 0.180                 379, 0.179
+================================  =======================  =========================  =========================
 
 Access rates (release 1.1 and power-route-1 alike)
 --------------------------------------------------
@@ -132,6 +142,16 @@ What each change gave
    registers and are read in 39% of cycles; the tile's registers row went from 7.00 to 6.63 mW with the VCD
    pricing.
 5. Trial D: top placement density 0.5 (0.4): top's own cells 47.67 mW, setup +49.2 ps. No saving: dropped.
+6. Setup reserves (power-route-2 and -3). The tile's flow check read -3.0 ps on power-route-1: its worst paths
+   cross its edge (``gradient`` to ``sh_out``, ``ps_data``, ``sh_in`` to ``gradient``), and the repair on global
+   routes left them 2.1 ps past zero with a margin of 5. With 15 (92c7890) the tile reads +7.4 ps after routing,
+   +7.8 ps in the flow check and +11.5 ps in sign-off at SS, for 0.09 mW (registers 6.63 -> 6.71 mW, repair
+   buffers 1,745 -> 2,104). On the new tile views the top's recovery stage, at a margin of 10, stopped at +12.1 ps,
+   and the flow check's single-corner session read -9.2 ps on the drain's read pointer to ``m_axis_tdata``
+   (power-route-2; sign-off +11.6 ps): the stage times the ports against reference registers picked with both
+   corners loaded. With 30 (f93c7d8) the stage stops at +30.8 ps and the flow check reads +16.6 ps; the top's own
+   cells read 47.45 mW against 47.44 on power-route-2, the clock tree 488 cells and 6.70 mW (631 and 7.06 on
+   power-route-1), hold buffers 6,790 and 1.26 mW, repair buffers 11,554 and 10.04 mW.
 
 What limits the figure
 ----------------------
@@ -142,20 +162,27 @@ What limits the figure
 - At the top the registers take 21.6 mW, 15.9 of it on clock pins, and the reduction's 6,500 registers are loaded
   in 97.7% of cycles. The repair buffers' 10 mW is mostly the switching of the long tile-to-reduction and feeder
   wires they drive, which the floorplan fixes.
-- The top's registers row rose by 2.0 mW and its logic by 1.25 mW from 1.1; this was not traced.
-- The tile's recovery stage downsized to its own timing: the stage read +2.1 ps of setup before and +1.5 ps after,
-  and the flow check's session reads -3.0 ps (total -9.4 ps), where sign-off reads +9.8 ps at SS. The tile kept no
-  setup reserve of its own; the flow check's row ``flow.wgrad_tile.setup`` stands in the pending list. Hierarchy
-  timing reads flat setup +6.3 ps.
-- The top's view check (``make engine-views-check``) finds five AXI4-Lite port checks a session at SS that read up
-  to 19.2 ps better with the port budgets as numbers than against the reference registers (s_axil_awready in func,
-  s_axil_rvalid in shift). This was not traced; the row ``views.wgrad_engine.reference`` of the pending list holds it
-  open. Sign-off's slack check passes on the same layout.
+- The top's registers row rose by 2.0 mW and its logic by 1.25 mW from 1.1. In the registers row the internal
+  power is unchanged (17.48 and 17.54 mW) and the switching power doubled (2.12 -> 4.07 mW): switching power is
+  booked on the driver of a net, and with 20,000 fewer repair buffers the registers now drive the wires that those
+  buffers drove in 1.1, so that power moved from the buffers' row to the registers'. This reading rests on the
+  rows' internal and switching split; no per-net comparison was run.
+- On power-route-1 the tile's flow check read -3.0 ps of setup, and the pending list held it
+  (``flow.wgrad_tile.setup``). Item 6 gave the tile a reserve; the row is gone.
+- On power-route-1 the top's view check (``make engine-views-check``) found five AXI4-Lite port checks a session at
+  SS that read up to 19.2 ps better with the port budgets as numbers than against the reference registers, and the
+  pending list held it (``views.wgrad_engine.reference``). Traced: the worst path to ``s_axil_awready`` (and
+  ``s_axil_rvalid`` in shift) had become the one from ``axil_rst_n`` through the reset synchronizer's test bypass,
+  which runs under the reset's max-delay bound. Such a path has no clock path on the capture side, so the timer
+  applies the output budget there without the reference register's arrival (80.1 ps at SS), which the numbers
+  analysis credits. The check now leaves an output's paths from the resets out of the reference side (bf5219d,
+  ``flow/hierarchy/engine_ports.tcl``); it passes on power-route-1 and power-route-3, and the row is gone. The
+  tables of the budgets as numbers, flat and on the view, keep these paths.
 
 Hierarchy timing (P4)
 ---------------------
 
-``make hierarchy-timing`` on power-route-1, flat against views, every session passes:
+``make hierarchy-timing`` on power-route-1 and power-route-3, flat against views, every session passes:
 
 ==========  ==========  =========  ===========  ==========  =================  ==========  ===========
 session     flat setup  flat hold  views setup  views hold  port checks, |d|   clk ins.    clk skew
@@ -166,8 +193,26 @@ ff_func     +200.9      +11.9      +200.9       +11.9       6,002, 1.7 ps      2
 ff_shift    +2019.9     +11.9      +2019.9      +11.9       6,002, 1.7 ps      250.5       68.7
 ==========  ==========  =========  ===========  ==========  =================  ==========  ===========
 
-Times in ps. Flat setup fell from +12.7 ps (release 1.1) to +6.3 ps; skew stays within 120 ps and insertion within
-650. The spread of adjacent tiles' clock pins at FF was not recorded.
+power-route-3:
+
+==========  ==========  =========  ===========  ==========  =================  ==========  ===========
+session     flat setup  flat hold  views setup  views hold  port checks, |d|   clk ins.    clk skew
+==========  ==========  =========  ===========  ==========  =================  ==========  ===========
+ss_func     +17.7       +33.6      +29.3        +33.6       6,002, 3.8 ps      414.7       107.9
+ss_shift    +1818.6     +33.6      +1818.6      +33.6       6,002, 3.8 ps      414.7       107.9
+ff_func     +215.7      +11.9      +215.7       +11.9       6,002, 1.7 ps      257.5       58.6
+ff_shift    +2044.5     +11.9      +2044.5      +11.9       6,002, 1.7 ps      257.5       58.6
+==========  ==========  =========  ===========  ==========  =================  ==========  ===========
+
+Times in ps. Flat setup fell from +12.7 ps (release 1.1) to +6.3 ps on power-route-1 and is +17.7 ps on
+power-route-3, where the tile keeps its reserve; skew stays within 120 ps and insertion within 650.
+
+The spread of adjacent tiles' clock pins (from 7584e03 in the summary of each session). Every tile has the same
+tree, so each tile's earliest register arrival (the mean of early and late) stands for its clock pin up to the
+input slew. On power-route-3 at FF the tiles' earliest arrivals are 220.9, 218.6, 214.4, 216.3, 218.8, 216.5, 220.6
+and 220.3 ps (tiles 0 to 7); adjacent tiles differ by at most 4.3 ps (tiles 1 and 2), and all eight lie within
+6.5 ps. At SS the steps reach 11.2 ps (tiles 3 and 4) and all lie within 13.0 ps. Power-route-1 read 8.7 and
+9.1 ps at FF. The tiles' own hold at FF is +14.1 ps in sign-off, and flat hold over the hierarchy +11.9 ps.
 
 Outlines (P2)
 -------------
