@@ -71,12 +71,13 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 # SPARES
 # A cluster holds the given count of each kind, and one tie cell. The kit has no two-input mux, so an AO22 with
 # a spare inverter on its select stands in for one.
-# Grid cells over the tiles, macros and channels hold no row, so only some get a cluster. The integration notes
-# give the top 85 clusters: a grid of 10 by 20 gave them on the 936 rows of releases 1.0 and 1.1, and 77 on the 912
-# rows of power-route-3. On 912 rows a grid of 10 by 23 gives 85 again (counted on power-route-3's placement).
+# Grid cells over the tiles, macros and channels hold no row, so only some get a cluster. A grid of 10 by 20 gave 85
+# clusters on the 936 rows of releases 1.0 and 1.1 and gives 77 on the 912 rows of release 1.2. A grid of 10 by 23
+# gives 85 on 912 rows (power-route-4), but there the input stream's port paths read -3.7 ps of setup in hierarchy
+# timing at SS (-50 ps at global route), and the grid went back to 10 by 20; the pending list holds the count.
 set spare_prefix spare_
 set spare_rows 10
-set spare_columns 23
+set spare_columns 20
 set spare_kinds {inv nand nor ao flop}
 set spare_masters {INVx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AO22x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R}
 set spare_counts {2 2 2 1 1}
