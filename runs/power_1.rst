@@ -26,6 +26,8 @@ power-route-3       The flow of f93c7d8: power-route-2's tile, and the top's rec
                     setup (10 before). ``signoff run --only power,slack`` at the top; the tile's run is
                     power-route-2's. These are the layouts of release 1.2 (``runs/release_1_2.rst``). The same ``--only``
                     remark holds; ``runs/power_1/*_route_3.csv`` come from these two runs.
+power-route-4       The flow of 98e167c: power-route-3 with the top's spare grid of 10 by 23 (85 clusters).
+                    ``signoff run --only slack`` at the top and ``make hierarchy-timing``; dropped (item 7).
 trials T1 to TF     Earlier trial layouts, each with ``signoff run --only power`` (figures below; their
                     breakdowns were not kept).
 ==================  =========================================================================================
@@ -152,6 +154,14 @@ What each change gave
    corners loaded. With 30 (f93c7d8) the stage stops at +30.8 ps and the flow check reads +16.6 ps; the top's own
    cells read 47.45 mW against 47.44 on power-route-2, the clock tree 488 cells and 6.70 mW (631 and 7.06 on
    power-route-1), hold buffers 6,790 and 1.26 mW, repair buffers 11,554 and 10.04 mW.
+7. Spare clusters (power-route-4, dropped). The grid of 10 by 20 that gave the top 85 spare clusters on 936 rows
+   gives 77 on the 912 rows of power-route-3 (``make engine-check``, the power breakdown's spare flops row). A grid
+   of 10 by 23, counted on power-route-3's placement, gives 85 again, and power-route-4 placed them. Its global route
+   read -50.3 ps of setup from ``s_axis_tvalid``, the recovery stage ended at +0.1 ps, sign-off read +3.3 ps at SS
+   and +11.2 ps of hold at FF, and hierarchy timing read -3.7 ps at SS, flat and on the views, from
+   ``s_axis_tdata[1]`` to the input stream's ``in_data[129]``: its port budget counts from the views session's
+   reference register, which differs from sign-off's. The grid went back to 10 by 20 (770090f); the count of 77
+   stands in the pending list (``spares.wgrad_engine.count``).
 
 What limits the figure
 ----------------------
