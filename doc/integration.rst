@@ -236,15 +236,15 @@ Chain  Pins       Clock       Flops   Path
 4      bit 4      clk         3,884   west third of the top's clk flops
 5      bit 5      clk         3,884   middle third
 6      bit 6      clk         3,882   east third
-7      bit 7      axil_clk    200     the register file, shifts out inverted
+7      bit 7      axil_clk    200     the register file
 =====  =========  ==========  ======  ======================================================
 
-Lengths and inversions are from ``make scan-shift`` on the ECO 1 layout of release 1.1, which shifted every chain of
-the routed netlists clean. In the tile the four chains hold 1,064, 1,064, 1,064 and 1,062 flops. Chain 7 held 199 flops
-in release 1.0. ECO 1 put the spare flop that became IRQ_ENABLE[1] on it, after IRQ_ENABLE[0], with a spare inverter
-in the next hop, so the chain is one flop longer and still shifts out inverted: patterns of 1.0 need the extra bit. The
-eight flops of the reset synchronizers and the other 340 spare flops (32 in each tile and 84 in the top) are on no
-chain.
+Lengths and inversions are from ``make scan-shift`` on power-route-3, the layouts of release 1.2, which shifted
+every chain of the routed netlists clean. In the tile the four chains hold 1,064, 1,064, 1,064 and 1,062 flops. Chain 7
+held 199 flops in release 1.0 and 200 from release 1.1 on, with IRQ_ENABLE[1]. No chain of release 1.2 shifts out
+inverted; in release 1.1 chain 7 did, through the ECO's spare inverter. The layouts of 1.2 are new, so the order of
+the flops in every chain is new, and test patterns of 1.1 do not apply. The eight flops of the reset synchronizers
+and the 333 spare flops (32 in each tile and 77 in the top) are on no chain.
 
 In shift mode both clocks run at 200 MHz (5 ns), and ``scan_en`` and ``test_mode`` are 1. ``scan_en`` also drives
 the clock gates' test enable. In functional mode both are 0, and they must hold still and change only between modes.
@@ -257,8 +257,10 @@ Spare cells
 
 Both levels hold spare gates for a fix in the metal layers. They stand in clusters, each placed on the rows near the
 centre of one cell of a grid over the level's core. A grid cell over a tile, a macro, a halo or a channel gets no
-cluster. Each tile has 32 clusters on a grid of 8 by 4 (rows by columns), and the top has 85 on a grid of 10 by 20, in
-the part above the tile row. Every cluster holds:
+cluster. Each tile has 32 clusters on a grid of 8 by 4 (rows by columns). The top has 77 on a grid of 10 by 20, in the
+part above the tile row, from release 1.2 on; the same grid gave 85 on the taller core of releases 1.0 and 1.1. The
+count of 85 is open in the pending list (``spares.wgrad_engine.count``): a grid of 10 by 23 gave it on the new core,
+but cost the input stream's port paths their setup in hierarchy timing (``runs/power_1.rst``). Every cluster holds:
 
 - two ``INVx2_ASAP7_75t_R``, two ``NAND2x1_ASAP7_75t_R`` and two ``NOR2x1_ASAP7_75t_R``,
 - one ``AO22x1_ASAP7_75t_R``, which serves as a two-input mux with a spare inverter on its select, since the kit has
@@ -272,11 +274,9 @@ cluster's tie net is ``spare_ROW_COLUMN_low``. The gates and tie cells are fixed
 flops are clocked by clk through its tree and count among the sinks of the insertion and skew figures under Clocks.
 They are left off the scan chains, with data, scan input and scan enable tied low and the outputs open.
 
-ECO 1 (release 1.1) used eleven cells of the two clusters nearest to the register file, ``spare_9_10`` and
-``spare_9_11``: the flop, the AO22, both NOR2, both inverters and one NAND2 of the first, and one inverter, NOR2, NAND2
-and the AO22 of the second. ``runs/eco_1.rst`` lists each cell's function. The flop of ``spare_9_10`` left clk for the
-register file's gated axil_clk net and joined chain 7. The other 83 clusters of the top and every tile cluster are
-untouched.
+In release 1.1, ECO 1 used eleven cells of the two clusters nearest to the register file (``runs/eco_1.rst``). In
+release 1.2 its function is ordinary RTL, both levels are laid out anew, and every spare cell of both levels is
+unused.
 
 Timing at the boundary
 ----------------------

@@ -60,3 +60,14 @@ engine-signoff-6,5ab25fb,top,signoff,32.7,0.0,21.9,,0,10508
 eco-1,7b99535,top,eco_route,19.2,0.0,21.6,,0,10636
 tile-signoff-6,7b99535,tile,signoff,19.9,0.0,10.9,,0,4187
 eco-signoff-1,7b99535,top,signoff,32.7,0.0,21.9,,0,10508
+power-route-1,0802896,tile,signoff_slack,9.8,,14.7,,,
+power-route-1,0802896,top,signoff_slack,12.4,,11.4,,,
+power-route-2,92c7890,tile,recover,7.4,0.0,10.5,,,
+power-route-2,92c7890,tile,signoff_slack,11.5,,14.1,,,
+power-route-2,92c7890,top,recover,12.1,,12.4,,,
+power-route-2,92c7890,top,signoff_slack,11.6,,11.6,,,
+power-route-3,f93c7d8,top,recover,30.8,,12.4,,,
+power-route-3,f93c7d8,top,signoff_slack,13.1,,11.6,,,
+power-route-4,98e167c,top,global_route,-50.3,,,,,
+power-route-4,98e167c,top,recover,0.1,,12.2,,,
+power-route-4,98e167c,top,signoff_slack,3.3,,11.2,,,
