@@ -310,7 +310,10 @@ column names the test or run that covers each finding. Where it is not yet run, 
        and 61.7% at the top, within the window; both LEF files equal to the committed ones of power-route-1, the
        tile's equal to 1.1's byte for byte. On power-route-1 the tile's flow check read setup -3.0 ps in its own
        session (sign-off +9.8 ps); with the tile's setup margin of 15 ps it reads +7.8 ps and the top's +16.6 ps
-       (``runs/power_1.rst``, item 6). The integration notes give the new top outline (499.824 x 248.4 um).
+       (``runs/power_1.rst``, item 6). The integration notes give the new top outline (499.824 x 248.4 um). The
+       shorter core holds 77 spare clusters where 1.1 had 85; a grid that gave 85 cost the input stream's ports
+       3.7 ps of setup in hierarchy timing (power-route-4, item 7), and the count stays open in the pending list
+       (``spares.wgrad_engine.count``).
    * - P3
      - A fifth of the figure cannot move (68 mW of planned macro power), and an earlier figure of "SRAM power" held
        the tiles too.
