@@ -8,7 +8,10 @@ gradient banks, the reduction, the sequencer and the register file fill the rest
 the macro that the engine holds, for flat timing and for any rebuild of the engine.
 
 Every figure below that depends on C or on a layout is taken at C = 5 and names its run. The runs are recorded in
-``runs/``. Ports and registers are defined in Weight-gradient engine: interface, and this note does not repeat their
+``runs/``. Release 1.2 lays both levels out anew (power-route-3, ``runs/power_1.rst``); its release build is not
+complete (``runs/release_1_2.rst``). This note gives 1.2's outline, pins, scan chains, spare cells, tile and power
+figures; a figure that names a run of release 1.1 (tile-route-4, engine-route-11, tile sign-off 5 or 6, ECO sign-off 1)
+was not measured again on the 1.2 layouts unless the table of 1.2 figures under Timing at the boundary gives it. Ports and registers are defined in Weight-gradient engine: interface, and this note does not repeat their
 fields where a reference serves.
 
 Outline and pins
@@ -378,7 +381,7 @@ an idle engine with running clocks were not measured.
 The tile macro
 --------------
 
-The tile is 62.208 x 104.22 um (tile-route-4). It is routed on M2 to M6 and obstructs M1 to M6 over its whole outline.
+The tile is 62.208 x 104.22 um (tile-route-4, and unchanged in power-route-3). It is routed on M2 to M6 and obstructs M1 to M6 over its whole outline.
 Tile j is placed at (1.080 + 62.208·j, 1.080) um in the engine, unflipped, tile 0 at the west end.
 
 ===================  =====  ========  ======================  ==============================================
@@ -402,8 +405,9 @@ across the full width, 0.288 um wide at a pitch of 5.4 um, 19 for each net, with
 VSS at y = 1.593 + 5.4n. The north ports have a budget of 585 ps outside the tile (65%), and the tile captures its
 operands at the pins and launches its partial sums from flops at the pins. A partial sum leaves 6 cycles after its
 operands arrive, in every instance (``make tile-latency`` on the RTL and ``make tile-latency-netlist`` on the routed
-netlist of tile-route-4). The tile's clock tree is 191.9 ps with 42.4 ps of skew at SS (``make tile-targets`` on
-tile-route-4), and its registers see the clock 170.5 ps after the pin on average (tile sign-off 5).
+netlist of tile-route-4, and of power-route-3). The tile's clock tree is 204.5 ps with 51.3 ps of skew at SS (``make
+tile-targets`` on power-route-3; 191.9 and 42.4 ps on tile-route-4), and its registers see the clock 177.6 ps after
+the pin on average (tile sign-off 7; 170.5 ps in tile sign-off 5).
 
 Hand-off views
 --------------
@@ -458,7 +462,10 @@ the engine's crossing and reset bounds.
 Open items
 ----------
 
-The project's pending list is empty. What remains weak or was not measured:
+In release 1.2 the pending list holds the power target (``power.wgrad_engine.std_cells``) and the top's spare count
+(``spares.wgrad_engine.count``), and the top's sign-off of the 1.2 layout fails on one pin's slew
+(``runs/release_1_2.rst``). The items below are release 1.1's unless they say otherwise. What remains weak or was not
+measured:
 
 - Sign-off's mutant check builds its bench without the bench's internal probes, so it still counts the mutants that
   change nothing at the ports as survivors, one in the tile (tile sign-off 6) and three in the top (ECO sign-off 1).

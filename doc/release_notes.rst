@@ -1,6 +1,133 @@
 Weight-gradient engine: release notes
 =====================================
 
+Release 1.2 (not released)
+--------------------------
+
+Release 1.2 is power recovery 1: both levels laid out anew from the RTL, with ECO 1's function as ordinary RTL and the
+tile's capture registers behind a clock gate. The ports, registers, C (5) and the tile's latency (6 cycles, equal in
+every tile) are release 1.1's. A clean checkout of 103e137 with an empty build folder was built with ``make release THREADS=4 SIGNOFF_CORES=8``. It rebuilt both levels, whose views equal the committed ones of power-route-3, and the tile passed its whole sign-off with ``--record`` (tile sign-off 7, SIGNOFF PASS, 28 checks) and then ``signoff run --release``, started by hand beside the top's run (SIGNOFF PASS, 29 checks, the record compared). The top's whole sign-off (top sign-off 7) failed its electrical check on one pin: the slew at ``hold26684/A``, the input of a hold buffer, reads 320.7 ps at SS in both modes against a limit of 320 ps. Every other check of the top passed (29 checks), DRC among them on 250 of its 1,250 windows. The build stopped there, so ``make release`` ran neither the project's checks nor the top's release run: **release 1.2 is not released**. The project's checks passed on the same layouts in the main build folder and in the CI run of 103e137.
+
+Release 1.1 rebuilds from 7b99535 and release 1.0 from 5ab25fb.
+
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- RTL. IRQ_ENABLE[1] and its ``irq`` term, which ECO 1 made from spare cells, are ordinary RTL in
+  ``rtl/top/engine_registers.sv`` (3d21442), taken from ECO 1's patch: the function is the released one of 1.1. The
+  ECO stage and its patches have left the build, and the bench is the locked one (1.0's with ECO 1's bench patch).
+  The tile's 128 capture registers, its only ungated ones, stand behind a clock gate (``u_capture_gate``, fe8b799),
+  for the tile's registers row of the power breakdown; the gate is enabled in 39% of the workload's cycles.
+- Layout. Crosstalk buffering is off and long nets get buffers for length alone (100 um at the top), hold is
+  repaired 10 ps past zero (30 ps at the top and 20 in the tile in 1.1) and again on the extracted wires, a recovery
+  stage after routing downsizes above a setup margin (20 ps in the tile, 30 at the top), placement and repair price
+  power by the workload's activity, and the tile's setup is repaired 15 ps past zero for the paths that cross its
+  edge. ``runs/power_1.rst`` gives each change with its breakdown row and the run that measured it.
+- Outline. The top is 499.824 x 248.4 um (912 rows), 6.48 um less tall than in 1.1 (936 rows); its width, the tile
+  row and every pin's x are unchanged, and the north pins moved down with the north edge. The tile's outline and LEF
+  equal 1.1's byte for byte.
+- Scan. Eight chains as before, of 8,512, 8,512, 8,512 and 8,496 flops through the tile row and 3,884, 3,884, 3,882
+  and 200 at the top (``make scan-shift`` on the release layouts). The layout is new, so the order of the flops in
+  each chain is new: test patterns of 1.1 do not apply. On the 1.2 layout no chain shifts out inverted, chain 7
+  among them.
+- Views. Every view of the top and the tile's netlist, GDS, SPEF, SDC and Liberty are new; the tile's LEF is 1.1's.
+- Checks. New project checks, each with its bad inputs in CI: the power breakdown (``make power-breakdown``), the
+  power target (``make power-target``), idle power (``make idle-power``) and a TLAST_ERR set in the cycle of its own
+  write-1-to-clear, on the RTL and the routed netlist (``make tlast-clear``). Hierarchy timing records each tile's
+  clock arrival and the step to the next tile. The top's view check leaves an output's paths from the resets out
+  of its reference comparison, since they run under the reset's max-delay bound, which gets no reference arrival.
+- Sign-off goals. The tile's power_mw at most 16.0 mW and the top's own cells at most 47.5 mW.
+
+Power and energy
+~~~~~~~~~~~~~~~~
+
+On the workload's sustained window (154.35 to 1347.75 ns of the locked bench's workload run) at TT, from sign-off's
+power check and ``scripts/power_breakdown.py``. The 1.2 column is power-route-3, the layouts of this release:
+
+============================================  ===========  ===========  ========
+Figure                                        release 1.1  release 1.2  change
+============================================  ===========  ===========  ========
+standard-cell power of the engine (mW)        186.40       175.24       -6.0%
+tile, power_mw (mW)                           16.63        15.97        -4.0%
+top's own cells (mW)                          53.35        47.45        -11.1%
+SRAM views, estimate on placeholder views     62.87        62.83
+planned macro power (mW)                      68.00        68.00
+engine, power_mw with the tile copies (mW)    317.26       306.06       -3.5%
+top workload energy without copies (nJ)       219.85       212.76       -3.2%
+tile workload energy (nJ)                     --           19.06
+idle, engine (mW)                             137.36       135.44       -1.4%
+idle, tile / top's own cells (mW)             0.488/3.617  0.236/3.704
+============================================  ===========  ===========  ========
+
+The target was the engine's standard-cell power at least 10% below 1.1's, at most 167.76 mW. It was missed after
+three attempts: the best layout read 174.56 mW (power-route-1, -6.3%), and release 1.2 gives 0.68 mW of that back
+for setup reserves that the flow checks need. Most of what is left is on the clock pins of registers that load data
+in 98% of the workload's cycles, in the tiles and in the reduction, so no clock gate can take it. The miss stands in
+the pending list as ``power.wgrad_engine.std_cells`` (a project row; sign-off's goals hold the figures reached).
+The SRAM views' power is an estimate on placeholder views that charge every clock edge; no SRAM clock gate was built.
+
+Views
+~~~~~
+
+The manifest of the release build (``make handoff`` inside ``make release``), against release 1.1's below:
+
+=============================  ===========  ====================  ============
+File                                 Bytes  SHA-256, first 16     Against 1.1
+=============================  ===========  ====================  ============
+``wgrad_tile_ss.lib``              992,603  5f8c652ce0ee2bcd      new
+``wgrad_tile_tt.lib``            1,024,276  b9c3f82e85c70d3c      new
+``wgrad_tile_ff.lib``            1,011,570  2895094f0b02677a      new
+``wgrad_tile.lef``                  63,928  e12d473677b404cf      equal
+``wgrad_tile.v``                 3,882,426  7f0e6b5d1608fff9      new
+``wgrad_tile.gds``              39,935,934  5000e74ee177691d      new
+``wgrad_tile.spef``             29,431,340  68ab7a1fb8e4fc78      new
+``wgrad_tile.sdc``                 171,550  a6462008441a9c32      new
+``wgrad_engine_func_ss.lib``     1,331,799  b7050d5af4551355      new
+``wgrad_engine_func_tt.lib``     1,346,923  8b2b30d021b6b536      new
+``wgrad_engine_func_ff.lib``     1,343,356  badd426073edd7c0      new
+``wgrad_engine_shift_ss.lib``    1,333,614  4afb1f092b3a925a      new
+``wgrad_engine_shift_tt.lib``    1,348,345  7711d6b1123a3e8f      new
+``wgrad_engine_shift_ff.lib``    1,344,829  a34ce7b733d26a31      new
+``wgrad_engine_func.sdc``          254,191  afd4480335f5e0cd      new
+``wgrad_engine_shift.sdc``         254,672  8b00ed76808f6644      new
+``wgrad_engine.lef``                90,185  b5263f1301bcafe7      new
+``wgrad_engine.v``               8,235,331  f0afa8ed241c57e0      new
+``wgrad_engine.gds``           223,540,268  d5ec043312c04a8f      new
+``wgrad_engine.spef``          140,144,596  c3d21fa6e323d6a0      new
+=============================  ===========  ====================  ============
+
+Only the tile's LEF equals 1.1's; the top's LEF is new for its shorter outline, with every pin at its 1.1 x.
+
+Open items
+~~~~~~~~~~
+
+Two project rows stand in the pending list (``signoff/pending``), which holds no row for a sign-off check.
+
+- The power target. The engine's standard-cell power is 175.24 mW, 6.0% under release 1.1's 186.40 mW, against a
+  target of at most 167.76 mW (``power.wgrad_engine.std_cells``). The best layout read 174.56 mW.
+- The top's spare clusters. The top holds 77 spare clusters on its shorter core, where 1.1 had 85
+  (``spares.wgrad_engine.count``). A grid that gave 85 cost the input stream's port paths their setup in hierarchy
+  timing (power-route-4, ``runs/power_1.rst``).
+
+What else stays weak:
+
+- Idle power: the engine idles at 135.44 mW against 137.36 mW in 1.1, but the top's own cells read 3.70 mW against
+  3.62 mW, 2.4% higher; this was not traced. The idle figures come from ``make idle-power``, a project-own run through
+  sign-off's power check, on power-route-3 in the main build folder, not from the release build.
+- Setup reserves are small: the tile keeps +11.5 ps at SS in sign-off, the top +13.1 ps, and flat timing of the
+  hierarchy +17.7 ps. A placement change of the top's spare grid alone moved the input stream's ports by 20 ps.
+- The tile's mutant draw leaves one control survivor, ``u_gradient_gate.enable`` stuck at 1: a clock gate held open
+  changes power, not function, so no port shows it. Also the top's survivor 8 (``rtl/top/accum_channel.sv:106``, a term of a clock gate's enable stuck at 1), survivor 28 (the core reset synchronizer's first stage stuck at 1) and control survivor 102 (``u_tile_4.product_valid`` stuck at 1) (top sign-off 7). None of them was given a better test in this release.
+- The rise of the top's registers row (switching power moved from removed buffers to the registers that now drive
+  their wires) rests on the rows' internal and switching split; no per-net comparison was run.
+- Sign-off's DRC samples windows (36 of the tile's 77, 250 of the top's 1,250), its LVS traces metal to the cells' pins since the
+  kit has no LVS deck, and the SRAMs' timing and power rest on typical-only placeholder views. No SRAM clock gate was
+  built (design review P1).
+- The layouts are new, so test patterns and the order of flops in each scan chain are new; no chain shifts out
+  inverted in 1.2, where chain 7 did in 1.1. No test patterns or fault coverage have been made.
+
+
+
 Release 1.1
 -----------
 
