@@ -111,7 +111,10 @@ $(eval $(call engine_stage,groute,$(ENGINE_BUILD)/cts.odb,flow/common/groute.tcl
 $(eval $(call engine_stage,reroute,$(ENGINE_BUILD)/groute.odb,flow/engine/reroute.tcl,ENGINE_CORNERS_ENV,flow/common/capacity.tcl))
 $(eval $(call engine_stage,route,$(ENGINE_BUILD)/reroute.odb,flow/common/route.tcl,ENGINE_CORNERS_ENV))
 $(eval $(call engine_stage,recover,$(ENGINE_BUILD)/route.odb,flow/common/recover.tcl,ENGINE_CORNERS_ENV))
-$(eval $(call engine_stage,final,$(ENGINE_BUILD)/recover.odb,flow/common/finish.tcl,ENGINE_CORNERS_ENV))
+# The routed top gets an electrical ECO (flow/common/electrical.tcl) before its fill: slew and load are repaired
+# inside the limits by the margins of its settings, against the difference between this extraction and sign-off's.
+$(eval $(call engine_stage,electrical,$(ENGINE_BUILD)/recover.odb,flow/common/electrical.tcl,ENGINE_CORNERS_ENV))
+$(eval $(call engine_stage,final,$(ENGINE_BUILD)/electrical.odb,flow/common/finish.tcl,ENGINE_CORNERS_ENV))
 
 engine-floorplan: $(ENGINE_BUILD)/grid.odb
 

@@ -110,6 +110,13 @@ set max_wire_length 100
 set recover_setup_margin 30
 set recover_hold_margin 5
 
+# ELECTRICAL ECO ON THE ROUTED TOP
+# Top sign-off 7 read 320.7 ps of slew at SS on hold26684/A (power-route-3), against the kit's limit of 320 ps; the
+# flow's own extraction read 314.4 ps on that pin, 2% less, and no other pin above 280 ps. The routed top is
+# repaired 10% inside the slew and capacitance limits, which leaves five times that difference in hand.
+set eco_slew_margin 10
+set eco_cap_margin 10
+
 # FILL
 # Plain fillers only: decap cells placed after routing can break spacing to the wires beside them.
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
