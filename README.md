@@ -85,7 +85,7 @@ locked limits' cells entry (68,000 at each level) is a ceiling, which both level
 
 Made by `make pictures` and `make congestion-map` from the release layouts; `doc/images/README.rst` says how.
 
-![Top level after routing (power-route-3, release 1.2): signal wires over the tile row and the SRAM macros, power
+![Top level after routing (power-route-5, release 1.2): signal wires over the tile row and the SRAM macros, power
 hidden](doc/images/engine_layout.png)
 
 ![ECO 1 on the 1.0 top (release 1.1): the register file and the spare clusters spare_9_10 (left) and spare_9_11 (right), x = 250 to
@@ -182,7 +182,11 @@ What is open or weak:
 - The top holds 77 spare clusters where 1.1 had 85 (pending, `spares.wgrad_engine.count`).
 - The top's own cells idle 2.4% higher than in 1.1 (3.70 against 3.62 mW), while the engine idles lower; not traced.
 - Sign-off's mutant check counts survivors that change no port: the tile's clock gate `u_gradient_gate` held open,
-  and the top's survivor 8 (`rtl/top/accum_channel.sv:106`, a term of a clock gate's enable stuck at 1), survivor 28 (the core reset synchronizer's first stage stuck at 1) and control survivor 102 (`u_tile_4.product_valid` stuck at 1) (top sign-off 7). None of them was given a better test in this release.
+  and the top's survivor 8 (`rtl/top/accum_channel.sv:106`, a term of a clock gate's enable stuck at 1), survivor 28
+  (the core reset synchronizer's first stage stuck at 1) and control survivor 102 (`u_tile_4.product_valid` stuck at
+  1) (top sign-off 7). Each is the fault of a bad input of `make bench-bad` (`tests/cases/bench_bad/`), whose internal
+  probe fails on it (`runs/mutants_2.rst`; all seven bad inputs caught on bb69a60). Sign-off builds its bench
+  without the probes, so it still counts them.
 - Sign-off's DRC samples windows (36 of the tile's 77, 250 of the top's 1,250), its LVS traces metal to the cells' pins since the
   kit has no LVS deck, and the top's SRAM timing and power rest on typical-only placeholder views.
 - Setup reserves are small: +11.5 ps in the tile and +13.1 ps at the top at SS in sign-off, +17.7 ps in flat
