@@ -8,10 +8,10 @@ gradient banks, the reduction, the sequencer and the register file fill the rest
 the macro that the engine holds, for flat timing and for any rebuild of the engine.
 
 Every figure below that depends on C or on a layout is taken at C = 5 and names its run. The runs are recorded in
-``runs/``. Release 1.2 lays both levels out anew (power-route-3, ``runs/power_1.rst``); its release build is not
-complete (``runs/release_1_2.rst``). This note gives 1.2's outline, pins, scan chains, spare cells, tile and power
-figures; a figure that names a run of release 1.1 (tile-route-4, engine-route-11, tile sign-off 5 or 6, ECO sign-off 1)
-was not measured again on the 1.2 layouts unless the table of 1.2 figures under Timing at the boundary gives it. Ports and registers are defined in Weight-gradient engine: interface, and this note does not repeat their
+``runs/``. Release 1.2 lays both levels out anew (``runs/power_1.rst``): the tile of power-route-3 and the top of
+power-route-5, which is power-route-3's top with the electrical ECO of the flow (one buffer added and one cell
+resized). Its release build and sign-off runs are in ``runs/release_1_2.rst``. A figure that names a run of release
+1.1 or 1.0 says so and is given for comparison. Ports and registers are defined in Weight-gradient engine: interface, and this note does not repeat their
 fields where a reference serves.
 
 Outline and pins
@@ -64,7 +64,8 @@ therefore buffer every port close to the pin.
 Supply
 ~~~~~~
 
-VDD and VSS are pins on M9 straps that run north to south over the whole die, 1.6 um wide, from y = 1.071 to 253.809 um.
+VDD and VSS are pins on M9 straps that run north to south over the whole die, 1.6 um wide, from y = 1.071 um to
+247.88 um (VDD) and 247.329 um (VSS).
 
 =====  =======  =================================================
 Net    Straps   x of strap centres (um)
@@ -208,8 +209,9 @@ Field positions are in Weight-gradient engine: interface, Registers. A job is ru
 ``irq`` is the level (DONE AND IRQ_ENABLE[0]) OR (TLAST_ERR AND IRQ_ENABLE[1]). It stays high until the enabled
 status bits are cleared by writing 1 to them, their enables are cleared, or ``axil_rst_n`` is asserted, so a framing
 fault on the input stream can raise an interrupt without polling. Bit 1 of IRQ_ENABLE is new in release 1.1, made by
-ECO 1 as a metal-only change. The ID register is unchanged, so software tells 1.1 from 1.0 by writing 0x3 to
-IRQ_ENABLE and reading it back (1.0 returns 0x1).
+ECO 1 as a metal-only change, and is ordinary RTL from release 1.2 on, with the same function. The ID register is
+unchanged, so software tells 1.1 and later from 1.0 by writing 0x3 to IRQ_ENABLE and reading it back (1.0 returns
+0x1).
 
 ACTIVE equal to TAPS means that no pass waited for the stream. These requests return SLVERR and have no effect:
 
@@ -251,7 +253,7 @@ and the 333 spare flops (32 in each tile and 77 in the top) are on no chain.
 
 In shift mode both clocks run at 200 MHz (5 ns), and ``scan_en`` and ``test_mode`` are 1. ``scan_en`` also drives
 the clock gates' test enable. In functional mode both are 0, and they must hold still and change only between modes.
-Shift mode is signed off at SS, TT and FF in ECO sign-off 1, with the slack given under Timing at the boundary. A
+Shift mode is signed off at SS, TT and FF in top sign-off 8, with the slack given under Timing at the boundary. A
 capture mode with ``test_mode`` at 1 and ``scan_en`` at 0 is not a timed mode, and no test patterns or fault coverage
 have been made.
 

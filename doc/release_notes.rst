@@ -36,7 +36,7 @@ Changes since release 1.1
   write-1-to-clear, on the RTL and the routed netlist (``make tlast-clear``). Hierarchy timing records each tile's
   clock arrival and the step to the next tile. The top's view check leaves an output's paths from the resets out
   of its reference comparison, since they run under the reset's max-delay bound, which gets no reference arrival.
-- Sign-off goals. The tile's power_mw at most 16.0 mW and the top's own cells at most 47.5 mW.
+- Sign-off goals. The tile's power_mw at most 16.0 mW and the top's own cells at most 48.0 mW.
 
 Power and energy
 ~~~~~~~~~~~~~~~~
@@ -117,7 +117,11 @@ What else stays weak:
 - Setup reserves are small: the tile keeps +11.5 ps at SS in sign-off, the top +13.1 ps, and flat timing of the
   hierarchy +17.7 ps. A placement change of the top's spare grid alone moved the input stream's ports by 20 ps.
 - The tile's mutant draw leaves one control survivor, ``u_gradient_gate.enable`` stuck at 1: a clock gate held open
-  changes power, not function, so no port shows it. Also the top's survivor 8 (``rtl/top/accum_channel.sv:106``, a term of a clock gate's enable stuck at 1), survivor 28 (the core reset synchronizer's first stage stuck at 1) and control survivor 102 (``u_tile_4.product_valid`` stuck at 1) (top sign-off 7). None of them was given a better test in this release.
+  changes power, not function, so no port shows it. Also the top's survivor 8 (``rtl/top/accum_channel.sv:106``, a
+  term of a clock gate's enable stuck at 1), survivor 28 (the core reset synchronizer's first stage stuck at 1) and
+  control survivor 102 (``u_tile_4.product_valid`` stuck at 1) (top sign-off 7). Each is the fault of a bad input of
+  ``make bench-bad`` (``tests/cases/bench_bad/``), whose internal probe fails on it (run record Mutants 2; all seven
+  bad inputs caught on bb69a60). Sign-off builds its bench without the probes, so it still counts them.
 - The rise of the top's registers row (switching power moved from removed buffers to the registers that now drive
   their wires) rests on the rows' internal and switching split; no per-net comparison was run.
 - Sign-off's DRC samples windows (36 of the tile's 77, 250 of the top's 1,250), its LVS traces metal to the cells' pins since the

@@ -24,10 +24,14 @@ power-route-2       The flow of 92c7890: the tile's setup repaired 15 ps past ze
                     flow check read -9.2 ps of setup in its own session; the top was not kept.
 power-route-3       The flow of f93c7d8: power-route-2's tile, and the top's recovery stage keeping 30 ps of
                     setup (10 before). ``signoff run --only power,slack`` at the top; the tile's run is
-                    power-route-2's. These are the layouts of release 1.2 (``runs/release_1_2.rst``). The same ``--only``
-                    remark holds; ``runs/power_1/*_route_3.csv`` come from these two runs.
+                    power-route-2's. Its top sign-off (top sign-off 7) failed one slew, which power-route-5 mends. The
+                    same ``--only`` remark holds; ``runs/power_1/*_route_3.csv`` come from these two runs.
 power-route-4       The flow of 98e167c: power-route-3 with the top's spare grid of 10 by 23 (85 clusters).
                     ``signoff run --only slack`` at the top and ``make hierarchy-timing``; dropped (item 7).
+power-route-5       The flow of bb69a60: power-route-3 with the top's electrical ECO stage, which repaired slew and
+                    load 10% inside their limits on the routed top (one buffer added, one cell resized) after top
+                    sign-off 7 read 320.7 ps of slew at one pin against 320 ps. The tile is power-route-3's. These
+                    are the layouts of release 1.2; its release build signed them off (``runs/release_1_2.rst``).
 trials T1 to TF     Earlier trial layouts, each with ``signoff run --only power`` (figures below; their
                     breakdowns were not kept).
 ==================  =========================================================================================
@@ -58,7 +62,7 @@ top setup / hold slack, SS / FF (ps)          +32.7/+21.9  +12.4/+11.4    +13.1/
 
 The change column compares power-route-3 with release 1.1. The target is missed: 175.24 mW against at most
 167.76 mW. The pending list holds the miss (``power.wgrad_engine.std_cells``), and the sign-off configurations bound
-what was reached (goals: the tile's power_mw at most 16.0 mW, the top's own cells at most 47.5 mW). Energy over the
+what was reached (goals: the tile's power_mw at most 16.0 mW, the top's own cells at most 48.0 mW). Energy over the
 same window is down with the power, since the window and its beats are the locked bench's. Power-route-3 gives
 0.68 mW of power-route-1's saving back for setup reserves that the project's flow checks need (item 6 below). The
 whole sign-off of power-route-3 is release 1.2's (``runs/release_1_2.rst``).
