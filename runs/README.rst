@@ -12,8 +12,9 @@ The ``eco-1`` row is ECO 1's stage on engine-route-11 (flow slack at both corner
 ``wgrad_engine-eco1`` in ``signoff.csv``).
 
 The ``power-route-*`` rows are power recovery 1 (``runs/power_1.rst``): ``recover`` is the flow's own timing after
-the recovery stage, and ``signoff_slack`` sign-off's slack check alone (``signoff run --only power,slack`` or
-``--only slack``), with no total. The power figures of these runs are in ``runs/power_1.rst``.
+the recovery stage, ``electrical`` the flow's own timing after the top's electrical ECO stage (power-route-5), and
+``signoff_slack`` sign-off's slack check alone (``signoff run --only power,slack``, ``--only slack`` or, for
+power-route-5, ``--only slack,electrical``), with no total. The power figures of these runs are in ``runs/power_1.rst``.
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level; ``signoff run --record`` writes it, and
 sign-off's record check compares later runs with it.

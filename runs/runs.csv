@@ -71,5 +71,7 @@ power-route-3,f93c7d8,top,signoff_slack,13.1,,11.6,,,
 power-route-4,98e167c,top,global_route,-50.3,,,,,
 power-route-4,98e167c,top,recover,0.1,,12.2,,,
 power-route-4,98e167c,top,signoff_slack,3.3,,11.2,,,
+power-route-5,bb69a60,top,electrical,30.5,0.0,12.4,,0,
+power-route-5,bb69a60,top,signoff_slack,13.1,,11.6,,,
 tile-signoff-7,103e137,tile,signoff,11.5,0.0,14.1,,0,4169
 engine-signoff-7,103e137,top,signoff,13.1,0.0,11.6,,0,8470
