@@ -68,19 +68,39 @@ same window is down with the power, since the window and its beats are the locke
 whole sign-off of power-route-3 is release 1.2's (``runs/release_1_2.rst``).
 
 Idle power (``make idle-power``: engine after reset, both clocks running, no job, 97.65 to 997.65 ns, TT). The
-release 1.1 column is the same target run earlier on the 1.1 layouts; its output folder was not kept:
+release 1.1 column is the same target on the 1.1 layouts of the rebuild of 7b99535 (the tile and ECO 1's top), run
+again with ``IDLE_LAYOUTS`` and ``IDLE_TOP_LAYOUT`` pointed at them; it gave the figures of the first such run:
 
-==========================  ===========  =============
-Figure (mW)                 release 1.1  power-route-1
-==========================  ===========  =============
-tile                        0.488        0.236
-top's own cells             3.617        3.639
-SRAM views                  61.84        61.84
-planned macro power         68.00        68.00
-engine                      137.36       135.37
-==========================  ===========  =============
+==========================  ===========  =============  =============
+Figure (mW)                 release 1.1  power-route-1  power-route-5
+==========================  ===========  =============  =============
+tile                        0.488        0.236          0.236
+top's own cells             3.617        3.639          3.704
+SRAM views                  61.84        61.84          61.84
+planned macro power         68.00        68.00          68.00
+engine                      137.36       135.37         135.44
+==========================  ===========  =============  =============
 
-The engine idles 2.0 mW lower; the top's own cells read 0.02 mW (0.6%) higher, which was not traced.
+The engine idles 1.9 mW lower, all of it in the tile copies. The top's own cells idle 0.087 mW (2.4%) higher on
+power-route-5 (power-route-3 read the same 3.704 mW). ``scripts/power_breakdown.py`` on both idle runs
+(``runs/power_1/engine_idle_1_1.csv`` and ``engine_idle_route_5.csv``) puts the rise in the clock tree:
+
+================================  =======================  =========================
+Row (idle)                        release 1.1 (cells, mW)  power-route-5 (cells, mW)
+================================  =======================  =========================
+clock-tree buffers and inverters  460, 2.293               488, 2.406
+clock gates                       114, 0.064               114, 0.065
+registers                         11,857, 1.117            11,858, 1.119
+spare flops                       85, 0.113                77, 0.104
+repair and hold buffers           42,595, 0.024            18,345, 0.004
+================================  =======================  =========================
+
+The tree of 1.2 has 28 more buffers and inverters; their internal power rose by 0.064 mW and the tree's wire
+switching by 0.050 mW. With no job the clock gates' row reads 0.065 mW against 0.721 mW on the workload window, so
+few gated edges pass, and the idle figure is mostly the part of the tree above the gates, which switches every
+cycle; the breakdown does not split the tree by gate, so which of the 28 cells stand above the gates was not counted.
+On the workload window, where the gates are open, the same row reads 6.702 mW against 6.733 mW in 1.1 (below).
+The fewer spare flops and the leakage of the removed buffers give back 0.028 mW.
 
 Breakdown, top (mW)
 -------------------
