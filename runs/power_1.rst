@@ -185,7 +185,11 @@ What each change gave
    and +11.2 ps of hold at FF, and hierarchy timing read -3.7 ps at SS, flat and on the views, from
    ``s_axis_tdata[1]`` to the input stream's ``in_data[129]``: its port budget counts from the views session's
    reference register, which differs from sign-off's. The grid went back to 10 by 20 (770090f); the count of 77
-   stands in the pending list (``spares.wgrad_engine.count``).
+   stands in the pending list (``spares.wgrad_engine.count``). The grid spans the whole core, whose lower 108 um
+   are the tile row, so which grid rows land on the top's rows depends on the core's height. Counted on
+   power-route-5's placement with a scratch copy of the spare stage whose grid spans the rows' extent
+   (y = 108.5 to 247.3 um) instead, grids of 6, 8 and 10 by 20 give 74, 102 and 131 clusters. None of them was
+   laid out or timed.
 
 What limits the figure
 ----------------------
