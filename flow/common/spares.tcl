@@ -104,10 +104,11 @@ proc on_row {x y} {
 }
 
 # SPARE CLUSTERS
-# One cluster stands at the centre of each cell of a grid over the core that falls on a row; grid cells over
-# macros, tiles, halos and channels get none. Every input of a cluster is tied to its own TIELO, and the flop's
-# clock joins the level's clock so that the tree reaches it. Gates, tie cell and tie net are dont_touch, so that
-# repair neither sizes nor removes them. The flop stays free, because the tree builder stops at a dont_touch flop.
+# One cluster stands at the centre of each cell of a grid over the core (or the rows' extent, below) that falls on
+# a row; grid cells over macros, tiles, halos and channels get none. Every input of a cluster is tied to its own
+# TIELO, and the flop's clock joins the level's clock so that the tree reaches it. Gates, tie cell and tie net are
+# dont_touch, so that repair neither sizes nor removes them. The flop stays free, because the tree builder stops at
+# a dont_touch flop.
 set spare_search 12
 set clock_net [$block findNet $spare_clock_net]
 if {$clock_net eq "NULL"} {
@@ -117,8 +118,20 @@ set tie_master [[ord::get_db] findMaster $spare_tie]
 if {$tie_master eq "NULL"} {
     error "no cell $spare_tie"
 }
-set column_pitch [expr {[$core dx] / double($spare_columns)}]
-set row_pitch [expr {[$core dy] / double($spare_rows)}]
+# The grid spans the core, or with spare_grid_span set to rows the extent of the rows, so that the count does not
+# depend on where the grid's rows fall against hard blocks that hold no rows.
+set grid $core
+if {[info exists spare_grid_span] && $spare_grid_span eq "rows"} {
+    set boxes {}
+    foreach row [$block getRows] {
+        lappend boxes [$row getBBox]
+    }
+    set grid [odb::Rect]
+    $grid init [tcl::mathfunc::min {*}[lmap b $boxes {$b xMin}]] [tcl::mathfunc::min {*}[lmap b $boxes {$b yMin}]] \
+        [tcl::mathfunc::max {*}[lmap b $boxes {$b xMax}]] [tcl::mathfunc::max {*}[lmap b $boxes {$b yMax}]]
+}
+set column_pitch [expr {[$grid dx] / double($spare_columns)}]
+set row_pitch [expr {[$grid dy] / double($spare_rows)}]
 set clusters 0
 set counts [dict create]
 
@@ -138,8 +151,8 @@ proc place_spare {inst x y} {
 
 for {set row 0} {$row < $spare_rows} {incr row} {
     for {set column 0} {$column < $spare_columns} {incr column} {
-        set x [expr {round([$core xMin] + ($column + 0.5) * $column_pitch)}]
-        set y [expr {round([$core yMin] + ($row + 0.5) * $row_pitch)}]
+        set x [expr {round([$grid xMin] + ($column + 0.5) * $column_pitch)}]
+        set y [expr {round([$grid yMin] + ($row + 0.5) * $row_pitch)}]
         if {![on_row $x $y]} {
             continue
         }

@@ -75,6 +75,8 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 # clusters on the 936 rows of releases 1.0 and 1.1 and gives 77 on the 912 rows of release 1.2. A grid of 10 by 23
 # gives 85 on 912 rows (power-route-4), but there the input stream's port paths read -3.7 ps of setup in hierarchy
 # timing at SS (-50 ps at global route), and the grid went back to 10 by 20; the pending list holds the count.
+# With spare_grid_span set to rows, the grid spans the rows' extent instead of the core: 8 by 17 so gave 88
+# clusters on power-route-6, which passed the flow checks and hierarchy timing but has had no sign-off run.
 set spare_prefix spare_
 set spare_rows 10
 set spare_columns 20
