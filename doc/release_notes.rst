@@ -82,18 +82,18 @@ File                                 Bytes  SHA-256, first 16     Against 1.1
 ``wgrad_tile.gds``              39,935,934  5000e74ee177691d      new
 ``wgrad_tile.spef``             29,431,340  68ab7a1fb8e4fc78      new
 ``wgrad_tile.sdc``                 171,550  a6462008441a9c32      new
-``wgrad_engine_func_ss.lib``     1,331,799  b7050d5af4551355      new
-``wgrad_engine_func_tt.lib``     1,346,923  8b2b30d021b6b536      new
-``wgrad_engine_func_ff.lib``     1,343,356  badd426073edd7c0      new
-``wgrad_engine_shift_ss.lib``    1,333,614  4afb1f092b3a925a      new
-``wgrad_engine_shift_tt.lib``    1,348,345  7711d6b1123a3e8f      new
-``wgrad_engine_shift_ff.lib``    1,344,829  a34ce7b733d26a31      new
+``wgrad_engine_func_ss.lib``     1,331,811  ee58e963cd9e3c06      new
+``wgrad_engine_func_tt.lib``     1,346,921  656ecfb246c73b2f      new
+``wgrad_engine_func_ff.lib``     1,343,358  2a9af601946f9d70      new
+``wgrad_engine_shift_ss.lib``    1,333,626  6ed022ebcd7c4115      new
+``wgrad_engine_shift_tt.lib``    1,348,343  d6cdbeaa63c8f43e      new
+``wgrad_engine_shift_ff.lib``    1,344,831  951a7ad0484079e1      new
 ``wgrad_engine_func.sdc``          254,191  afd4480335f5e0cd      new
 ``wgrad_engine_shift.sdc``         254,672  8b00ed76808f6644      new
 ``wgrad_engine.lef``                90,185  b5263f1301bcafe7      new
-``wgrad_engine.v``               8,235,331  f0afa8ed241c57e0      new
-``wgrad_engine.gds``           223,540,268  d5ec043312c04a8f      new
-``wgrad_engine.spef``          140,144,596  c3d21fa6e323d6a0      new
+``wgrad_engine.v``               8,235,415  d8539f41433c69a4      new
+``wgrad_engine.gds``           223,543,000  a7050bec26f58524      new
+``wgrad_engine.spef``          140,131,702  2633c746224d2d38      new
 =============================  ===========  ====================  ============
 
 Only the tile's LEF equals 1.1's; the top's LEF is new for its shorter outline, with every pin at its 1.1 x.

@@ -14,7 +14,9 @@ The ``eco-1`` row is ECO 1's stage on engine-route-11 (flow slack at both corner
 The ``power-route-*`` rows are power recovery 1 (``runs/power_1.rst``): ``recover`` is the flow's own timing after
 the recovery stage, ``electrical`` the flow's own timing after the top's electrical ECO stage (power-route-5), and
 ``signoff_slack`` sign-off's slack check alone (``signoff run --only power,slack``, ``--only slack`` or, for
-power-route-5, ``--only slack,electrical``), with no total. The power figures of these runs are in ``runs/power_1.rst``.
+power-route-5 and -6, ``--only slack,electrical``), with no total. The power figures of these runs are in
+``runs/power_1.rst``. Power-route-6 is a trial: its commit holds the flow, and its settings, which differ from the
+committed ones, are given in ``runs/power_1.rst``.
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level; ``signoff run --record`` writes it, and
 sign-off's record check compares later runs with it.

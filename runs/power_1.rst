@@ -32,6 +32,9 @@ power-route-5       The flow of bb69a60: power-route-3 with the top's electrical
                     load 10% inside their limits on the routed top (one buffer added, one cell resized) after top
                     sign-off 7 read 320.7 ps of slew at one pin against 320 ps. The tile is power-route-3's. These
                     are the layouts of release 1.2; its release build signed them off (``runs/release_1_2.rst``).
+power-route-6       Trial: the flow of fd78205 with the top's spare grid set to 8 by 17 over the rows' extent
+                    (``spare_rows 8``, ``spare_columns 17``, ``spare_grid_span rows``; 88 clusters), ``make hierarchy-timing engine-check`` and ``signoff run --only slack,electrical``
+                    at the top (item 7). Not released.
 trials T1 to TF     Earlier trial layouts, each with ``signoff run --only power`` (figures below; their
                     breakdowns were not kept).
 ==================  =========================================================================================
@@ -189,7 +192,12 @@ What each change gave
    are the tile row, so which grid rows land on the top's rows depends on the core's height. Counted on
    power-route-5's placement with a scratch copy of the spare stage whose grid spans the rows' extent
    (y = 108.5 to 247.3 um) instead, grids of 6, 8 and 10 by 20 give 74, 102 and 131 clusters. None of them was
-   laid out or timed.
+   laid out or timed. Power-route-6 laid out 8 by 17 over the rows' extent (``spare_grid_span`` in the spare stage,
+   with the settings of power-route-5 otherwise), which gave 88 clusters. Its flow check read +26.5 ps of setup and
+   +30.8 ps of hold; hierarchy timing read flat setup +17.7 ps at SS and hold +11.2 ps at FF, clk insertion and
+   skew 387.9 / 110.2 ps at SS and 241.8 / 60.2 ps at FF, and adjacent tiles' clock pins within 8.5 ps at FF
+   (4.3 ps on power-route-5); the floorplan check passed at 61.6% utilization. It has had no whole sign-off, and
+   release 1.2 keeps power-route-5 with 77 clusters: the count stays pending.
 
 What limits the figure
 ----------------------

@@ -73,5 +73,10 @@ power-route-4,98e167c,top,recover,0.1,,12.2,,,
 power-route-4,98e167c,top,signoff_slack,3.3,,11.2,,,
 power-route-5,bb69a60,top,electrical,30.5,0.0,12.4,,0,
 power-route-5,bb69a60,top,signoff_slack,13.1,,11.6,,,
+power-route-6,fd78205,top,global_route,29.3,0.0,10.3,,,
+power-route-6,fd78205,top,recover,28.9,,11.2,,,
+power-route-6,fd78205,top,signoff_slack,28.9,,11.1,,,
 tile-signoff-7,103e137,tile,signoff,11.5,0.0,14.1,,0,4169
 engine-signoff-7,103e137,top,signoff,13.1,0.0,11.6,,0,8470
+tile-signoff-8,2762d57,tile,signoff,11.5,0.0,14.1,,0,4169
+engine-signoff-8,2762d57,top,signoff,13.1,0.0,11.6,,0,8470

@@ -3,7 +3,7 @@ wgrad_engine,bench_channels,5
 wgrad_engine,bench_macs_per_cycle,320
 wgrad_engine,bench_sustained_from_ns,154.35
 wgrad_engine,bench_sustained_to_ns,1347.75
-wgrad_engine,cell_area_um2,8469.48
+wgrad_engine,cell_area_um2,8469.52
 wgrad_engine,core_area_um2,69065.8
 wgrad_engine,die_area_um2,124156
 wgrad_engine,excepted_endpoints,3255
@@ -11,13 +11,13 @@ wgrad_engine,exceptions,11
 wgrad_engine,hold_slack_ns,0.011562
 wgrad_engine,mac_rate,1
 wgrad_engine,max_delays_ns,7.7
-wgrad_engine,own_cells_power_mw,47.4514
+wgrad_engine,own_cells_power_mw,47.4512
 wgrad_engine,period_ns,0.9
 wgrad_engine,power_mw,306.062
-wgrad_engine,setup_slack_ns,0.013131
+wgrad_engine,setup_slack_ns,0.013135
 wgrad_engine,synth_cells,44381
 wgrad_engine,timed_endpoints,53970
-wgrad_engine,wire_length_um,1.17015e+06
+wgrad_engine,wire_length_um,1.17001e+06
 wgrad_engine-eco1,bench_channels,5
 wgrad_engine-eco1,bench_macs_per_cycle,320
 wgrad_engine-eco1,bench_sustained_from_ns,154.35
