@@ -86,14 +86,14 @@ Clocks
 =========  =======  ========  ======================================  ========================================
 Clock      Period   In shift  Mean arrival at registers               Insertion and skew over the hierarchy
 =========  =======  ========  ======================================  ========================================
-clk        900 ps   5 ns      341.0 ps SS, 206.5 ps FF                383.4 / 106.6 ps SS, 237.4 / 66.7 ps FF
-axil_clk   1800 ps  5 ns      78.4 ps SS, 46.4 ps FF                  102.4 / 45.0 ps SS, 60.8 / 27.1 ps FF
+clk        900 ps   5 ns      374.1 ps SS, 231.7 ps FF                414.7 / 107.9 ps SS, 257.5 / 58.6 ps FF
+axil_clk   1800 ps  5 ns      80.6 ps SS, 47.4 ps FF                  104.6 / 44.6 ps SS, 61.8 / 27.0 ps FF
 =========  =======  ========  ======================================  ========================================
 
-Mean arrivals are those of the clk and axil_clk port registers in ECO sign-off 1 (port skew check). Insertion and
-skew over every register of the top and the tiles and every SRAM clock pin are from ``make hierarchy-timing`` on the
-ECO 1 layout, for axil_clk over the top's 204 registers. ECO 1 added one sink to axil_clk, which moved its mean
-arrival by 0.2 ps at SS and 0.1 ps at FF from release 1.0's.
+Mean arrivals are those of the clk and axil_clk port registers in top sign-off 8 (port skew check). Insertion and
+skew over every register of the top and the tiles and every SRAM clock pin are from ``make hierarchy-timing`` in the
+release build of 1.2 (power-route-5), for axil_clk over the top's 204 registers. In release 1.1 the mean arrivals
+were 341.0 and 78.4 ps at SS; the port budgets count from the mean arrival of the release at hand.
 
 axil_clk runs at 555 MHz and is divided by two from clk outside the engine. The engine treats the two clocks as
 unrelated. Every crossing ends in a two-flop synchronizer or is data held for a handshake that waits for one. The
@@ -328,10 +328,10 @@ sh_in, scan_in         need 200 ps of setup and 20 ps of hold
 
 The top's tree keeps the clock pins of abutted tiles within 20 ps of each other. Hold between them is then met with
 40 - 20 - 20 = 0 ps or more at FF, and setup with 900 - 250 - 200 - 27 - 20 = 403 ps. The tile meets its window and
-every other path at +19.9 ps of setup at SS and +10.9 ps of hold at FF in both modes (tile sign-off 5). The clock pin
-spread of the tiles of engine-route-11 was not recorded. The flat hold of the whole hierarchy is +16.4 ps at FF, and on
-the views the hold checks at ``sh_in`` read within 0.4 ps of flat timing at FF (``make hierarchy-timing`` on
-engine-route-11).
+every other path at +11.5 ps of setup at SS and +14.1 ps of hold at FF in both modes (tile sign-off 8). In the
+release build of 1.2 the clock pins of adjacent tiles arrive within 4.3 ps of each other at FF, and all eight within
+6.5 ps. The flat hold of the whole hierarchy is +11.9 ps at FF, and on the views the hold checks at ``sh_in`` read
+within 0.3 ps of flat timing at FF (``make hierarchy-timing``, power-route-5).
 
 What the figures rest on
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -339,46 +339,52 @@ What the figures rest on
 ================================  ==============================================  ===============================
 Figure                            Value                                           Run
 ================================  ==============================================  ===============================
-functional setup, SS / TT / FF    +32.7 / +153.7 / +219.0 ps                      ECO sign-off 1
-hold, both modes, SS / TT / FF    +45.9 / +33.7 / +21.9 ps                        ECO sign-off 1
-shift mode, setup SS / hold FF    +1.92 ns / +21.9 ps                             ECO sign-off 1
-tile ports, views against flat    6,002 checks a session, within 2.2 ps at SS     ``make hierarchy-timing``,
-                                  and 1.1 ps at FF                                ECO 1 layout
-engine ports, view against flat   962 checks a session, within 2.4 ps at SS and   ``make engine-views-check``,
-                                  1.8 ps at FF, each mode on its own view         ECO 1 layout
-tile setup / hold, both modes     +19.9 ps SS / +10.9 ps FF                       tile sign-off 5
-cells, tile / top / all levels    28,808 / 43,462 / 273,926                       tile sign-off 5, top sign-off 6
-                                  (the layout's; ECO 1 adds no cell)
+functional setup, SS / TT / FF    +13.1 / +152.0 / +216.1 ps                      top sign-off 8
+hold, both modes, SS / TT / FF    +33.1 / +20.9 / +11.6 ps                        top sign-off 8
+shift mode, setup SS / hold FF    +1.84 ns / +11.6 ps                             top sign-off 8
+tile ports, views against flat    6,002 checks a session, within 3.8 ps at SS     ``make hierarchy-timing``,
+                                  and 1.7 ps at FF                                power-route-5
+engine ports, view against flat   962 checks a session, within 1.1 ps at SS and   ``make engine-views-check``,
+                                  0.8 ps at FF, each mode on its own view         power-route-5
+flat timing of the hierarchy      setup +17.7 ps at SS, hold +11.9 ps at FF       ``make hierarchy-timing``,
+                                                                                  power-route-5
+tile setup / hold, both modes     +11.5 ps SS / +14.1 ps FF                       tile sign-off 8
+cells, tile / top / all levels    29,048 / 44,381 / 276,765 synthesized;          tile sign-off 8, top sign-off 8
+                                  33,025 / 63,767 / 327,967 placed
 ================================  ==============================================  ===============================
 
-Cells are counted as sign-off's size check counts them, buffers and ties aside. The tile has 33,270 placed cells in
-all (tile sign-off 5).
+Cells are counted as sign-off's size check counts them, buffers and ties aside, and placed as its placement check
+counts them, buffers, ties and spares included.
 
 Setup is taken at SS (0.63 V, 100 C). Every cell and net is derated by 5% early and late. The kit gives the three SRAM
 macros a typical view only, and their cell delays are derated by 10% instead, and the engine's timing and power are
-estimates in that respect. The tile instances are timed on their Liberty views of tile-route-4, which are written
+estimates in that respect. The tile instances are timed on their Liberty views of power-route-3, which are written
 without the tile's own derates, and the engine derates them like its own cells.
 
 Power and IR drop
 -----------------
 
 Power is taken over the sustained part of the workload run (K = 8, H = 9, S = 2), from the first pass's last input beat
-to the first gradient beat (154.35 to 1,347.75 ns of 1,485.45 ns in tile sign-off 5), at the typical corner. Over that
+to the first gradient beat (154.35 to 1,347.75 ns of 1,485.45 ns in tile sign-off 8), at the typical corner. Over that
 window every tile computes in every cycle.
 
 =========================================  ==========================================  =================
 Figure                                     Value                                       Run
 =========================================  ==========================================  =================
-power of one tile                          16.63 mW                                    tile sign-off 5
-power of the engine, eight tiles included  317.3 mW                                    ECO sign-off 1
-static IR drop in the tile                 0.37% (2.60 mV)                             tile sign-off 5
-static IR drop in the top                  1.59% (11.1 mV)                             ECO sign-off 1
+power of one tile                          15.97 mW                                    tile sign-off 8
+power of the engine, eight tiles included  306.1 mW                                    top sign-off 8
+power of the top's own cells               47.45 mW                                    top sign-off 8
+static IR drop in the tile                 0.39% (2.74 mV)                             tile sign-off 8
+static IR drop in the top                  1.69% (11.9 mV)                             top sign-off 8
+idle engine, both clocks running, no job   135.44 mW (tile 0.236 mW, top's own 3.70)   ``make idle-power``,
+                                                                                       power-route-5
 =========================================  ==========================================  =================
 
 The requirement allows 3% per rail, shared as 1% inside the tile and 2% in the top. The top's analysis counts each tile
-at the power of the tile's own sign-off run (16.63 mW, tile sign-off 5) and adds the planned SRAM powers of 3 mW per
-256x64, 5 mW per 256x128 and 4 mW per 128x64 macro, which are estimates. Dynamic drop, power at SS and FF and power of
-an idle engine with running clocks were not measured.
+at the power of the tile's own sign-off run (15.97 mW, tile sign-off 8) and adds the planned SRAM powers of 3 mW per
+256x64, 5 mW per 256x128 and 4 mW per 128x64 macro, which are estimates. Release 1.1 read 317.3 mW for the engine and
+1.59% of drop at the top. Dynamic drop and power at SS and FF were not measured. The idle figure is a project-own run
+of sign-off's power check on an idle testbench (``runs/power_1.rst``).
 
 The tile macro
 --------------
@@ -409,7 +415,7 @@ operands at the pins and launches its partial sums from flops at the pins. A par
 operands arrive, in every instance (``make tile-latency`` on the RTL and ``make tile-latency-netlist`` on the routed
 netlist of tile-route-4, and of power-route-3). The tile's clock tree is 204.5 ps with 51.3 ps of skew at SS (``make
 tile-targets`` on power-route-3; 191.9 and 42.4 ps on tile-route-4), and its registers see the clock 177.6 ps after
-the pin on average (tile sign-off 7; 170.5 ps in tile sign-off 5).
+the pin on average (tile sign-off 8; 170.5 ps in tile sign-off 5 of release 1.0).
 
 Hand-off views
 --------------
@@ -432,14 +438,15 @@ SPEF                ``wgrad_tile.spef``                               ``wgrad_en
 SDC                 ``wgrad_tile.sdc``                                ``wgrad_engine_func.sdc``, ``_shift.sdc``
 ==================  ================================================  ================================================
 
-From release 1.1 on, the engine's views come from its ECO 1 layout: the GDS, netlist, SPEF and Liberty are new. The
-LEF is byte for byte release 1.0's, since the change is metal-only and keeps the pins and the outline, and so are the
-two SDC files. Every view of the tile is release 1.0's.
+In release 1.2 every view of both levels is new except the tile's LEF, which is byte for byte that of releases 1.0
+and 1.1. The engine's LEF is new for its shorter outline (912 rows for 936), with every pin at its 1.1 x and the
+north pins moved down with the north edge. Release 1.1's engine views came from its ECO 1 layout and its tile views
+were release 1.0's. The manifest of the release build is in Weight-gradient engine: release notes, Release 1.2.
 
 The LEF and Liberty views of both levels are also committed in ``views/``. ``make handoff`` ends by comparing them with
 the views just built (``make handoff-committed``), and ``make views-update`` copies the built ones there after a new
-layout. Sign-off's rebuilt check compares the committed views with the built ones at each level (tile sign-off 5 and
-ECO sign-off 1: the LEF equal, no Liberty entry different).
+layout. Sign-off's rebuilt check compares the committed views with the built ones at each level (tile sign-off 8 and
+top sign-off 8: the LEF equal, no Liberty entry different).
 
 The tile's SDC is the flow's constraints as the layout tool writes them after routing, with ``scan_en`` free and every
 port budget tied to a reference register in the tile. The engine's two SDC files are its sign-off modes, functional
@@ -457,27 +464,25 @@ view of both modes would take the shorter arc of either, and on engine-route-11 
 instance by 5% early and late like its own cells.
 ``make engine-views-check`` times every budgeted port of the engine in setup and hold twice, flat on the routed top and
 on the engine's view of the mode in a netlist of its own, at SS and FF in both modes. The resets, ``scan_en`` and ``test_mode`` are
-left out. All 962 checks of each session agree within 2.4 ps at SS and 1.8 ps at FF (engine-route-11). A parent that times the engine flat
+left out. All 962 checks of each session agree within 1.1 ps at SS and 0.8 ps at FF (power-route-5; 2.4 and 1.8 ps on
+engine-route-11 of release 1.0). A parent that times the engine flat
 uses its netlist and SPEF with the tiles' views, derates the tile instances by 5% like its own cells, and must carry
 the engine's crossing and reset bounds.
 
 Open items
 ----------
 
-In release 1.2 the pending list holds the power target (``power.wgrad_engine.std_cells``) and the top's spare count
-(``spares.wgrad_engine.count``), and the top's sign-off of the 1.2 layout fails on one pin's slew
-(``runs/release_1_2.rst``). The items below are release 1.1's unless they say otherwise. What remains weak or was not
-measured:
+In release 1.2 the pending list holds two project rows: the power target (``power.wgrad_engine.std_cells``) and the
+top's spare count (``spares.wgrad_engine.count``: 77 clusters where 1.1 had 85; a grid over the rows' extent gave 88
+on trial power-route-6, which has had no whole sign-off run). What remains weak or was not measured:
 
 - Sign-off's mutant check builds its bench without the bench's internal probes, so it still counts the mutants that
-  change nothing at the ports as survivors, one in the tile (tile sign-off 6) and three in the top (ECO sign-off 1).
-  The project's own bench runs catch each of them with an internal probe (run record Mutants 2).
-- Sign-off's DRC samples windows, 36 of the tile's 77 (tile sign-off 6) and 260 of the top's 1,300
-  (ECO sign-off 1). Whether the windows cover the area that ECO 1 rewired was not determined; the router's check of
-  the whole routed top found no violation there or elsewhere.
-- Sign-off's mutant draw put no mutant on the lines that ECO 1 changed. The directed run of the change was checked
-  against twenty mutants of those lines made by hand, of which one survives, a swap of both bits that no port shows
-  (``runs/eco_1.rst``).
+  change nothing at the ports as survivors, one in the tile (tile sign-off 8) and three in the top (top sign-off 8).
+  The project's own bench runs catch each of them with an internal probe (run record Mutants 2, ``make bench-bad``).
+- Sign-off's DRC samples windows, 36 of the tile's 77 (tile sign-off 8) and 250 of the top's 1,250 (top sign-off 8);
+  the router's check of each whole routed level found no violation.
+- The top's electrical ECO stage repairs slew and load 10% inside their limits, against a difference between the
+  flow's extraction and sign-off's that read 2% on the one pin where it was measured (``runs/release_1_2.rst``).
 - Sign-off's LVS traces metal and vias to the cells' pins and extracts no device, because the kit has no LVS deck.
 - The kit has no layout for the SRAM macros, so the engine's GDS holds them as empty cells, and their timing and power
   rest on typical-only views with a 10% derate and planned powers. The engine's timing and power are estimates in that

@@ -231,7 +231,7 @@ Hierarchy timing (P4)
 ``make hierarchy-timing`` on power-route-1 and power-route-3, flat against views, every session passes:
 
 ==========  ==========  =========  ===========  ==========  =================  ==========  ===========
-session     flat setup  flat hold  views setup  views hold  port checks, |d|   clk ins.    clk skew
+session     flat setup  flat hold  views setup  views hold  checks, max d      clk ins.    clk skew
 ==========  ==========  =========  ===========  ==========  =================  ==========  ===========
 ss_func     +6.3        +32.3      +8.7         +32.3       6,002, 3.6 ps      389.9       110.9
 ss_shift    +1768.3     +32.3      +1768.3      +32.3       6,002, 3.6 ps      389.9       110.9
@@ -242,7 +242,7 @@ ff_shift    +2019.9     +11.9      +2019.9      +11.9       6,002, 1.7 ps      2
 power-route-3:
 
 ==========  ==========  =========  ===========  ==========  =================  ==========  ===========
-session     flat setup  flat hold  views setup  views hold  port checks, |d|   clk ins.    clk skew
+session     flat setup  flat hold  views setup  views hold  checks, max d      clk ins.    clk skew
 ==========  ==========  =========  ===========  ==========  =================  ==========  ===========
 ss_func     +17.7       +33.6      +29.3        +33.6       6,002, 3.8 ps      414.7       107.9
 ss_shift    +1818.6     +33.6      +1818.6      +33.6       6,002, 3.8 ps      414.7       107.9

@@ -8,19 +8,19 @@ of the top's global route.
 routed view from its ECO 1 layout, and the LEF views where they stand, so no layout is rebuilt for it. The rules are in ``flow/pictures.mk``, and every PNG names its generator
 and its DEF in a ``Comment`` text chunk.
 
-===========================  =============================  ===============================================================
-Picture                      Made from                      Steps
-===========================  =============================  ===============================================================
-``engine_placement.png``     ``wgrad_engine/place.def``     ``flow/common/picture.py placement --level engine``
-``engine_layout.png``        ``wgrad_engine/final.def``     ``flow/common/picture.tcl`` in OpenROAD, then
-                                                            ``flow/common/picture.py palette``
-``engine_eco_1.png``         ``wgrad_engine_eco/final.def`` ``eco/eco_1/picture.tcl`` in OpenROAD's GUI off screen, then
-                             and ``reports/eco_nets.csv``   ``flow/common/picture.py palette``
-``tile_placement.png``       ``wgrad_tile/place.def``       ``flow/common/picture.py placement --level tile``
-``tile_layout.png``          ``wgrad_tile/final.def``       as for ``engine_layout.png``
-``engine_congestion.png``    ``wgrad_engine/reroute.def``   ``flow/common/picture.py congestion`` (``make congestion-map``),
-                             and its congestion report      from ``reports/congestion_rerouted.rpt``
-===========================  =============================  ===============================================================
+===========================  ===============================  ===============================================================
+Picture                      Made from                        Steps
+===========================  ===============================  ===============================================================
+``engine_placement.png``     ``wgrad_engine/place.def``       ``flow/common/picture.py placement --level engine``
+``engine_layout.png``        ``wgrad_engine/final.def``       ``flow/common/picture.tcl`` in OpenROAD, then
+                                                              ``flow/common/picture.py palette``
+``engine_eco_1.png``         ``wgrad_engine_eco/final.def``   ``eco/eco_1/picture.tcl`` in OpenROAD's GUI off screen, then
+                             and ``reports/eco_nets.csv``     ``flow/common/picture.py palette``
+``tile_placement.png``       ``wgrad_tile/place.def``         ``flow/common/picture.py placement --level tile``
+``tile_layout.png``          ``wgrad_tile/final.def``         as for ``engine_layout.png``
+``engine_congestion.png``    ``wgrad_engine/reroute.def``     ``flow/common/picture.py congestion`` (``make congestion-map``),
+                             and its congestion report        from ``reports/congestion_rerouted.rpt``
+===========================  ===============================  ===============================================================
 
 Placement pictures
 ------------------
@@ -77,17 +77,19 @@ over their capacity, and the reroute stage leaves an empty report where it wrote
 Current pictures
 ----------------
 
-The committed pictures come from the layouts of release 1.0: tile-route-4 and engine-route-11 (see
-``runs/release_1_0.rst``); ``engine_congestion_route10.png`` and ``engine_congestion_route9.png`` from the earlier
-layouts that they name.
+The placement and layout pictures come from the layouts of release 1.2: the tile of power-route-3, and the top of
+power-route-3 (placement) and power-route-5 (routed), which share their placement (``runs/release_1_2.rst``).
+``engine_eco_1.png`` comes from ECO 1's layout of release 1.1, ``engine_congestion.png`` from engine-route-11 of
+release 1.0, and ``engine_congestion_route10.png`` and ``engine_congestion_route9.png`` from the earlier layouts that
+they name.
 
 =================================  ============  =======
 Picture                            Pixels        Size
 =================================  ============  =======
-``engine_placement.png``           1600 x 976    110 kB
-``engine_layout.png``              1594 x 849    203 kB
-``tile_placement.png``             793 x 1400    93 kB
-``tile_layout.png``                787 x 1259    403 kB
+``engine_placement.png``           1600 x 956    100 kB
+``engine_layout.png``              1592 x 827    217 kB
+``tile_placement.png``             793 x 1400    91 kB
+``tile_layout.png``                787 x 1259    402 kB
 ``engine_congestion.png``          1600 x 976    21 kB
 ``engine_congestion_route10.png``  1600 x 937    22 kB
 ``engine_congestion_route9.png``   1600 x 937    24 kB
