@@ -306,14 +306,16 @@ column names the test or run that covers each finding. Where it is not yet run, 
      - high
      - Decided before the layout: the tile's outline is pinned, the top's is not. The top's core now sizes with a
        growth of 36% (74%), 912 rows against 936; its LEF and Liberty views are new.
-     - ``make tile-check engine-check`` on power-route-3, the layouts of release 1.2: utilization 68.6% in the tile
+     - ``make tile-check engine-check`` in the release build of 1.2 (the tile of power-route-3, the top of
+       power-route-5): utilization 68.6% in the tile
        and 61.7% at the top, within the window; both LEF files equal to the committed ones of power-route-1, the
        tile's equal to 1.1's byte for byte. On power-route-1 the tile's flow check read setup -3.0 ps in its own
        session (sign-off +9.8 ps); with the tile's setup margin of 15 ps it reads +7.8 ps and the top's +16.6 ps
        (``runs/power_1.rst``, item 6). The integration notes give the new top outline (499.824 x 248.4 um). The
        shorter core holds 77 spare clusters where 1.1 had 85; a grid that gave 85 cost the input stream's ports
        3.7 ps of setup in hierarchy timing (power-route-4, item 7), and the count stays open in the pending list
-       (``spares.wgrad_engine.count``).
+       (``spares.wgrad_engine.count``). A grid over the rows' extent gave 88 on trial power-route-6, whose flow
+       checks and hierarchy timing pass; it has had no whole sign-off run.
    * - P3
      - A fifth of the figure cannot move (68 mW of planned macro power), and an earlier figure of "SRAM power" held
        the tiles too.
@@ -329,7 +331,7 @@ column names the test or run that covers each finding. Where it is not yet run, 
        routes 15 ps, for the paths that cross the tile's edge; hierarchy timing after each sizing or tree change.
      - ``make hierarchy-timing`` on power-route-1: flat setup +6.3 ps at SS (+12.7 in 1.1), flat hold +11.9 ps at
        FF, clk insertion 389.9 ps and skew 110.9 ps over 46,039 sinks at SS, 6,002 port checks a session within
-       3.6 ps. On power-route-3 (release 1.2): flat setup +17.7 ps at SS, flat hold +11.9 ps at FF, clk insertion
+       3.6 ps. On power-route-3, and on power-route-5 in the release build of 1.2: flat setup +17.7 ps at SS, flat hold +11.9 ps at FF, clk insertion
        414.7 ps and skew 107.9 ps at SS, port checks within 3.8 ps; the tile keeps +11.5 ps of setup at SS in
        sign-off. Adjacent tiles' clock pins at FF lie at most 4.3 ps apart, all eight within 6.5 ps (each tile's
        earliest register arrival, ``runs/power_1.rst``).

@@ -31,7 +31,9 @@ power-route-4       The flow of 98e167c: power-route-3 with the top's spare grid
 power-route-5       The flow of bb69a60: power-route-3 with the top's electrical ECO stage, which repaired slew and
                     load 10% inside their limits on the routed top (one buffer added, one cell resized) after top
                     sign-off 7 read 320.7 ps of slew at one pin against 320 ps. The tile is power-route-3's. These
-                    are the layouts of release 1.2; its release build signed them off (``runs/release_1_2.rst``).
+                    are the layouts of release 1.2; its release build signed them off (``runs/release_1_2.rst``), and its
+                    ``make power-breakdown`` wrote ``runs/power_1/engine_power_route_5.csv``: every row within
+                    0.001 mW of power-route-3's, with 11,555 repair buffers for 11,554.
 power-route-6       Trial: the flow of fd78205 with the top's spare grid set to 8 by 17 over the rows' extent
                     (``spare_rows 8``, ``spare_columns 17``, ``spare_grid_span rows``; 88 clusters), ``make hierarchy-timing engine-check`` and ``signoff run --only slack,electrical``
                     at the top (item 7). Not released.
