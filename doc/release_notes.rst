@@ -1,12 +1,19 @@
 Weight-gradient engine: release notes
 =====================================
 
-Release 1.2 (not released)
---------------------------
+Release 1.2
+-----------
 
 Release 1.2 is power recovery 1: both levels laid out anew from the RTL, with ECO 1's function as ordinary RTL and the
 tile's capture registers behind a clock gate. The ports, registers, C (5) and the tile's latency (6 cycles, equal in
-every tile) are release 1.1's. A clean checkout of 103e137 with an empty build folder was built with ``make release THREADS=4 SIGNOFF_CORES=8``. It rebuilt both levels, whose views equal the committed ones of power-route-3, and the tile passed its whole sign-off with ``--record`` (tile sign-off 7, SIGNOFF PASS, 28 checks) and then ``signoff run --release``, started by hand beside the top's run (SIGNOFF PASS, 29 checks, the record compared). The top's whole sign-off (top sign-off 7) failed its electrical check on one pin: the slew at ``hold26684/A``, the input of a hold buffer, reads 320.7 ps at SS in both modes against a limit of 320 ps. Every other check of the top passed (29 checks), DRC among them on 250 of its 1,250 windows. The build stopped there, so ``make release`` ran neither the project's checks nor the top's release run: **release 1.2 is not released**. The project's checks passed on the same layouts in the main build folder and in the CI run of 103e137.
+every tile) are release 1.1's. Release 1.2 is the build of 2762d57: a clean checkout with an empty build folder, built
+with ``make release THREADS=4 SIGNOFF_CORES=8``, rebuilt the tile (power-route-3) and the top (power-route-5), and
+both passed their whole sign-off with ``--record``: tile sign-off 8 (SIGNOFF PASS, 28 checks) and top sign-off 8
+(SIGNOFF PASS, 30 checks). The project's checks passed on the same layouts, and ``signoff run --release`` passed at
+both levels with the two project rows of the pending list; these last steps were started by hand, after ``make
+release`` was stopped as its checks began, so that the top's release run could go beside them
+(``runs/release_1_2.rst``). A first build, of 103e137, failed the top's electrical check on one pin (a slew of 320.7 ps
+at SS against 320 ps); the top's flow now ends with an electrical ECO stage that repairs it.
 
 Release 1.1 rebuilds from 7b99535 and release 1.0 from 5ab25fb.
 
@@ -22,7 +29,10 @@ Changes since release 1.1
   repaired 10 ps past zero (30 ps at the top and 20 in the tile in 1.1) and again on the extracted wires, a recovery
   stage after routing downsizes above a setup margin (20 ps in the tile, 30 at the top), placement and repair price
   power by the workload's activity, and the tile's setup is repaired 15 ps past zero for the paths that cross its
-  edge. ``runs/power_1.rst`` gives each change with its breakdown row and the run that measured it.
+  edge. ``runs/power_1.rst`` gives each change with its breakdown row and the run that measured it. The top's flow
+  ends with an electrical ECO stage on the routed top (``flow/common/electrical.tcl``), which repairs slew and load
+  10% inside their limits and routes only the nets that it touched: on power-route-3 it added one buffer and
+  resized one cell.
 - Outline. The top is 499.824 x 248.4 um (912 rows), 6.48 um less tall than in 1.1 (936 rows); its width, the tile
   row and every pin's x are unchanged, and the north pins moved down with the north edge. The tile's outline and LEF
   equal 1.1's byte for byte.
@@ -42,7 +52,8 @@ Power and energy
 ~~~~~~~~~~~~~~~~
 
 On the workload's sustained window (154.35 to 1347.75 ns of the locked bench's workload run) at TT, from sign-off's
-power check and ``scripts/power_breakdown.py``. The 1.2 column is power-route-3, the layouts of this release:
+power check and ``scripts/power_breakdown.py``. The 1.2 column is power-route-3, whose figures power-route-5, the
+layouts of this release, repeats in top sign-off 8 (power_mw 306.06 mW, own cells 47.451 mW, tile 15.973 mW):
 
 ============================================  ===========  ===========  ========
 Figure                                        release 1.1  release 1.2  change
@@ -107,19 +118,23 @@ Two project rows stand in the pending list (``signoff/pending``), which holds no
   target of at most 167.76 mW (``power.wgrad_engine.std_cells``). The best layout read 174.56 mW.
 - The top's spare clusters. The top holds 77 spare clusters on its shorter core, where 1.1 had 85
   (``spares.wgrad_engine.count``). A grid that gave 85 cost the input stream's port paths their setup in hierarchy
-  timing (power-route-4, ``runs/power_1.rst``).
+  timing (power-route-4). A grid over the rows' extent gave 88 on trial power-route-6, which passed the flow checks,
+  hierarchy timing and sign-off's slack check (+28.9 ps at SS), but has had no whole sign-off run
+  (``runs/power_1.rst``).
 
 What else stays weak:
 
 - Idle power: the engine idles at 135.44 mW against 137.36 mW in 1.1, but the top's own cells read 3.70 mW against
-  3.62 mW, 2.4% higher; this was not traced. The idle figures come from ``make idle-power``, a project-own run through
-  sign-off's power check, on power-route-3 in the main build folder, not from the release build.
+  3.62 mW, 2.4% higher. Idle breakdowns of both put the rise in the clock tree, which has 28 more buffers and
+  inverters (+0.113 mW), less 0.028 mW of fewer spare flops and removed buffers (``runs/power_1.rst``). The idle
+  figures come from ``make idle-power``, a project-own run through sign-off's power check, on power-route-5 in the
+  main build folder and on the 1.1 layouts, not from the release build.
 - Setup reserves are small: the tile keeps +11.5 ps at SS in sign-off, the top +13.1 ps, and flat timing of the
   hierarchy +17.7 ps. A placement change of the top's spare grid alone moved the input stream's ports by 20 ps.
 - The tile's mutant draw leaves one control survivor, ``u_gradient_gate.enable`` stuck at 1: a clock gate held open
   changes power, not function, so no port shows it. Also the top's survivor 8 (``rtl/top/accum_channel.sv:106``, a
   term of a clock gate's enable stuck at 1), survivor 28 (the core reset synchronizer's first stage stuck at 1) and
-  control survivor 102 (``u_tile_4.product_valid`` stuck at 1) (top sign-off 7). Each is the fault of a bad input of
+  control survivor 102 (``u_tile_4.product_valid`` stuck at 1) (top sign-off 8). Each is the fault of a bad input of
   ``make bench-bad`` (``tests/cases/bench_bad/``), whose internal probe fails on it (run record Mutants 2; all seven
   bad inputs caught on bb69a60). Sign-off builds its bench without the probes, so it still counts them.
 - The rise of the top's registers row (switching power moved from removed buffers to the registers that now drive
