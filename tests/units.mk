@@ -13,7 +13,8 @@ endif
 
 include tests/accumulate/accumulate.mk
 
-.PHONY: test-units test-tile test-engine-unit tile-latency tile-latency-netlist tile-latency-bad units-seed
+.PHONY: test-units test-tile test-engine-unit tile-latency tile-latency-netlist tile-latency-bad units-seed \
+	engine-unit-build engine-unit-two-state engine-unit-rate
 
 test-units: test-tile test-accumulate test-engine-unit tile-latency tile-latency-bad
 
@@ -99,16 +100,28 @@ tile-latency-netlist: $(UNIT_TILE_BUILD)/netlist/latency.f
 # ENGINE
 UNIT_ENGINE_BUILD := $(UNITS_BUILD)/engine
 
-test-engine-unit: engine-unit-two-state engine-unit-four-state
+test-engine-unit: engine-unit-two-state engine-unit-rate engine-unit-four-state
 
-engine-unit-two-state:
+engine-unit-build:
 	mkdir -p $(UNIT_ENGINE_BUILD)
 	$(VERILATE) --binary --timing --assert --timescale 1ns/1ps --top-module engine_tb -j 1 \
 	    -Mdir $(UNIT_ENGINE_BUILD)/obj -f tests/engine/engine.f > $(UNIT_ENGINE_BUILD)/build.log 2>&1 \
 	    || { tail -20 $(UNIT_ENGINE_BUILD)/build.log; exit 1; }
+
+engine-unit-two-state: engine-unit-build
 	$(UNIT_ENGINE_BUILD)/obj/Vengine_tb +seed=$(UNITS_SEED) +verilator+seed+$(UNITS_SEED) +verilator+rand+reset+2 \
 	    > $(UNIT_ENGINE_BUILD)/two_state.log 2>&1 || { tail -20 $(UNIT_ENGINE_BUILD)/two_state.log; exit 1; }
 	grep '^BENCH PASS$$' $(UNIT_ENGINE_BUILD)/two_state.log
+
+# STREAM RATE
+# RATE_MARGIN is the margin N in cycles by which the source may fall short of the input rate.
+RATE_MARGIN ?= 3
+
+engine-unit-rate: engine-unit-build
+	$(UNIT_ENGINE_BUILD)/obj/Vengine_tb +test=rate +rate_margin=$(RATE_MARGIN) +seed=$(UNITS_SEED) \
+	    +verilator+seed+$(UNITS_SEED) +verilator+rand+reset+2 > $(UNIT_ENGINE_BUILD)/rate.log 2>&1 \
+	    || { grep -B1 '^BENCH FAIL' $(UNIT_ENGINE_BUILD)/rate.log; tail -3 $(UNIT_ENGINE_BUILD)/rate.log; exit 1; }
+	grep '^BENCH PASS$$' $(UNIT_ENGINE_BUILD)/rate.log
 
 engine-unit-four-state:
 	mkdir -p $(UNIT_ENGINE_BUILD)

@@ -35,8 +35,9 @@ module input_stream
   output logic [7:0]             act_addr,
   output logic [255:0]           act_wd,
 
+  input  logic                   act_hold_next,
   output logic                   act_write_next,
-  output logic                   act_row_written,
+  output logic                   act_word_written,
   output logic                   row_written,
   output logic                   tlast_error
 );
@@ -166,7 +167,6 @@ module input_stream
   logic [255:0] in_data;
   logic [7:0]   in_address;
   logic [7:0]   in_mask;
-  logic         in_row_end;
   logic         in_clk;
   logic [7:0]   beat_mask;
 
@@ -234,7 +234,7 @@ module input_stream
   assign act_wd = in_data;
 
   assign act_write_next = accept & pos_act;
-  assign act_row_written = act_write & in_row_end;
+  assign act_word_written = act_write;
 
   // A row counts as written once its last beat is taken, so that a pass start does not
   // wait on the write ports. The pass reads the row's last channel 9(K - 1) + 3 cycles
@@ -275,7 +275,8 @@ module input_stream
   assign in_valid_next = accept | in_stuck;
   assign in_dy_next = (accept & !pos_act) | in_stuck;
   assign in_free_next = !in_dy_next | !tail_valid_next | head_go_next | tail_go_next;
-  assign tready_next = !job_start & stream_on & !(accept & expect_last) & permit_next & in_free_next;
+  assign tready_next = !job_start & stream_on & !(accept & expect_last) & permit_next & in_free_next
+                     & !(pos_act_next & act_hold_next);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -331,7 +332,6 @@ module input_stream
     in_data[255:160] <= s_axis_tdata[255:160];
     in_address <= pos_act ? act_address : {halo_beat, dy_k, dy_slot};
     in_mask <= beat_mask;
-    in_row_end <= pos_act ? act_row_end : dy_row_end;
   end
 
   clock_gate u_head_gate (

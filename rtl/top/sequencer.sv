@@ -11,9 +11,10 @@ module sequencer
   input  logic [9:0] rows_last,
   input  logic [9:0] strips_last,
 
-  input  logic       act_row_written,
+  input  logic       act_word_written,
   input  logic       row_written,
   input  logic       act_write_next,
+  output logic       act_hold_next,
   output logic       pass_issued,
   output logic       tap,
   output logic       tap_last,
@@ -40,8 +41,7 @@ module sequencer
 
   localparam int ACT_WORDS = 16 * CHANNELS;
 
-  typedef enum logic [1:0] {
-    SHADOW_EMPTY,
+  typedef enum logic {
     SHADOW_LOADING,
     SHADOW_FULL
   } shadow_state_t;
@@ -67,8 +67,11 @@ module sequencer
 
   // SHADOW LOADER
   shadow_state_t shadow_state;
-  logic [2:0]    act_credit;
-  logic          act_row_arrived;
+  logic [6:0]    act_avail;      // activation words written and not yet loaded
+  logic [4:0]    loads_left;
+  logic [8:0]    taps_left;      // taps of the running pass after this cycle's
+  logic          load_urgent;
+  logic          load_row_ready;
   logic [2:0]    load_chan;
   logic [1:0]    load_pair;
   logic [7:0]    load_address;
@@ -83,7 +86,6 @@ module sequencer
   logic       issue_zero;
   logic [1:0] issue_slot;
   logic       issue_load;
-  logic       load_claim;
   logic       load_commit;
   logic       load_last;
 
@@ -184,10 +186,8 @@ module sequencer
   always_ff @(posedge clk) begin
     if (!rst_n | job_start) begin
       row_arrived <= 1'b0;
-      act_row_arrived <= 1'b0;
     end else begin
       row_arrived <= row_written;
-      act_row_arrived <= act_row_written;
     end
   end
 
@@ -241,36 +241,48 @@ module sequencer
 
   // SHADOW LOADER
   // A load shares op_ctrl with the tap op issued a cycle after it, so it takes a cycle
-  // before one without a row load, and it yields the activation buffer to a stream
-  // write in the same cycle.
-  assign load_claim = (shadow_state == SHADOW_EMPTY) & (act_credit != 3'd0);
-  assign load_commit = (shadow_state == SHADOW_LOADING) & !(issue_valid_next & (issue_tap_next == 2'd0))
-                     & !act_write_next;
+  // before one without a row load. Each word is loaded once it is written. A load yields
+  // the activation buffer to a stream write, except when the next pass's row is complete
+  // and the loads left would not otherwise finish within the running pass: then the
+  // stream holds its activation beats in the cycles that a load can take.
+  assign load_commit = (shadow_state == SHADOW_LOADING) & (act_avail != 7'd0)
+                     & !(issue_valid_next & (issue_tap_next == 2'd0)) & !act_write_next;
   assign load_last = (load_chan == 3'(CHANNELS - 1)) & (load_pair == 2'd3);
+
+  assign load_row_ready = act_avail >= {2'd0, loads_left};
+  assign load_urgent = !issue_valid | ({5'd0, loads_left} + {4'd0, loads_left, 1'b0} + 10'd4 >= {taps_left, 1'b0});
+  assign act_hold_next = (shadow_state == SHADOW_LOADING) & (loads_left != 5'd0) & load_row_ready & load_urgent
+                       & !(issue_valid & (issue_tap == 2'd1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taps_left <= '0;
+    end else if (start_pass) begin
+      taps_left <= {1'b0, k_last, 3'd0} + {4'd0, k_last} + 9'd8;
+    end else if (issue_valid & (taps_left != '0)) begin
+      taps_left <= taps_left - 9'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n | job_start) begin
-      shadow_state <= SHADOW_EMPTY;
-      act_credit <= 3'd0;
+      shadow_state <= SHADOW_LOADING;
+      act_avail <= '0;
+      loads_left <= 5'(4 * CHANNELS);
     end else begin
-      case (shadow_state)
-        SHADOW_EMPTY: begin
-          if (load_claim) begin
-            shadow_state <= SHADOW_LOADING;
-          end
+      if (shadow_state == SHADOW_LOADING) begin
+        if (load_commit & load_last) begin
+          shadow_state <= SHADOW_FULL;
         end
-        SHADOW_LOADING: begin
-          if (load_commit & load_last) begin
-            shadow_state <= SHADOW_FULL;
-          end
-        end
-        default: begin
-          if (start_pass) begin
-            shadow_state <= SHADOW_EMPTY;
-          end
-        end
-      endcase
-      act_credit <= act_credit + {2'd0, act_row_arrived} - {2'd0, load_claim};
+      end else if (start_pass) begin
+        shadow_state <= SHADOW_LOADING;
+      end
+      if (start_pass) begin
+        loads_left <= 5'(4 * CHANNELS);
+      end else if (load_commit) begin
+        loads_left <= loads_left - 5'd1;
+      end
+      act_avail <= act_avail + {6'd0, act_word_written} - {6'd0, load_commit};
     end
   end
 

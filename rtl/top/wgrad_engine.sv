@@ -244,7 +244,8 @@ module wgrad_engine
   );
 
   // SEQUENCER
-  logic       act_row_written;
+  logic       act_word_written;
+  logic       act_hold_next;
   logic       row_written;
   logic       act_write_next;
   logic       pass_issued;
@@ -274,9 +275,10 @@ module wgrad_engine
     .k_last           (k_last),
     .rows_last        (rows_last),
     .strips_last      (strips_last),
-    .act_row_written  (act_row_written),
+    .act_word_written (act_word_written),
     .row_written      (row_written),
     .act_write_next   (act_write_next),
+    .act_hold_next    (act_hold_next),
     .pass_issued      (pass_issued),
     .tap              (tap),
     .tap_last         (tap_last),
@@ -342,7 +344,8 @@ module wgrad_engine
     .act_addr         (act_addr),
     .act_wd           (act_wd),
     .act_write_next   (act_write_next),
-    .act_row_written  (act_row_written),
+    .act_hold_next    (act_hold_next),
+    .act_word_written (act_word_written),
     .row_written      (row_written),
     .tlast_error      (tlast_error)
   );

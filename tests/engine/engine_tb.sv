@@ -221,6 +221,7 @@ module engine_tb;
   // STREAM DRIVER
   logic [255:0] beats [$];
   bit           beat_last [$];
+  int           stream_length = 0;
 
   task automatic push_row(int k, int row, int strip, int rows, int width);
     logic [255:0] beat;
@@ -260,6 +261,7 @@ module engine_tb;
         end
       end
     beat_last[beat_last.size() - 1] = 1;
+    stream_length = beats.size();
   endtask
 
   int  stream_gaps = 0;
@@ -267,13 +269,46 @@ module engine_tb;
   int  stream_sent = 0;
   bit  stream_taken = 0;
 
+  // Paced source: one pause before a given beat, or one idle cycle in idle_period.
+  bit  paced = 0;
+  int  pause_beat = -1;
+  int  pause_left = 0;
+  int  idle_period = 0;
+  int  idle_phase = 0;
+  int  paced_cycle = -1;    // cycles since the engine first raised tready
+  bit  idle_due = 0;
+  bit  source_idle;
+
   always @(negedge clk) begin
     if (stream_taken) begin
       stream_sent++;
       void'(beats.pop_front());
       void'(beat_last.pop_front());
     end
-    if (stream_go && beats.size() > 0 && (stream_gaps == 0 || ($urandom % 100) >= stream_gaps)) begin
+
+    // A paced source starts in the first cycle in which the engine is ready, so that the idle pattern's phase
+    // counts from the START as the stream port sees it. An idle cycle that falls due while a beat is held waits
+    // until the beat is taken, because a valid beat is never withdrawn.
+    source_idle = 0;
+    if (paced && stream_go) begin
+      if (paced_cycle < 0 && s_axis_tready) paced_cycle = 0;
+      if (paced_cycle < 0) begin
+        source_idle = 1;
+      end else begin
+        if (idle_period > 0 && paced_cycle >= idle_phase && (paced_cycle - idle_phase) % idle_period == 0)
+          idle_due = 1;
+        paced_cycle++;
+        if (pause_left > 0 && stream_length - beats.size() == pause_beat) begin
+          source_idle = 1;
+          pause_left--;
+        end else if (idle_due && (!s_axis_tvalid || stream_taken)) begin
+          source_idle = 1;
+          idle_due = 0;
+        end
+      end
+    end
+
+    if (stream_go && beats.size() > 0 && !source_idle && (stream_gaps == 0 || ($urandom % 100) >= stream_gaps)) begin
       s_axis_tvalid = 1'b1;
       s_axis_tdata = beats[0];
       s_axis_tlast = beat_last[0];
@@ -426,9 +461,58 @@ module engine_tb;
     expect_read(8'h0C, 32'h2, 32'h7);
   endtask
 
+  // STREAM RATE
+  // Jobs at C = CHANNELS, two rows and two strips. The source may fall short of one beat a cycle by the margin N of
+  // the input rate rule, (5K + 4C) beats in every 9K - N cycles, and every pass must still follow the one before it.
+  localparam int RATE_K [2] = '{8, 9};
+
+  task automatic run_paced_job(int k_count, int beat, int pause, int period, int phase, string name);
+    paced = 1;
+    pause_beat = beat;
+    pause_left = pause;
+    idle_period = period;
+    idle_phase = phase;
+    paced_cycle = -1;
+    idle_due = 0;
+    run_job(k_count, 2, 2, 20, name, 1);
+    paced = 0;
+  endtask
+
+  task automatic run_rate();
+    int margin;
+    int beat;
+    if (!$value$plusargs("rate_margin=%d", margin)) margin = 3;
+    $display("rate margin N = %0d cycles", margin);
+
+    // SINGLE PAUSE
+    foreach (RATE_K[i])
+      for (int position = 4; position <= 6; position++) begin
+        beat = position * CHANNELS + 10 * RATE_K[i];
+        for (int pause = 1; pause <= 4 * RATE_K[i] - 4 * CHANNELS - margin; pause++)
+          run_paced_job(RATE_K[i], beat, pause, 0, 0, $sformatf("pause %0d before beat %0d", pause, beat));
+      end
+
+    // IDLE PATTERNS
+    foreach (RATE_K[i])
+      for (int period = 8; period <= 9; period++)
+        for (int phase = 0; phase < period; phase++)
+          run_paced_job(RATE_K[i], -1, 0, period, phase, $sformatf("idle 1 in %0d phase %0d", period, phase));
+  endtask
+
+  task automatic finish_bench();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+      $error("%0d errors", errors);
+    end
+    $finish;
+  endtask
+
   logic [31:0] value;
   logic        ready_seen;
   int          sent_before;
+  string       test;
 
   initial begin
     if (!$value$plusargs("seed=%d", value)) value = 1;
@@ -443,6 +527,12 @@ module engine_tb;
     rst_n = 1'b1;
     axil_rst_n = 1'b1;
     repeat (8) @(posedge clk);
+
+    // STREAM RATE RUN
+    if ($value$plusargs("test=%s", test) && test == "rate") begin
+      run_rate();
+      finish_bench();
+    end
 
     // IDENTITY AND CAPABILITIES
     expect_read(8'h00, 32'h5747_0100);
@@ -601,14 +691,7 @@ module engine_tb;
     expect_read(8'h0C, 32'h0, 32'h7);
     run_job(8, 1, 1, 20, "after register reset", 1);
     check_tile_latency();
-
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL %0d errors", errors);
-      $error("%0d errors", errors);
-    end
-    $finish;
+    finish_bench();
   end
 
   initial begin
