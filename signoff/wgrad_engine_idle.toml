@@ -93,18 +93,6 @@ modes = ["func"]
 reason = "asserted at any phase and released through a two-flop reset synchronizer in each domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "axil_rst_n"]
-modes = ["func"]
-reason = "synthesis folds the test_mode bypass of each reset synchronizer (the raw reset when test_mode is 1, else the synchronized one) into compound gates (such as OA222) that keep the raw reset on an input which case analysis of test_mode cannot disable; with test_mode at 0 the gates pass only the synchronized reset, which asserts at the same moment and releases on the second clock edge. At C = 4 the clk synchronizer's bypass mapped to gates that case analysis cuts; at C = 5 it is folded like the axil_clk one. The bench checks the release edge of every synchronizer (run record Mutants 2)"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axil_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers in shift mode, where both resets stay released"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_start_crossing.request", "u_start_crossing.acknowledge", "u_done_crossing.request", "u_done_crossing.acknowledge",
         "u_tlast_crossing.request", "u_tlast_crossing.acknowledge", "draining_core"]

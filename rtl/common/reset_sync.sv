@@ -16,6 +16,15 @@ module reset_sync (
     end
   end
 
-  assign rst_sync_n = test_mode ? rst_n : stages[1];
+  // TEST BYPASS
+  // The bypass is one kit cell, kept through synthesis and layout, so that case analysis of test_mode cuts the raw
+  // reset in functional mode. The stages clear with the raw reset, so (test_mode & rst_n) | stages[1] selects the
+  // raw reset in test mode and the synchronized one otherwise.
+  AO21x1_ASAP7_75t_R u_bypass (
+    .Y  (rst_sync_n),
+    .A1 (test_mode),
+    .A2 (rst_n),
+    .B  (stages[1])
+  );
 
 endmodule

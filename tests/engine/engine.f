@@ -12,6 +12,7 @@ rtl/top/input_stream.sv
 rtl/top/feeder.sv
 rtl/top/wgrad_engine.sv
 sim/models/ICGx1_ASAP7_75t_R.v
+sim/models/AO21x1_ASAP7_75t_R.v
 sim/models/fakeram_256x64.v
 sim/models/fakeram_256x128.v
 rtl/tile/channel_sum.sv

@@ -139,7 +139,7 @@ GATES_RESET_PORT ?= s_axil_bvalid
 
 $(GATES_BUILD)/reset_rtl.f: $(ENGINE_RTL) tests/gates/gates.mk
 	@mkdir -p $(@D)
-	printf '%s\n' $(ENGINE_RTL) sim/models/ICGx1_ASAP7_75t_R.v $(GATES_MACRO_MODELS) +incdir+tests/gates tests/gates/tb_reset.sv > $@
+	printf '%s\n' $(ENGINE_RTL) sim/models/ICGx1_ASAP7_75t_R.v sim/models/AO21x1_ASAP7_75t_R.v $(GATES_MACRO_MODELS) +incdir+tests/gates tests/gates/tb_reset.sv > $@
 
 $(GATES_BUILD)/reset_gates.f: $(GATES_BUILD)/lvt_cells.v tests/gates/gates.mk
 	$(call gates_file_list,$(GATES_ENGINE),tests/gates/tb_reset.sv,$@)
