@@ -28,6 +28,8 @@ if {$sdc_mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
     # Shift mode: resets bypass their synchronizers.
     set_case_analysis 1 [get_ports test_mode]
+    # Shift mode: both resets are held released while the chains shift.
+    set_case_analysis 1 [get_ports {rst_n axil_rst_n}]
 }
 
 # DERATES
@@ -42,6 +44,13 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
+
+# TRANSITION LIMITS
+# The kit's SIMPLE cells give their outputs no limit of their own, so the design-wide one holds every pin.
+set_max_transition 320 [current_design]
+# The SRAM views are characterized up to 227 ps of input transition and their pins carry no limit.
+set sram_instances [get_cells -hierarchical -filter {ref_name =~ fakeram_* || ref_name =~ fakeregfile_*}]
+set_max_transition 227 [get_pins -of_objects $sram_instances -filter {direction == input}]
 
 source /opt/signoff/sdc.tcl
 

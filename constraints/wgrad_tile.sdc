@@ -25,6 +25,10 @@ if {![info exists port_drivers] || $port_drivers} {
 }
 set_load 4 [all_outputs]
 
+# TRANSITION LIMIT
+# The kit's SIMPLE cells give their outputs no limit of their own, so the design-wide one holds every pin.
+set_max_transition 320 [current_design]
+
 # NORTH PORTS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
