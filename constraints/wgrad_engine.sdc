@@ -48,9 +48,8 @@ set_load 4 [all_outputs]
 # TRANSITION LIMITS
 # The kit's SIMPLE cells give their outputs no limit of their own, so the design-wide one holds every pin.
 set_max_transition 320 [current_design]
-# The SRAM views are characterized up to 227 ps of input transition and their pins carry no limit.
-set sram_instances [get_cells -hierarchical -filter {ref_name =~ fakeram_* || ref_name =~ fakeregfile_*}]
-set_max_transition 227 [get_pins -of_objects $sram_instances -filter {direction == input}]
+# The SRAM inputs are held to 227 ps, the range of their views, by the build's copies of those views, because
+# set_max_transition takes no pins.
 
 source /opt/signoff/sdc.tcl
 

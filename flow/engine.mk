@@ -24,7 +24,15 @@ TILE_LIB_FAST ?= $(TILE_VIEWS)/wgrad_tile_ff.lib
 TILE_GDS ?= $(TILE_VIEWS)/wgrad_tile.gds
 ENGINE_SRAMS := fakeram_256x64 fakeram_256x128 fakeregfile_128x64
 ENGINE_SRAM_LEFS := $(foreach sram,$(ENGINE_SRAMS),$(ASAP7_PLATFORM)/lef/$(sram).lef)
-ENGINE_SRAM_LIBS := $(foreach sram,$(ENGINE_SRAMS),$(ASAP7_LIB_DIR)/$(sram).lib)
+
+# The SRAM views give their input pins no transition limit, and an SDC's set_max_transition takes no pins, so the
+# flow, the checks and sign-off read copies whose input pins carry each view's characterized limit (227 ps).
+SRAM_VIEWS := $(BUILD)/sram_views
+ENGINE_SRAM_LIBS := $(foreach sram,$(ENGINE_SRAMS),$(SRAM_VIEWS)/$(sram).lib)
+
+$(SRAM_VIEWS)/%.lib: $(ASAP7_LIB_DIR)/%.lib scripts/sram_views.py
+	@mkdir -p $(@D)
+	python3 scripts/sram_views.py --lib $< --out $@
 
 # CONTENT STAMPS
 # A stage reruns only when the content of its inputs changes, not their dates or names: its stamp holds their sums
@@ -52,7 +60,7 @@ ENGINE_SYNTH_ENV := SYNTH_TOP=$(ENGINE_TOP) \
 	SYNTH_NETLIST=$(ENGINE_NETLIST) \
 	SYNTH_REPORTS=$(ENGINE_BUILD)/reports
 
-$(ENGINE_BUILD)/synth/inputs.md5: $(ENGINE_RTL) $(ENGINE_SDC) $(SYNTH_SCRIPT) $(TILE_LIB_SLOW) $(TILE_LEF) FORCE
+$(ENGINE_BUILD)/synth/inputs.md5: $(ENGINE_RTL) $(ENGINE_SDC) $(SYNTH_SCRIPT) $(TILE_LIB_SLOW) $(TILE_LEF) $(ENGINE_SRAM_LIBS) FORCE
 	$(call engine_stamp,$(ENGINE_SYNTH_ENV) $(SYNTH_EFFORT))
 
 $(ENGINE_NETLIST): $(ENGINE_BUILD)/synth/inputs.md5
@@ -85,7 +93,7 @@ ENGINE_CORNERS_ENV := $(ENGINE_PNR_ENV) \
 
 # engine_stage: stage, input, script, name of the environment (default ENGINE_PNR_ENV), files that the script sources
 define engine_stage
-$(ENGINE_BUILD)/$(1).md5: $(2:.odb=.md5) $(3) $(5) $(ENGINE_CONFIG) $(ENGINE_SDC) flow/common/load.tcl $(PNR_HOOK) $(ENGINE_POWER_VCD) $(if $(4),flow/common/corners.tcl $(TILE_LIB_FAST)) FORCE
+$(ENGINE_BUILD)/$(1).md5: $(2:.odb=.md5) $(3) $(5) $(ENGINE_CONFIG) $(ENGINE_SDC) $(ENGINE_SRAM_LIBS) flow/common/load.tcl $(PNR_HOOK) $(ENGINE_POWER_VCD) $(if $(4),flow/common/corners.tcl $(TILE_LIB_FAST)) FORCE
 	$$(call engine_stamp,$$($(or $(4),ENGINE_PNR_ENV)) $$(THREADS))
 
 $(ENGINE_BUILD)/$(1).odb: $(ENGINE_BUILD)/$(1).md5 | $(2)
@@ -142,6 +150,7 @@ ENGINE_CELL_GDS := $(foreach vt,$(ASAP7_VTS),$(ASAP7_PLATFORM)/gds/asap7sc7p5t_2
 # engine_gds: build folder
 define engine_gds
 $(1)/klayout.lyt: $(ASAP7_PLATFORM)/KLayout/asap7.lyt
+	mkdir -p $$(@D)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ \
 		--lef-files $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(ENGINE_SRAM_LEFS) $(TILE_LEF) --reference-dir $(1)
 
@@ -182,7 +191,7 @@ $(ENGINE_VIEW_STAMP): $(ENGINE_RELEASE).odb FORCE
 # engine_view_lib: mode, corner
 define engine_view_lib
 $(ENGINE_VIEWS)/$(ENGINE_TOP)_$(1)_$(2).lib: $(ENGINE_VIEW_STAMP) $(TILE_VIEWS)/wgrad_tile_$(2).lib flow/common/views.tcl \
-		constraints/wgrad_engine_$(1).sdc $(ENGINE_SDC)
+		constraints/wgrad_engine_$(1).sdc $(ENGINE_SDC) $(ENGINE_SRAM_LIBS)
 	$$(call run_pnr,$$(ENGINE_PNR_ENV) SDC_FILE=constraints/wgrad_engine_$(1).sdc \
 		LIB_FILES="$$(ENGINE_CELL_LIBS_$(2)) $(TILE_VIEWS)/wgrad_tile_$(2).lib $$(ENGINE_SRAM_LIBS)" \
 		VIEW_MODE=$(1) VIEW_CORNER=$(2) INPUT_DB=$(ENGINE_RELEASE).odb SPEF_FILE=$(ENGINE_RELEASE).spef \
@@ -192,11 +201,11 @@ endef
 
 $(foreach mode,$(ENGINE_VIEW_MODES),$(foreach corner,ss tt ff,$(eval $(call engine_view_lib,$(mode),$(corner)))))
 
-$(ENGINE_VIEWS)/$(ENGINE_TOP)_%.sdc: $(ENGINE_VIEW_STAMP) constraints/wgrad_engine_%.sdc $(ENGINE_SDC) $(TILE_LIB_SLOW) \
-		flow/engine/mode_sdc.tcl
+$(ENGINE_VIEWS)/$(ENGINE_TOP)_%.sdc: $(ENGINE_VIEW_STAMP) constraints/wgrad_engine_%.sdc $(ENGINE_SDC) $(TILE_LIB_SLOW) $(ENGINE_SRAM_LIBS) \
+		flow/common/mode_sdc.tcl
 	$(call run_pnr,DESIGN_TOP=$(ENGINE_TOP) LIB_FILES="$(ASAP7_SS_LIBS) $(TILE_LIB_SLOW) $(ENGINE_SRAM_LIBS)" \
 		NETLIST=$(ENGINE_RELEASE).v SPEF_FILE=$(ENGINE_RELEASE).spef SDC_FILE=constraints/wgrad_engine_$*.sdc \
-		OUTPUT=$@,flow/engine/mode_sdc.tcl,$(ENGINE_BUILD)/logs/views_$*_sdc.log)
+		OUTPUT=$@,flow/common/mode_sdc.tcl,$(ENGINE_BUILD)/logs/views_$*_sdc.log)
 
 $(ENGINE_VIEWS)/$(ENGINE_TOP).lef: $(ENGINE_VIEW_STAMP) flow/common/abstract.tcl
 	$(call run_pnr,$(ENGINE_PNR_ENV) INPUT_DB=$(ENGINE_RELEASE).odb OUTPUT=$(ENGINE_VIEWS)/$(ENGINE_TOP),flow/common/abstract.tcl,$(ENGINE_BUILD)/logs/abstract.log)

@@ -116,6 +116,7 @@ TILE_LAYOUT_BASE := $(TILE_BUILD)/$(TILE_LAYOUT)
 ASAP7_CELL_GDS := $(foreach vt,$(ASAP7_VTS),$(ASAP7_PLATFORM)/gds/asap7sc7p5t_28_$(call asap7_tag,$(vt))_220121a.gds)
 
 $(TILE_BUILD)/klayout.lyt: $(ASAP7_PLATFORM)/KLayout/asap7.lyt
+	mkdir -p $(@D)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 		--lef-files $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) --reference-dir $(TILE_BUILD)
 
@@ -154,6 +155,12 @@ $(TILE_VIEWS)/$(TILE_TOP).lef: $(TILE_VIEW_STAMP) flow/common/abstract.tcl
 
 $(TILE_VIEWS)/$(TILE_TOP).gds: $(TILE_VIEW_STAMP) $(TILE_LAYOUT_BASE).gds
 	cp $(TILE_LAYOUT_BASE).gds $@
+
+# The layout's own constraints hold its extra hold margin at the inputs, so the hand-off takes the sign-off mode's.
+$(TILE_VIEWS)/$(TILE_TOP).sdc: $(TILE_VIEW_STAMP) constraints/wgrad_tile_func.sdc $(TILE_SDC) flow/common/mode_sdc.tcl
+	$(call run_pnr,DESIGN_TOP=$(TILE_TOP) LIB_FILES="$(TILE_SLOW_LIBS)" NETLIST=$(TILE_LAYOUT_BASE).v \
+		SPEF_FILE=$(TILE_LAYOUT_BASE).spef SDC_FILE=constraints/wgrad_tile_func.sdc \
+		OUTPUT=$@,flow/common/mode_sdc.tcl,$(TILE_BUILD)/logs/views_sdc.log)
 
 $(TILE_VIEWS)/$(TILE_TOP).%: $(TILE_VIEW_STAMP)
 	cp $(TILE_LAYOUT_BASE).$* $@

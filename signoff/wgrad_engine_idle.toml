@@ -54,14 +54,17 @@ load_ff = 4
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/models/fakeram_256x64.v"]
+lib = { typical = "$build/sram_views/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/models/fakeram_256x128.v"]
+lib = { typical = "$build/sram_views/fakeram_256x128.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/models/fakeregfile_128x64.v"]
+lib = { typical = "$build/sram_views/fakeregfile_128x64.lib" }
 
 [[macro]]
 name = "wgrad_tile"
