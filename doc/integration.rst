@@ -117,8 +117,9 @@ uncertainty. The parent must:
   from it,
 - run both clocks at 200 MHz in shift mode, which means bypassing the divider for axil_clk.
 
-The parent need not align the phases of the two clocks or guarantee an edge relation from the divider. Only the ratio
-of two has been simulated and timed, and other duty cycles were not analysed.
+The parent need not align the phases of the two clocks or guarantee an edge relation from the divider. Other periods
+at or above these are allowed, with axil_clk's period from half to four times clk's, and other duty cycles were not
+analysed.
 
 Resets
 ------
@@ -128,10 +129,10 @@ through a two-flop synchronizer, and its domain leaves reset on the second edge 
 reset is also synchronized into the other domain, where it clears that domain's half of every crossing. The tiles take
 a synchronous copy of the core reset one clk cycle later.
 
-Each reset must stay asserted for at least 3 axil_clk periods (6 clk periods), so that both synchronizers see it
-(Weight-gradient engine: interface, Both resets). Both clocks must run during that time, because every flop behind the
-synchronizers has a synchronous reset or none. The first access may come in the first cycle after the released domain
-leaves reset.
+Each reset must stay asserted for at least 3 axil_clk periods and at least 6 clk periods, so that both synchronizers
+see it (Weight-gradient engine: interface, Both resets). Both clocks must run during that time, because every flop
+behind the synchronizers has a synchronous reset or none. The first access may come in the first cycle after the
+released domain leaves reset.
 
 ================  ===============================================================================================
 Reset             What it clears
@@ -143,9 +144,10 @@ axil_rst_n        returns the registers to their reset values and holds every AX
                   running job continues and drains, but its DONE is lost with the register reset.
 ================  ===============================================================================================
 
-Every ready and valid output is gated by the asynchronously asserted reset of its domain. No port completes a
-transfer in the cycle in which its reset arrives, and none accepts one while the logic behind it is in reset. In
-shift mode ``test_mode`` bypasses the synchronizers and both resets stay released.
+Every ready and valid output is gated by the asynchronously asserted reset of its domain and falls within one cycle.
+A transfer at the first clock edge after the reset arrives may still take place, so the stream source and sink are
+reset with ``rst_n`` and the AXI4-Lite master with ``axil_rst_n``. No port accepts a transfer while the logic behind
+it is in reset. In shift mode ``test_mode`` bypasses the synchronizers and both resets stay released.
 
 Streams
 -------
@@ -164,8 +166,9 @@ a cycle (320 at C = 5) only if the source offers at least
 
    beats per cycle = (5K + 4C) / 9K
 
-over every stretch of 9K cycles from the first beat of a job on, not only on average. The need is highest at K = 8,
-with 0.83 beats a cycle at C = 5. Weight-gradient engine: interface, Input stream rate gives the rate at every K and C
+over every stretch of 9K cycles from the first beat of a job on, not only on average. A source that offers at least
+5K + 4C beats in every stretch of 9K - 3 cycles never makes a pass wait. The need is highest at K = 8, with 0.83 beats
+a cycle at C = 5. Weight-gradient engine: interface, Input stream rate gives the rate at every K and C
 and the source patterns that the bench's rate runs passed. A slower source stretches the passes and the results stay
 exact, but throughput falls and ACTIVE exceeds TAPS. We recommend a source that offers a beat in every cycle that it
 can and lets ``s_axis_tready`` pace it.

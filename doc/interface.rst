@@ -2,7 +2,7 @@ Weight-gradient engine: interface
 =================================
 
 This is what the engine shows at its ports and registers. Formats of the data and the order of the streams are given in
-:doc:`plan` (sections Streams and Arithmetic). Times are in cycles of the named clock.
+Weight-gradient engine: specification, sections Streams and Arithmetic. Times are in cycles of the named clock.
 
 Top level ports
 ---------------
@@ -13,9 +13,9 @@ All ports are on the north edge. ``wgrad_engine`` has no parameters.
 Port                    Dir    Clock      Description
 ======================  =====  =========  ==========================================================================
 clk                     in     clk        core clock, 900 ps
-rst_n                   in     (async)    core reset, active low, at least 3 axil_clk periods
+rst_n                   in     (async)    core reset, active low, at least 3 axil_clk and 6 clk periods
 axil_clk                in     axil_clk   register clock, 1800 ps, divided by two from the core clock outside the engine
-axil_rst_n              in     (async)    register reset, active low, at least 3 axil_clk periods
+axil_rst_n              in     (async)    register reset, active low, at least 3 axil_clk and 6 clk periods
 s_axis_tdata[255:0]     in     clk        input stream data, 16 BF16 values
 s_axis_tvalid           in     clk        input stream valid
 s_axis_tlast            in     clk        last beat of the job
@@ -74,10 +74,12 @@ K      C = 2  C = 3  C = 4  C = 5
 =====  =====  =====  =====  =====
 
 The engine takes output-gradient rows at most one pass ahead of their first use, so the rate must hold over every
-stretch of 9K cycles from the first beat of a job on, not only on average. The bench's ``rate`` runs (K = 8, 40 passes
-over two strips) see no idle cycle at C = 2 to 5 with the source idle one cycle in N, for N = 8 to 16, and with 5% random
-gaps. A slower source stretches the passes: results stay exact, ACTIVE exceeds TAPS and the MAC rate falls with the
-source's rate.
+stretch of 9K cycles from the first beat of a job on, not only on average. A row counts a cycle after its last beat, so
+at the exact rate a pass may wait a cycle or two. A source that offers at least 5K + 4C beats in every stretch of
+9K - 3 cycles never makes a pass wait. The bench's ``rate`` runs (K = 8, 40 passes over two strips) see no idle cycle at
+C = 2 to 5 with the source idle one cycle in N, for N = 8 to 16, and with 5% random gaps, and the engine bench's rate
+run covers one pause of each allowed length at two rows and two strips (K = 8 and 9). A slower source stretches the
+passes: results stay exact, ACTIVE exceeds TAPS and the MAC rate falls with the source's rate.
 
 Tile ports
 ----------
@@ -122,8 +124,11 @@ load. ``sh_out`` and ``scan_out`` change 40 ps after the clock pin at the earlie
 Registers
 ---------
 
-The register file is on axil_clk. Addresses are byte addresses of 32-bit registers. Reads and writes of addresses not
-listed return SLVERR and read as 0. ``s_axil_wstrb`` applies to read-write registers. Fields not listed read as 0.
+The register file is on axil_clk. Addresses are byte addresses of 32-bit registers. An address whose bits [1:0] are
+not 0 is not listed. Reads and writes of addresses not listed return SLVERR and read as 0. ``s_axil_wstrb`` applies to
+read-write registers and is ignored on CTRL and STATUS. Fields not listed read as 0. A write is answered in the cycle
+after its address and data are both taken, and a read in the cycle after its address is taken unless a whole write is
+pending. An accepted START's job takes input within 16 clk cycles of its response when no job runs.
 
 =======  ==========  ======  ===========================================================================================
 Address  Name        Access  Fields
@@ -136,25 +141,29 @@ Address  Name        Access  Fields
 0x14     K           RW      [4:0] output channels, reset 8
 0x18     ROWS        RW      [9:0] rows per strip H, reset 1
 0x1C     STRIPS      RW      [9:0] strips S, reset 1
-0x20     TAPS        RO      [31:0] taps of the last finished job
-0x24     ACTIVE      RO      [31:0] cycles from its first tap to its last tap, inclusive
+0x20     TAPS        RO      [31:0] taps of the last finished job, reset 0
+0x24     ACTIVE      RO      [31:0] cycles from its first tap to its last tap, inclusive, reset 0
 =======  ==========  ======  ===========================================================================================
 
 STATUS fields:
 
-- BUSY is 1 from an accepted START until the job's drain has ended or the core is reset.
-- DONE is set when a job's drain has ended, and cleared by writing 1.
-- TLAST_ERR is set when the input stream's tlast disagrees with the beat count, and cleared by writing 1.
+- BUSY is 1 from an accepted START until the job's drain has ended or either reset is asserted. After ``rst_n``, BUSY
+  falls one axil_clk cycle after CORE_RESET rises.
+- DONE is set within 4 axil_clk cycles of the drain's last beat, and cleared by writing 1.
+- TLAST_ERR is set within 4 axil_clk cycles of an input beat whose tlast disagrees with the beat count, and cleared by
+  writing 1.
 - CORE_RESET is 1 while ``rst_n`` is seen asserted in the register domain, and for the synchronizer's two cycles after.
-- DRAINING is 1 while the gradient stream drains. It is a synchronized copy and may lag by up to 3 axil_clk cycles.
+- DRAINING is 1 from the last pass's last bank write until the drain's last beat is taken, seen through a synchronizer
+  that lags by up to 3 axil_clk cycles.
 
 TAPS and ACTIVE are copied when DONE is set and are stable until the next job ends.
 
 ``irq`` is the level (DONE AND IRQ_ENABLE[0]) OR (TLAST_ERR AND IRQ_ENABLE[1]), formed from axil_clk registers only.
 It is 0 from the first axil_clk edge at which ``axil_rst_n`` is seen asserted. After a write of IRQ_ENABLE or STATUS
-it takes its new value in the cycle in which ``s_axil_bvalid`` rises, so a write of 1 to TLAST_ERR drops ``irq``
-unless DONE is also set and enabled. Both enable bits are written under ``s_axil_wstrb[0]``, also while BUSY, so a
-write of 0xFFFFFFFF reads back 0x3. ``rst_n`` alone changes none of IRQ_ENABLE, DONE and TLAST_ERR.
+it takes its new value in the cycle in which the write's response is first offered (``s_axil_bvalid`` is 0 for at
+least one cycle between responses), so a write of 1 to TLAST_ERR drops ``irq`` unless DONE is also set and enabled.
+Both enable bits are written under ``s_axil_wstrb[0]``, also while BUSY, so a write of 0xFFFFFFFF reads back 0x3.
+``rst_n`` alone changes none of IRQ_ENABLE, DONE and TLAST_ERR.
 
 Bit 1 of IRQ_ENABLE and the TLAST_ERR term of ``irq`` are new in release 1.1, whose ID is still 0x57470100. Software
 tells the releases apart by writing 0x3 to IRQ_ENABLE and reading it back: release 1.0 returns 0x1.
@@ -180,17 +189,21 @@ s_axis beat while no job runs                          not accepted (tready 0)
 beats beyond the job's count                           not accepted until the next job starts
 tlast early or missing                                 TLAST_ERR set, data used as counted
 m_axis_tready low during the drain                     the drain stalls, the beat is held; passes are not affected
-rst_n during any stream transfer                       tready and tvalid fall in that cycle, the transfer does not happen, the job is dropped
-axil_rst_n during an AXI4-Lite transfer                ready and valid fall in that cycle, the transfer does not happen
+rst_n during any stream transfer                       tready and tvalid fall within one cycle, a transfer at the first clk edge after the reset arrives may still take place, the job is dropped
+axil_rst_n during an AXI4-Lite transfer                ready and valid fall within one cycle, a transfer at the first axil_clk edge after the reset arrives may still take place
+rst_n after the beat that sets DONE or TLAST_ERR       if within 4 axil_clk cycles of that beat, that event may be lost
 rst_n during the start handshake                       the start is dropped in both domains, never delivered later
 axil_rst_n during the start handshake                  the start is delivered once, with the settings written before it, or not at all; BUSY is lost with the register reset
-START after axil_rst_n during an earlier job           OKAY; the new job starts once the earlier job has drained
+START after axil_rst_n during an earlier job           OKAY; the new job starts once the earlier job has drained; the earlier job still takes its input beats and STATUS does not show it, so software that cannot finish it asserts ``rst_n`` before the next START
 first cycle after a reset ends                         every port accepts transfers as in any other idle cycle
 =====================================================  ========================================================================
 
 Both resets
 -----------
 
-After ``rst_n`` or ``axil_rst_n`` is released the first access may come in the first cycle of the released domain. The
-minimum assertion of each reset is 3 axil_clk periods. Either reset may be asserted at any phase of either clock.
+After ``rst_n`` or ``axil_rst_n`` is released the first access may come in the first cycle of the released domain. Each
+reset lasts at least 3 axil_clk periods and at least 6 clk periods. Either reset may be asserted at any phase of either
+clock. Ready and valid fall within one cycle of a reset, and a transfer at the first clock edge after the reset arrives
+may still take place, so the stream source and sink are reset with ``rst_n`` and the AXI4-Lite master with
+``axil_rst_n``.
 

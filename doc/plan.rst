@@ -13,7 +13,8 @@ top level (``wgrad_engine``), which holds the buffers, the feeders, the cross-ti
 the sequencer, the two streams and the AXI4-Lite register file. Every cycle of a pass the engine forms 64·C products,
 where C is the number of input channels held in each lane.
 
-Ports and registers are specified in :doc:`interface`. The review findings of this plan are in :doc:`design_review`.
+Ports and registers are specified in Weight-gradient engine: interface. The review findings of this plan are in Design
+review.
 
 Sizing parameter
 ----------------
@@ -154,8 +155,11 @@ Activation buffer
 Four single-port macros of 256 x 64 bits (``fakeram_256x64``) side by side form one 256-bit word of 16 BF16 values. The
 activation row of pass a, channel c, beat b (values 16b to 16b + 15) goes to address 4C(a mod 4) + 4c + b. Four rows are in
 flight at most. Row a may be written once passes 0 to a - 4 have all been issued. The shadow buffers of the lanes are loaded
-from here in 4C reads, each of which loads one channel into tiles 2b and 2b + 1. Stream writes take precedence over these
-reads, which have the whole pass to finish.
+from here in 4C reads, each of which loads one channel into tiles 2b and 2b + 1, and each word is read as soon as it has
+been written. Stream writes take precedence over these reads until the next pass's row is complete and the reads left
+could no longer finish within the running pass (two reads take three cycles, and two cycles are kept in hand). From
+then on the input stream holds its activation beats in the cycles that a read can take, while output-gradient beats
+still pass.
 
 Gradient banks
 ~~~~~~~~~~~~~~
@@ -266,10 +270,12 @@ Each clock has its own reset, ``rst_n`` for clk and ``axil_rst_n`` for axil_clk,
 asynchronously and released through a reset synchronizer of two flops. All other flops have a synchronous reset or none,
 because the scan flops of the kit have no asynchronous reset. Each reset is also synchronized into the other domain, where
 it clears that domain's half of every crossing (R5). The ready and valid outputs of every port are gated by the
-asynchronously asserted reset of their domain, so no port accepts a transfer in the cycle in which a reset arrives (R6), and
-none accepts one while the logic behind it is in reset.
+asynchronously asserted reset of their domain (R6) and fall within one cycle. A transfer at the first clock edge after
+the reset arrives may still take place, so the stream source and sink are reset with ``rst_n`` and the AXI4-Lite master
+with ``axil_rst_n``. No port accepts a transfer while the logic behind it is in reset.
 
-Each reset must stay asserted for at least 3 axil_clk periods (6 clk periods), so that both synchronizers see it.
+Each reset must stay asserted for at least 3 axil_clk periods and at least 6 clk periods, so that both synchronizers see
+it.
 
 - ``rst_n`` alone aborts any job and drain, empties both streams' pipelines and holds ``s_axis_tready`` and
   ``m_axis_tvalid`` low. The register file keeps its values, shows ``CORE_RESET`` while the reset is seen, clears its half
@@ -347,9 +353,11 @@ Tile area. The tile's floorplan sizes the core from the synthesized cell area, g
 repair, at 68% and 1.7 times as tall as wide. At C = 5, 3,524 um2 of cells give a core of 60.0 x 102.1 um.
 
 Top area. Top utilization counts standard cells, taps and macros (SRAMs and tiles) over the core. The core is as
-wide as the tile row, and the floorplan sizes its height for 62% from the synthesized cells grown by 74% (the growth
-measured at C = 4), 15,169 um2 of SRAM (4 x 702 + 8 x 1,404 + 4 x 281 um2) and the eight tiles. At C = 5 this gives
-6,065 um2 of cells, 67,035 um2 of macros and a core of 497.7 x 252.7 um.
+wide as the tile row, 497.664 um, and the floorplan sizes its height for 62% from the synthesized cells grown by 36%,
+15,168 um2 of SRAM (4 x 702 + 8 x 1,404 + 4 x 281 um2) and the eight tiles (8 x 6,483 um2). It rounds the rows of
+0.27 um up to an even count and then to a multiple of 8, a whole number of M4 track pitches (0.048 um), and adds
+1.08 um on each side. At C = 5, 6,196 um2 of synthesized cells and 67,035 um2 of macros need 121,712 um2, or 906 rows,
+rounded to 912: a core of 497.664 x 246.24 um and a die of 499.824 x 248.4 um.
 
 IR drop. The requirement of 3% per rail is shared as 1% inside the tile and 2% in the top, at SRAM powers of 3 mW per
 256x64, 5 mW per 256x128 and 4 mW per 128x64 macro (estimates). The tiles draw more than the SRAMs together, so the
