@@ -72,6 +72,8 @@ module sequencer
   logic [8:0]    taps_left;      // taps of the running pass after this cycle's
   logic          load_urgent;
   logic          load_row_ready;
+  logic [6:0]    avail_written;
+  logic [6:0]    avail_loaded;
   logic [2:0]    load_chan;
   logic [1:0]    load_pair;
   logic [7:0]    load_address;
@@ -254,6 +256,10 @@ module sequencer
   assign act_hold_next = (shadow_state == SHADOW_LOADING) & (loads_left != 5'd0) & load_row_ready & load_urgent
                        & !(issue_valid & (issue_tap == 2'd1));
 
+  // load_commit comes late from the stream port, so it only selects between two counts formed from registers.
+  assign avail_written = act_avail + {6'd0, act_word_written};
+  assign avail_loaded = avail_written - 7'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       taps_left <= '0;
@@ -282,7 +288,7 @@ module sequencer
       end else if (load_commit) begin
         loads_left <= loads_left - 5'd1;
       end
-      act_avail <= act_avail + {6'd0, act_word_written} - {6'd0, load_commit};
+      act_avail <= load_commit ? avail_loaded : avail_written;
     end
   end
 
