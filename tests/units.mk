@@ -14,7 +14,7 @@ endif
 include tests/accumulate/accumulate.mk
 
 .PHONY: test-units test-tile test-engine-unit tile-latency tile-latency-netlist tile-latency-bad units-seed \
-	engine-unit-build engine-unit-two-state engine-unit-rate
+	engine-unit-build engine-unit-two-state engine-unit-rate engine-unit-rate-sweep
 
 test-units: test-tile test-accumulate test-engine-unit tile-latency tile-latency-bad
 
@@ -122,6 +122,22 @@ engine-unit-rate: engine-unit-build
 	    +verilator+seed+$(UNITS_SEED) +verilator+rand+reset+2 > $(UNIT_ENGINE_BUILD)/rate.log 2>&1 \
 	    || { grep -B1 '^BENCH FAIL' $(UNIT_ENGINE_BUILD)/rate.log; tail -3 $(UNIT_ENGINE_BUILD)/rate.log; exit 1; }
 	grep '^BENCH PASS$$' $(UNIT_ENGINE_BUILD)/rate.log
+
+# A wider search of the rate margin, outside CI: pauses every five beats and the idle patterns at each shape below
+# (ROWS STRIPS K), in runs of their own.
+RATE_SWEEP_SHAPES ?= 1_3_8 2_2_8 2_3_9 3_2_8 4_2_8 5_2_8 6_1_8 3_2_11 2_2_16
+RATE_SWEEP_LOGS := $(foreach shape,$(RATE_SWEEP_SHAPES),$(UNIT_ENGINE_BUILD)/rate_sweep_$(shape).log)
+
+engine-unit-rate-sweep: $(RATE_SWEEP_LOGS)
+
+$(UNIT_ENGINE_BUILD)/rate_sweep_%.log: engine-unit-build
+	$(UNIT_ENGINE_BUILD)/obj/Vengine_tb +test=rate_sweep +rate_margin=$(RATE_MARGIN) \
+	    $(addprefix +rows=,$(word 1,$(subst _, ,$*))) $(addprefix +strips=,$(word 2,$(subst _, ,$*))) \
+	    $(addprefix +k=,$(word 3,$(subst _, ,$*))) +watchdog_us=100000 +seed=$(UNITS_SEED) \
+	    +verilator+seed+$(UNITS_SEED) +verilator+rand+reset+2 > $@.new 2>&1 \
+	    || { grep -B1 '^BENCH FAIL' $@.new; tail -3 $@.new; exit 1; }
+	grep '^BENCH PASS$$' $@.new
+	mv $@.new $@
 
 engine-unit-four-state:
 	mkdir -p $(UNIT_ENGINE_BUILD)

@@ -466,7 +466,8 @@ module engine_tb;
   // the input rate rule, (5K + 4C) beats in every 9K - N cycles, and every pass must still follow the one before it.
   localparam int RATE_K [2] = '{8, 9};
 
-  task automatic run_paced_job(int k_count, int beat, int pause, int period, int phase, string name);
+  task automatic run_paced_job(int k_count, int beat, int pause, int period, int phase, string name,
+                               int rows = 2, int strips = 2);
     paced = 1;
     pause_beat = beat;
     pause_left = pause;
@@ -474,7 +475,7 @@ module engine_tb;
     idle_phase = phase;
     paced_cycle = -1;
     idle_due = 0;
-    run_job(k_count, 2, 2, 20, name, 1);
+    run_job(k_count, rows, strips, 20, name, 1);
     paced = 0;
   endtask
 
@@ -497,6 +498,30 @@ module engine_tb;
       for (int period = 8; period <= 9; period++)
         for (int phase = 0; phase < period; phase++)
           run_paced_job(RATE_K[i], -1, 0, period, phase, $sformatf("idle 1 in %0d phase %0d", period, phase));
+  endtask
+
+  // A wider search of one shape: one pause of each allowed length before every step-th beat, and the idle patterns.
+  task automatic run_rate_sweep();
+    int margin;
+    int k_count;
+    int rows;
+    int strips;
+    int step;
+    int beats_in_job;
+    if (!$value$plusargs("rate_margin=%d", margin)) margin = 3;
+    if (!$value$plusargs("k=%d", k_count)) k_count = 8;
+    if (!$value$plusargs("rows=%d", rows)) rows = 2;
+    if (!$value$plusargs("strips=%d", strips)) strips = 2;
+    if (!$value$plusargs("step=%d", step)) step = 5;
+    $display("rate sweep: margin N = %0d cycles, K %0d H %0d S %0d, a pause before every %0d beats", margin, k_count,
+             rows, strips, step);
+    beats_in_job = strips * rows * (4 * CHANNELS + 5 * k_count);
+    for (int beat = 1; beat < beats_in_job; beat += step)
+      for (int pause = 1; pause <= 4 * k_count - 4 * CHANNELS - margin; pause++)
+        run_paced_job(k_count, beat, pause, 0, 0, $sformatf("pause %0d before beat %0d", pause, beat), rows, strips);
+    for (int period = 8; period <= 9; period++)
+      for (int phase = 0; phase < period; phase++)
+        run_paced_job(k_count, -1, 0, period, phase, $sformatf("idle 1 in %0d phase %0d", period, phase), rows, strips);
   endtask
 
   task automatic finish_bench();
@@ -531,6 +556,10 @@ module engine_tb;
     // STREAM RATE RUN
     if ($value$plusargs("test=%s", test) && test == "rate") begin
       run_rate();
+      finish_bench();
+    end
+    if (test == "rate_sweep") begin
+      run_rate_sweep();
       finish_bench();
     end
 
@@ -695,7 +724,9 @@ module engine_tb;
   end
 
   initial begin
-    #(400_000_000ps);
+    int limit_us;
+    if (!$value$plusargs("watchdog_us=%d", limit_us)) limit_us = 400;
+    #(limit_us * 1us);
     $display("BENCH FAIL watchdog");
     $finish;
   end
