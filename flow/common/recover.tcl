@@ -31,6 +31,18 @@ global_route -end_incremental
 detailed_route -output_drc $reports/recover_drc.rpt -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer
 
+# SETUP ON THE EXTRACTED WIRES
+# Paths that the repair on global routes left short, across the tile's edge above all, are repaired on the
+# extracted wires to a small margin. Only the nets of changed cells are routed again.
+extract_for_timing $spef
+global_route -start_incremental
+repair_timing -setup -setup_margin $routed_setup_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+detailed_route -output_drc $reports/recover_setup_drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer
+
 # HOLD ON THE EXTRACTED WIRES
 # The repair on global routes keeps a hold margin against the difference between estimated and extracted wires;
 # here the wires are extracted, so only what misses the small margin gets a delay cell.

@@ -110,6 +110,7 @@ set max_wire_length 100
 # at +12.1 ps with a margin of 10, and the flow check's session, at SS alone, read -9.2 ps on the drain's outputs
 # (read pointer to m_axis_tdata): a margin of 30 covers that difference.
 set recover_setup_margin 30
+set routed_setup_margin 5
 set recover_hold_margin 5
 
 # ELECTRICAL ECO ON THE ROUTED TOP

@@ -62,7 +62,10 @@ set setup_margin 15
 set max_wire_length 0
 
 # RECOVERY AFTER ROUTING
+# Under the 320 ps transition limit the shift outputs came out of routing 4.5 ps short of their budget, which the
+# repair on global routes had not closed; the routed wires are repaired to 5 ps.
 set recover_setup_margin 20
+set routed_setup_margin 5
 set recover_hold_margin 10
 
 # FILL
