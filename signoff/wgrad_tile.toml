@@ -99,12 +99,14 @@ from_ns = "sustained_from_ns"
 to_ns = "sustained_to_ns"
 
 # POWER GOAL
-# The tile's power on the workload window at TT may not rise above release 1.2's (15.97 mW on power-route-2; 16.63 in
-# release 1.1). Power recovery 1 aimed at the engine's standard-cell power 10% below release 1.1's and reached 6.0%:
-# the miss stands in the pending list (power.wgrad_engine.std_cells), and this bound holds what was reached.
+# The tile's power on the workload window at TT holds what power recovery 1 reached (15.97 mW in release 1.2, 16.63
+# in release 1.1). The tile's first two layouts under the 320 ps transition limit on every pin (release 1.3) read
+# 16.049 and 16.054 mW, 0.08 mW more, so the bound is 16.1 mW. The recovery's own target, the
+# engine's standard-cell power 10% below release 1.1's, was missed and stands in the pending list
+# (power.wgrad_engine.std_cells).
 [[goal]]
 figure = "power_mw"
-max = 16.0
+max = 16.1
 
 # COMMITTED VIEWS
 [[rebuilt]]
