@@ -76,6 +76,15 @@ if {$rows != $target_rows} {
 }
 initialize_floorplan -site $site_name -rows $rows -sites [expr {$row_width / $site_width}] -core_space $core_margin
 
+# RESET BYPASS CELLS
+# Case analysis of test_mode cuts the raw resets only at these four cells, so placement and repair must leave them
+# as synthesis mapped them.
+set bypass_cells [get_cells -hierarchical *u_bypass]
+if {[llength $bypass_cells] != 4} {
+    error "[llength $bypass_cells] reset bypass cells found, expected 4"
+}
+set_dont_touch $bypass_cells
+
 # TRACKS
 # The tile's pins lie on its own tracks, which start from its corner. The pin layers' tracks are shifted by the
 # core's corner, where the tile row starts, so that the tiles' pins land on the top's tracks.
