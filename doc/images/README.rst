@@ -71,26 +71,26 @@ bars vertical ones. The macros and tiles are drawn dimmed, and the legend gives 
 line of the report that does not parse stops the script. ``engine_congestion_route9.png`` is the map of engine-route-9,
 made by the same script from the report written after the repair on global routes, which that layout's detailed
 routing started from. ``engine_congestion_route10.png`` is the map of engine-route-10 (51 tracks), and
-``engine_congestion.png`` that of engine-route-11, which has no marker: the router writes its report only for edges
-over their capacity, and the reroute stage leaves an empty report where it wrote none.
+``engine_congestion.png`` that of the top of release 1.3, whose reroute stage left two edges at their capacity, each
+drawn as one track (the router writes its report only for such edges, and the reroute stage leaves an empty report
+where it wrote none).
 
 Current pictures
 ----------------
 
-The placement and layout pictures come from the layouts of release 1.2: the tile of power-route-3, and the top of
-power-route-3 (placement) and power-route-5 (routed), which share their placement (``runs/release_1_2.rst``).
-``engine_eco_1.png`` comes from ECO 1's layout of release 1.1, ``engine_congestion.png`` from engine-route-11 of
-release 1.0, and ``engine_congestion_route10.png`` and ``engine_congestion_route9.png`` from the earlier layouts that
-they name.
+The placement and layout pictures and ``engine_congestion.png`` come from the layouts of release 1.3, made in the
+main build folder, whose layouts the release build reproduced (``runs/release_1_3.rst``). ``engine_eco_1.png`` comes
+from ECO 1's layout of release 1.1, and ``engine_congestion_route10.png`` and ``engine_congestion_route9.png`` from the
+earlier layouts that they name.
 
 =================================  ============  =======
 Picture                            Pixels        Size
 =================================  ============  =======
-``engine_placement.png``           1600 x 956    100 kB
-``engine_layout.png``              1592 x 827    217 kB
-``tile_placement.png``             793 x 1400    91 kB
-``tile_layout.png``                787 x 1259    402 kB
-``engine_congestion.png``          1600 x 976    21 kB
+``engine_placement.png``           1600 x 956    104 kB
+``engine_layout.png``              1592 x 827    213 kB
+``tile_placement.png``             793 x 1400    94 kB
+``tile_layout.png``                787 x 1260    381 kB
+``engine_congestion.png``          1600 x 917    21 kB
 ``engine_congestion_route10.png``  1600 x 937    22 kB
 ``engine_congestion_route9.png``   1600 x 937    24 kB
 =================================  ============  =======
