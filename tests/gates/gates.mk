@@ -134,8 +134,10 @@ scan-shift-bad: $(GATES_BUILD)/chains.txt $(GATES_BUILD)/lvt_cells.v $(GATES_ENG
 
 # FOUR-STATE RESET
 # The RTL runs first as a quick check, then the routed hierarchy from unknown flops.
-GATES_RESET_REGISTER ?= u_registers.bvalid
-GATES_RESET_PORT ?= s_axil_bvalid
+# The bad input unties the reset of one response register. From release 1.3 the first gate of bvalid has two inputs
+# in the reset tree, so no single pin unties it; rvalid's has one.
+GATES_RESET_REGISTER ?= u_registers.rvalid
+GATES_RESET_PORT ?= s_axil_rvalid
 
 $(GATES_BUILD)/reset_rtl.f: $(ENGINE_RTL) tests/gates/gates.mk
 	@mkdir -p $(@D)
