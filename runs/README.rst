@@ -23,3 +23,10 @@ sign-off's record check compares later runs with it.
 
 Each ``.rst`` file records one run: its failing paths or report lines, the diagnosis, the fix and the figures before and
 after.
+
+The ``rate-*`` rows are release 1.3 (``runs/release_1_3.rst``): ``rate-route-1`` the first layouts under the transition
+limits, ``rate-tile-t1`` to ``-t3`` tile trials on c48573d with a setup margin of 25 on global routes, the repair's
+area-for-period setting at 20, and both (settings given in the record), ``rate-route-2`` the layouts with the setup
+repair on the extracted wires, and ``rate-route-3`` the top with the reset bypass cells held from the floorplan, which
+is the release layout together with the tile of ``rate-route-2``. The figures of the ``final`` and ``recover`` rows are
+the flow's own final report, after the whole flow.

@@ -80,3 +80,13 @@ tile-signoff-7,103e137,tile,signoff,11.5,0.0,14.1,,0,4169
 engine-signoff-7,103e137,top,signoff,13.1,0.0,11.6,,0,8470
 tile-signoff-8,2762d57,tile,signoff,11.5,0.0,14.1,,0,4169
 engine-signoff-8,2762d57,top,signoff,13.1,0.0,11.6,,0,8470
+rate-route-1,ec315ea,tile,final,-4.5,-9.7,11.0,0,0,4168
+rate-route-1,ec315ea,top,final,-51.1,-107.8,9.0,,0,
+rate-tile-t1,c48573d,tile,final,-0.2,-0.2,14.7,,0,4161
+rate-tile-t2,c48573d,tile,final,-13.6,-13.6,10.5,,0,4181
+rate-tile-t3,c48573d,tile,final,8.8,0.0,8.4,,0,4198
+rate-route-2,641d9bb,tile,recover,3.6,0.0,10.0,0,0,4168
+rate-route-2,641d9bb,top,recover,5.9,0.0,11.3,0,0,
+rate-route-3,cbf10c2,top,recover,9.2,0.0,12.2,0,0,75525
+tile-signoff-9,8cbfb45,tile,signoff,7.4,0.0,14.4,,0,4134
+engine-signoff-9,8cbfb45,top,signoff,20.5,0.0,11.9,,0,8370
