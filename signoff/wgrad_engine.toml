@@ -126,9 +126,9 @@ to_ns = "sustained_to_ns"
 # POWER GOAL
 # The top's own standard cells (clock network, registers and logic; the tile copies, SRAM views and planned macro
 # powers apart) on the workload window at TT may not rise above release 1.2's: 47.45 mW on power-route-3, 53.35 in
-# release 1.1, bounded at 48.0 mW (1% above). With the tile's bound (wgrad_tile.toml) the engine's standard-cell power stays at most 8 x 16.0 + 48.0 = 176.0 mW, 5.6% under
-# release 1.1's 186.40. The target of 10% was missed: the pending list holds it
-# (power.wgrad_engine.std_cells).
+# release 1.1, bounded at 48.0 mW (1% above). With the tile's bound (wgrad_tile.toml) the engine's standard-cell
+# power stays at most 8 x 16.1 + 48.0 = 176.8 mW, 5.2% under release 1.1's 186.40. The target of 10% was missed: the
+# pending list holds it (power.wgrad_engine.std_cells).
 [[goal]]
 figure = "own_cells_power_mw"
 value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
