@@ -315,7 +315,8 @@ column names the test or run that covers each finding. Where it is not yet run, 
        shorter core holds 77 spare clusters where 1.1 had 85; a grid that gave 85 cost the input stream's ports
        3.7 ps of setup in hierarchy timing (power-route-4, item 7), and the count stays open in the pending list
        (``spares.wgrad_engine.count``). A grid over the rows' extent gave 88 on trial power-route-6, whose flow
-       checks and hierarchy timing pass; it has had no whole sign-off run.
+       checks and hierarchy timing pass; it has had no whole sign-off run. In the release build of 1.3 the
+       utilization is 68.0% in the tile and 61.6% at the top, and both LEF files equal 1.2's.
    * - P3
      - A fifth of the figure cannot move (68 mW of planned macro power), and an earlier figure of "SRAM power" held
        the tiles too.
@@ -334,7 +335,10 @@ column names the test or run that covers each finding. Where it is not yet run, 
        3.6 ps. On power-route-3, and on power-route-5 in the release build of 1.2: flat setup +17.7 ps at SS, flat hold +11.9 ps at FF, clk insertion
        414.7 ps and skew 107.9 ps at SS, port checks within 3.8 ps; the tile keeps +11.5 ps of setup at SS in
        sign-off. Adjacent tiles' clock pins at FF lie at most 4.3 ps apart, all eight within 6.5 ps (each tile's
-       earliest register arrival, ``runs/power_1.rst``).
+       earliest register arrival, ``runs/power_1.rst``). In the release build of 1.3 (``runs/release_1_3.rst``):
+       flat setup +8.6 ps at SS, flat hold +12.2 ps at FF, clk insertion 389.1 ps and skew 107.2 ps at SS, port
+       checks within 3.6 ps, adjacent tiles within 4.0 ps at FF; the recovery stage now also repairs setup on the
+       extracted wires to 5 ps, and the tile keeps +7.4 ps of setup at SS in sign-off.
    * - P5
      - Sign-off's activity counts no glitch, so glitch work cannot show in the figure.
      - medium

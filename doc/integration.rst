@@ -8,16 +8,15 @@ gradient banks, the reduction, the sequencer and the register file fill the rest
 the macro that the engine holds, for flat timing and for any rebuild of the engine.
 
 Every figure below that depends on C or on a layout is taken at C = 5 and names its run. The runs are recorded in
-``runs/``. Release 1.2 lays both levels out anew (``runs/power_1.rst``): the tile of power-route-3 and the top of
-power-route-5, which is power-route-3's top with the electrical ECO of the flow (one buffer added and one cell
-resized). Its release build and sign-off runs are in ``runs/release_1_2.rst``. A figure that names a run of release
-1.1 or 1.0 says so and is given for comparison. Ports and registers are defined in Weight-gradient engine: interface, and this note does not repeat their
+``runs/``. Release 1.3 lays both levels out anew under the transition limits, with the sequencer's new shadow loads
+and the reset bypass cells. Its release build and sign-off runs (tile sign-off 9, top sign-off 9) are in
+``runs/release_1_3.rst``. A figure that names a run of an earlier release says so and is given for comparison. Ports and registers are defined in Weight-gradient engine: interface, and this note does not repeat their
 fields where a reference serves.
 
 Outline and pins
 ----------------
 
-The engine is 499.824 x 248.4 um (124,156 um2) from release 1.2 on (power-route-3), 6.48 um less tall than the 499.824 x 254.88 um of releases 1.0 and 1.1: power recovery 1 took about 2,000 um2 of cells out of the top, and its core now has 912 rows in place of 936. The width, the tile row and every pin's x are unchanged; the north pins moved down with the north edge. Signals are routed on M2 to M7, and M8 and M9 carry the supply
+The engine is 499.824 x 248.4 um (124,156 um2) from release 1.2 on, 6.48 um less tall than the 499.824 x 254.88 um of releases 1.0 and 1.1: power recovery 1 took about 2,000 um2 of cells out of the top, and its core now has 912 rows in place of 936. The width, the tile row and every pin's x are unchanged; the north pins moved down with the north edge. Signals are routed on M2 to M7, and M8 and M9 carry the supply
 mesh. The LEF abstract obstructs M1 to M9 over the whole outline, because no run has checked parent routing over it.
 
 All 517 signal pins are on the north edge on M5, at a pitch of 0.144 um, each 0.024 um wide and 0.084 um deep. The
@@ -86,14 +85,14 @@ Clocks
 =========  =======  ========  ======================================  ========================================
 Clock      Period   In shift  Mean arrival at registers               Insertion and skew over the hierarchy
 =========  =======  ========  ======================================  ========================================
-clk        900 ps   5 ns      374.1 ps SS, 231.7 ps FF                414.7 / 107.9 ps SS, 257.5 / 58.6 ps FF
-axil_clk   1800 ps  5 ns      80.6 ps SS, 47.4 ps FF                  104.6 / 44.6 ps SS, 61.8 / 27.0 ps FF
+clk        900 ps   5 ns      349.0 ps SS, 214.2 ps FF                389.1 / 107.2 ps SS, 241.6 / 60.8 ps FF
+axil_clk   1800 ps  5 ns      78.8 ps SS, 46.3 ps FF                  99.5 / 38.5 ps SS, 58.6 / 23.1 ps FF
 =========  =======  ========  ======================================  ========================================
 
-Mean arrivals are those of the clk and axil_clk port registers in top sign-off 8 (port skew check). Insertion and
+Mean arrivals are those of the clk and axil_clk port registers in top sign-off 9 (port skew check). Insertion and
 skew over every register of the top and the tiles and every SRAM clock pin are from ``make hierarchy-timing`` in the
-release build of 1.2 (power-route-5), for axil_clk over the top's 204 registers. In release 1.1 the mean arrivals
-were 341.0 and 78.4 ps at SS; the port budgets count from the mean arrival of the release at hand.
+release build of 1.3, for axil_clk over the top's 204 registers. In release 1.2 the mean arrivals were 374.1 and
+80.6 ps at SS; the port budgets count from the mean arrival of the release at hand.
 
 axil_clk runs at 555 MHz and is divided by two from clk outside the engine. The engine treats the two clocks as
 unrelated. Every crossing ends in a two-flop synchronizer or is data held for a handshake that waits for one. The
@@ -241,22 +240,22 @@ Chain  Pins       Clock       Flops   Path
 1      bit 1      clk         8,512   chain 1 of tiles 7 to 0
 2      bit 2      clk         8,512   chain 2 of tiles 7 to 0
 3      bit 3      clk         8,496   chain 3 of tiles 7 to 0
-4      bit 4      clk         3,884   west third of the top's clk flops
-5      bit 5      clk         3,884   middle third
-6      bit 6      clk         3,882   east third
+4      bit 4      clk         3,889   west third of the top's clk flops
+5      bit 5      clk         3,889   middle third
+6      bit 6      clk         3,887   east third
 7      bit 7      axil_clk    200     the register file
 =====  =========  ==========  ======  ======================================================
 
-Lengths and inversions are from ``make scan-shift`` on power-route-3, the layouts of release 1.2, which shifted
-every chain of the routed netlists clean. In the tile the four chains hold 1,064, 1,064, 1,064 and 1,062 flops. Chain 7
-held 199 flops in release 1.0 and 200 from release 1.1 on, with IRQ_ENABLE[1]. No chain of release 1.2 shifts out
-inverted; in release 1.1 chain 7 did, through the ECO's spare inverter. The layouts of 1.2 are new, so the order of
-the flops in every chain is new, and test patterns of 1.1 do not apply. The eight flops of the reset synchronizers
+Lengths and inversions are from ``make scan-shift`` on the layouts of release 1.3, which shifted every chain of the
+routed netlists clean. In the tile the four chains hold 1,064, 1,064, 1,064 and 1,062 flops. Chain 7 held 199 flops in
+release 1.0 and 200 from release 1.1 on, with IRQ_ENABLE[1]. In release 1.3 chains 4, 5 and 6 shift out inverted
+(an odd count of inverting scan outputs) and the others do not. The layouts of 1.3 are new, so the order of the flops
+in every chain is new, and test patterns of earlier releases do not apply. The eight flops of the reset synchronizers
 and the 333 spare flops (32 in each tile and 77 in the top) are on no chain.
 
 In shift mode both clocks run at 200 MHz (5 ns), and ``scan_en`` and ``test_mode`` are 1. ``scan_en`` also drives
 the clock gates' test enable. In functional mode both are 0, and they must hold still and change only between modes.
-Shift mode is signed off at SS, TT and FF in top sign-off 8, with the slack given under Timing at the boundary. A
+Shift mode is signed off at SS, TT and FF in top sign-off 9, with the slack given under Timing at the boundary. A
 capture mode with ``test_mode`` at 1 and ``scan_en`` at 0 is not a timed mode, and no test patterns or fault coverage
 have been made.
 
@@ -266,7 +265,7 @@ Spare cells
 Both levels hold spare gates for a fix in the metal layers. They stand in clusters, each placed on the rows near the
 centre of one cell of a grid over the level's core. A grid cell over a tile, a macro, a halo or a channel gets no
 cluster. Each tile has 32 clusters on a grid of 8 by 4 (rows by columns). The top has 77 on a grid of 10 by 20, in the
-part above the tile row, from release 1.2 on; the same grid gave 85 on the taller core of releases 1.0 and 1.1. The
+part above the tile row, from release 1.2 on (release 1.3 too); the same grid gave 85 on the taller core of releases 1.0 and 1.1. The
 count of 85 is open in the pending list (``spares.wgrad_engine.count``): a grid of 10 by 23 gave it on the new core,
 but cost the input stream's port paths their setup in hierarchy timing (``runs/power_1.rst``). Every cluster holds:
 
@@ -283,8 +282,8 @@ flops are clocked by clk through its tree and count among the sinks of the inser
 They are left off the scan chains, with data, scan input and scan enable tied low and the outputs open.
 
 In release 1.1, ECO 1 used eleven cells of the two clusters nearest to the register file (``runs/eco_1.rst``). In
-release 1.2 its function is ordinary RTL, both levels are laid out anew, and every spare cell of both levels is
-unused.
+release 1.2 its function is ordinary RTL, and in the new layouts of releases 1.2 and 1.3 every spare cell of both
+levels is unused.
 
 Timing at the boundary
 ----------------------
@@ -331,10 +330,10 @@ sh_in, scan_in         need 200 ps of setup and 20 ps of hold
 
 The top's tree keeps the clock pins of abutted tiles within 20 ps of each other. Hold between them is then met with
 40 - 20 - 20 = 0 ps or more at FF, and setup with 900 - 250 - 200 - 27 - 20 = 403 ps. The tile meets its window and
-every other path at +11.5 ps of setup at SS and +14.1 ps of hold at FF in both modes (tile sign-off 8). In the
-release build of 1.2 the clock pins of adjacent tiles arrive within 4.3 ps of each other at FF, and all eight within
-6.5 ps. The flat hold of the whole hierarchy is +11.9 ps at FF, and on the views the hold checks at ``sh_in`` read
-within 0.3 ps of flat timing at FF (``make hierarchy-timing``, power-route-5).
+every other path at +7.4 ps of setup at SS and +14.4 ps of hold at FF in both modes (tile sign-off 9). In the
+release build of 1.3 the clock pins of adjacent tiles arrive within 4.0 ps of each other at FF, and all eight within
+7.9 ps. The flat hold of the whole hierarchy is +12.2 ps at FF, and on the views the hold checks at ``sh_in`` read
+within 0.9 ps of flat timing at FF (``make hierarchy-timing`` in the release build).
 
 What the figures rest on
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -342,18 +341,18 @@ What the figures rest on
 ================================  ==============================================  ===============================
 Figure                            Value                                           Run
 ================================  ==============================================  ===============================
-functional setup, SS / TT / FF    +13.1 / +152.0 / +216.1 ps                      top sign-off 8
-hold, both modes, SS / TT / FF    +33.1 / +20.9 / +11.6 ps                        top sign-off 8
-shift mode, setup SS / hold FF    +1.84 ns / +11.6 ps                             top sign-off 8
-tile ports, views against flat    6,002 checks a session, within 3.8 ps at SS     ``make hierarchy-timing``,
-                                  and 1.7 ps at FF                                power-route-5
-engine ports, view against flat   962 checks a session, within 1.1 ps at SS and   ``make engine-views-check``,
-                                  0.8 ps at FF, each mode on its own view         power-route-5
-flat timing of the hierarchy      setup +17.7 ps at SS, hold +11.9 ps at FF       ``make hierarchy-timing``,
-                                                                                  power-route-5
-tile setup / hold, both modes     +11.5 ps SS / +14.1 ps FF                       tile sign-off 8
-cells, tile / top / all levels    29,048 / 44,381 / 276,765 synthesized;          tile sign-off 8, top sign-off 8
-                                  33,025 / 63,767 / 327,967 placed
+functional setup, SS / TT / FF    +20.5 / +156.4 / +218.9 ps                      top sign-off 9
+hold, both modes, SS / TT / FF    +38.2 / +23.8 / +11.9 ps                        top sign-off 9
+shift mode, setup SS / hold FF    +1.85 ns / +11.9 ps                             top sign-off 9
+tile ports, views against flat    6,002 checks a session, within 3.6 ps at SS     ``make hierarchy-timing``,
+                                  and 1.8 ps at FF                                release build of 1.3
+engine ports, view against flat   962 checks a session, within 0.9 ps at SS and   ``make engine-views-check``,
+                                  0.7 ps at FF, each mode on its own view         release build of 1.3
+flat timing of the hierarchy      setup +8.6 ps at SS, hold +12.2 ps at FF        ``make hierarchy-timing``,
+                                                                                  release build of 1.3
+tile setup / hold, both modes     +7.4 ps SS / +14.4 ps FF                        tile sign-off 9
+cells, tile / top / all levels    28,839 / 44,819 / 275,274 synthesized;          tile sign-off 9, top sign-off 9
+                                  32,655 / 62,924 / 324,164 placed
 ================================  ==============================================  ===============================
 
 Cells are counted as sign-off's size check counts them, buffers and ties aside, and placed as its placement check
@@ -361,38 +360,38 @@ counts them, buffers, ties and spares included.
 
 Setup is taken at SS (0.63 V, 100 C). Every cell and net is derated by 5% early and late. The kit gives the three SRAM
 macros a typical view only, and their cell delays are derated by 10% instead, and the engine's timing and power are
-estimates in that respect. The tile instances are timed on their Liberty views of power-route-3, which are written
+estimates in that respect. The tile instances are timed on their Liberty views of release 1.3, which are written
 without the tile's own derates, and the engine derates them like its own cells.
 
 Power and IR drop
 -----------------
 
 Power is taken over the sustained part of the workload run (K = 8, H = 9, S = 2), from the first pass's last input beat
-to the first gradient beat (154.35 to 1,347.75 ns of 1,485.45 ns in tile sign-off 8), at the typical corner. Over that
+to the first gradient beat (154.35 to 1,347.75 ns of 1,485.45 ns in tile sign-off 9), at the typical corner. Over that
 window every tile computes in every cycle.
 
 =========================================  ==========================================  =================
 Figure                                     Value                                       Run
 =========================================  ==========================================  =================
-power of one tile                          15.97 mW                                    tile sign-off 8
-power of the engine, eight tiles included  306.1 mW                                    top sign-off 8
-power of the top's own cells               47.45 mW                                    top sign-off 8
-static IR drop in the tile                 0.39% (2.74 mV)                             tile sign-off 8
-static IR drop in the top                  1.69% (11.9 mV)                             top sign-off 8
-idle engine, both clocks running, no job   135.44 mW (tile 0.236 mW, top's own 3.70)   ``make idle-power``,
-                                                                                       power-route-5
+power of one tile                          16.05 mW                                    tile sign-off 9
+power of the engine, eight tiles included  306.6 mW                                    top sign-off 9
+power of the top's own cells               47.31 mW                                    top sign-off 9
+static IR drop in the tile                 0.34% (2.41 mV)                             tile sign-off 9
+static IR drop in the top                  1.70% (11.9 mV)                             top sign-off 9
+idle engine, both clocks running, no job   135.65 mW (tile 0.264 mW, top's own 3.70)   ``make idle-power``,
+                                                                                       release 1.3 layouts
 =========================================  ==========================================  =================
 
 The requirement allows 3% per rail, shared as 1% inside the tile and 2% in the top. The top's analysis counts each tile
-at the power of the tile's own sign-off run (15.97 mW, tile sign-off 8) and adds the planned SRAM powers of 3 mW per
-256x64, 5 mW per 256x128 and 4 mW per 128x64 macro, which are estimates. Release 1.1 read 317.3 mW for the engine and
-1.59% of drop at the top. Dynamic drop and power at SS and FF were not measured. The idle figure is a project-own run
+at the power of the tile's own sign-off run (16.05 mW, tile sign-off 9) and adds the planned SRAM powers of 3 mW per
+256x64, 5 mW per 256x128 and 4 mW per 128x64 macro, which are estimates. Release 1.2 read 306.1 mW for the engine and
+1.69% of drop at the top, release 1.1 317.3 mW and 1.59%. Dynamic drop and power at SS and FF were not measured. The idle figure is a project-own run
 of sign-off's power check on an idle testbench (``runs/power_1.rst``).
 
 The tile macro
 --------------
 
-The tile is 62.208 x 104.22 um (tile-route-4, and unchanged in power-route-3). It is routed on M2 to M6 and obstructs M1 to M6 over its whole outline.
+The tile is 62.208 x 104.22 um (tile-route-4, and unchanged since). It is routed on M2 to M6 and obstructs M1 to M6 over its whole outline.
 Tile j is placed at (1.080 + 62.208·j, 1.080) um in the engine, unflipped, tile 0 at the west end.
 
 ===================  =====  ========  ======================  ==============================================
@@ -416,9 +415,9 @@ across the full width, 0.288 um wide at a pitch of 5.4 um, 19 for each net, with
 VSS at y = 1.593 + 5.4n. The north ports have a budget of 585 ps outside the tile (65%), and the tile captures its
 operands at the pins and launches its partial sums from flops at the pins. A partial sum leaves 6 cycles after its
 operands arrive, in every instance (``make tile-latency`` on the RTL and ``make tile-latency-netlist`` on the routed
-netlist of tile-route-4, and of power-route-3). The tile's clock tree is 204.5 ps with 51.3 ps of skew at SS (``make
-tile-targets`` on power-route-3; 191.9 and 42.4 ps on tile-route-4), and its registers see the clock 177.6 ps after
-the pin on average (tile sign-off 8; 170.5 ps in tile sign-off 5 of release 1.0).
+netlist of tile-route-4, and of release 1.3 in its release build). The tile's clock tree is 191.3 ps with 43.3 ps of
+skew at SS (``make tile-targets`` in the release build of 1.3; 204.5 and 51.3 ps in release 1.2), and its registers
+see the clock 170.1 ps after the pin on average (tile sign-off 9; 177.6 ps in tile sign-off 8 of release 1.2).
 
 Hand-off views
 --------------
@@ -441,22 +440,26 @@ SPEF                ``wgrad_tile.spef``                               ``wgrad_en
 SDC                 ``wgrad_tile.sdc``                                ``wgrad_engine_func.sdc``, ``_shift.sdc``
 ==================  ================================================  ================================================
 
-In release 1.2 every view of both levels is new except the tile's LEF, which is byte for byte that of releases 1.0
-and 1.1. The engine's LEF is new for its shorter outline (912 rows for 936), with every pin at its 1.1 x and the
-north pins moved down with the north edge. Release 1.1's engine views came from its ECO 1 layout and its tile views
-were release 1.0's. The manifest of the release build is in Weight-gradient engine: release notes, Release 1.2.
+In release 1.3 every view of both levels is new except the two LEF files, which are byte for byte release 1.2's.
+The tile's LEF is also that of releases 1.0 and 1.1, and the engine's is new since 1.2 for its shorter outline (912 rows
+for 936), with every pin at its 1.1 x and the north pins moved down with the north edge. The manifest of the release
+build is in Weight-gradient engine: release notes, Release 1.3.
 
 The LEF and Liberty views of both levels are also committed in ``views/``. ``make handoff`` ends by comparing them with
 the views just built (``make handoff-committed``), and ``make views-update`` copies the built ones there after a new
-layout. Sign-off's rebuilt check compares the committed views with the built ones at each level (tile sign-off 8 and
-top sign-off 8: the LEF equal, no Liberty entry different).
+layout. Sign-off's rebuilt check compares the committed views with the built ones at each level (tile sign-off 9 and
+top sign-off 9: the LEF equal, no Liberty entry different).
 
-The tile's SDC is the flow's constraints as the layout tool writes them after routing, with ``scan_en`` free and every
-port budget tied to a reference register in the tile. The engine's two SDC files are its sign-off modes, functional
-and shift, written by the layout tool after it has read the routed parasitics. They hold ``scan_en`` and ``test_mode``
-by case analysis and tie every port budget to a reference register in the engine, one on each clock. Unlike the mode
-files in ``constraints/``, which read a helper of the sign-off command for the mean clock arrival, they can be read
-anywhere.
+The tile's SDC is its sign-off mode (``constraints/wgrad_tile_func.sdc``), and the engine's two SDC files are its
+sign-off modes, functional and shift. The layout tool writes each after it has read the routed parasitics, with every
+port budget tied to a reference register of the level. The tile's holds ``scan_en`` at 0 and gives the budgets of
+Tile edges, with minimum input delays of 0 ps on the north inputs and 20 ps on the east inputs. The 10 ps of extra
+hold margin that the tile's flow repairs at its inputs stays in the layout and is not handed off. The engine's hold
+``scan_en`` and ``test_mode`` by case analysis, and in shift mode both resets. Every file sets a maximum transition of
+320 ps on every pin. Unlike the mode files in ``constraints/``, which read a helper of the sign-off command for the
+mean clock arrival, they can be read anywhere. The SRAM inputs' limit of 227 ps is in the build's copies of the SRAM
+views (``build/sram_views/``, from ``scripts/sram_views.py``), which a parent that times the engine flat must read
+in place of the kit's.
 
 Each Liberty view is written in a session of its own corner, without port drivers and without the level's own
 derates. The tile's views come from its flow constraints and serve both modes. The engine's come from each sign-off
@@ -467,25 +470,28 @@ view of both modes would take the shorter arc of either, and on engine-route-11 
 instance by 5% early and late like its own cells.
 ``make engine-views-check`` times every budgeted port of the engine in setup and hold twice, flat on the routed top and
 on the engine's view of the mode in a netlist of its own, at SS and FF in both modes. The resets, ``scan_en`` and ``test_mode`` are
-left out. All 962 checks of each session agree within 1.1 ps at SS and 0.8 ps at FF (power-route-5; 2.4 and 1.8 ps on
-engine-route-11 of release 1.0). A parent that times the engine flat
+left out. All 962 checks of each session agree within 0.9 ps at SS and 0.7 ps at FF (release build of 1.3; 2.4 and
+1.8 ps on engine-route-11 of release 1.0). A parent that times the engine flat
 uses its netlist and SPEF with the tiles' views, derates the tile instances by 5% like its own cells, and must carry
 the engine's crossing and reset bounds.
 
 Open items
 ----------
 
-In release 1.2 the pending list holds two project rows: the power target (``power.wgrad_engine.std_cells``) and the
-top's spare count (``spares.wgrad_engine.count``: 77 clusters where 1.1 had 85; a grid over the rows' extent gave 88
-on trial power-route-6, which has had no whole sign-off run). What remains weak or was not measured:
+In release 1.3 the pending list holds two project rows: the power target (``power.wgrad_engine.std_cells``, 175.74 mW
+against at most 167.76 mW) and the top's spare count (``spares.wgrad_engine.count``: 77 clusters where 1.1 had 85; a
+grid over the rows' extent gave 88 on trial power-route-6 of release 1.2, which had no whole sign-off run). What
+remains weak or was not measured:
 
 - Sign-off's mutant check builds its bench without the bench's internal probes, so it still counts the mutants that
-  change nothing at the ports as survivors, one in the tile (tile sign-off 8) and three in the top (top sign-off 8).
+  change nothing at the ports as survivors, one in the tile (tile sign-off 9) and two in the top (top sign-off 9).
   The project's own bench runs catch each of them with an internal probe (run record Mutants 2, ``make bench-bad``).
-- Sign-off's DRC samples windows, 36 of the tile's 77 (tile sign-off 8) and 250 of the top's 1,250 (top sign-off 8);
+- Sign-off's DRC samples windows, 36 of the tile's 77 (tile sign-off 9) and 250 of the top's 1,250 (top sign-off 9);
   the router's check of each whole routed level found no violation.
-- The top's electrical ECO stage repairs slew and load 10% inside their limits, against a difference between the
-  flow's extraction and sign-off's that read 2% on the one pin where it was measured (``runs/release_1_2.rst``).
+- The input-rate margin of 3 cycles (Streams) rests on the engine bench's rate run and its sweep of nine shapes, not
+  on every shape and source pattern.
+- The top's electrical ECO stage repairs slew and load 10% inside their limits after routing; on the 1.3 layout it
+  found nothing to change.
 - Sign-off's LVS traces metal and vias to the cells' pins and extracts no device, because the kit has no LVS deck.
 - The kit has no layout for the SRAM macros, so the engine's GDS holds them as empty cells, and their timing and power
   rest on typical-only views with a 10% derate and planned powers. The engine's timing and power are estimates in that

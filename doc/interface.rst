@@ -78,8 +78,9 @@ stretch of 9K cycles from the first beat of a job on, not only on average. A row
 at the exact rate a pass may wait a cycle or two. A source that offers at least 5K + 4C beats in every stretch of
 9K - 3 cycles never makes a pass wait. The bench's ``rate`` runs (K = 8, 40 passes over two strips) see no idle cycle at
 C = 2 to 5 with the source idle one cycle in N, for N = 8 to 16, and with 5% random gaps, and the engine bench's rate
-run covers one pause of each allowed length at two rows and two strips (K = 8 and 9). A slower source stretches the
-passes: results stay exact, ACTIVE exceeds TAPS and the MAC rate falls with the source's rate.
+run covers one pause of each allowed length at two rows and two strips (K = 8 and 9), its sweep a pause before every
+fifth beat at nine shapes (ROWS 1 to 6, K 8 to 16). A slower source stretches the passes: results stay exact, ACTIVE
+exceeds TAPS and the MAC rate falls with the source's rate.
 
 Tile ports
 ----------

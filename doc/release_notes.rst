@@ -1,6 +1,130 @@
 Weight-gradient engine: release notes
 =====================================
 
+Release 1.3
+-----------
+
+Release 1.3 mends four faults of release 1.2 in one new layout of both levels, with no other change of function: a
+pass that waited at ROWS = 2 although the source kept the stated rate, slew limits that reached neither the SRAM inputs
+nor the outputs of the kit's SIMPLE cells, a crossing entry for the raw resets that covered every endpoint, and a tile
+hand-off SDC that carried the layout's hold margin. Ports, registers, C (5), the tile's latency (6 cycles) and both
+outlines and LEF files are release 1.2's. Release 1.3 is the build of 8cbfb45: a clean checkout with an empty build
+folder, built with ``make release THREADS=4 SIGNOFF_CORES=12``, rebuilt both levels, and both passed their whole
+sign-off with ``--record``: tile sign-off 9 (SIGNOFF PASS, 27 checks) and top sign-off 9 (SIGNOFF PASS, 29 checks). The
+project's checks passed on the same layouts, and ``signoff run --release`` passed at both levels inside the same ``make release``, which
+ended with rc 0 (tile 28 checks, top 30) (``runs/release_1_3.rst``).
+
+Release 1.2 rebuilds from 2762d57, release 1.1 from 7b99535 and release 1.0 from 5ab25fb.
+
+Changes since release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- RTL. The sequencer's shadow loader reads each activation word once it is written and, near a pass's end, takes
+  the buffer ahead of a later row's writes, holding the input stream's activation beats for those cycles
+  (``rtl/top/sequencer.sv``, ``input_stream.sv``). A source that offers 5K + 4C beats in every stretch of 9K - 3
+  cycles now never makes a pass wait (Weight-gradient engine: interface, Input stream rate). Each reset
+  synchronizer's test bypass is one kit cell (AO21x1), which case analysis of ``test_mode`` cuts in functional mode
+  (``rtl/common/reset_sync.sv``).
+- Constraints. Both levels set a maximum transition of 320 ps on the design. The SRAM inputs are held to 227 ps, the
+  range of their views, through copies of the SRAM views in the build folder (``scripts/sram_views.py``), which the
+  flow, the checks and sign-off read, because ``set_max_transition`` takes no pins. Shift mode holds both resets
+  released.
+- Layout. The recovery stage repairs setup on the extracted wires to 5 ps before its hold repair, and the four reset
+  bypass cells are dont_touch from the floorplan on. The top's electrical ECO stage stays the flow's last repair; on
+  the 1.3 layout it found nothing to change.
+- Sign-off configuration. The two crossing entries of scheme other from ``rst_n`` and ``axil_rst_n`` are gone, the
+  SRAMs' Liberty is the build's copies, and the tile's power goal is 16.1 mW (16.0 in 1.2): its layouts under the
+  transition limit read 16.05 mW.
+- Hand-off. The tile's SDC is its sign-off mode (``constraints/wgrad_tile_func.sdc``), written on the extracted
+  tile: minimum input delays of 0 ps on the north inputs and 20 ps on the east inputs, where 1.2 handed off the
+  layout's -10 and 10 ps.
+- Tests. The engine bench has a rate run at two rows and two strips (``make engine-unit-rate``, in CI) and a rate
+  sweep over nine shapes (``make engine-unit-rate-sweep``, outside CI); both fail on the RTL of 1.2.
+
+Timing and power
+~~~~~~~~~~~~~~~~
+
+From the recorded sign-off runs of both releases (tile sign-off 8 and top sign-off 8 for 1.2, tile sign-off 9 and
+top sign-off 9 for 1.3), the release checks and ``make idle-power``:
+
+============================================  ===================  ===================
+Figure                                        release 1.2          release 1.3
+============================================  ===================  ===================
+tile setup at SS / hold at FF                 +11.5 / +14.1 ps     +7.4 / +14.4 ps
+top setup at SS / hold at FF                  +13.1 / +11.6 ps     +20.5 / +11.9 ps
+flat timing of the hierarchy, setup SS        +17.7 ps             +8.6 ps
+worst slew against its limit, top             250.6 of 320 ps      173.3 of 227 ps
+                                                                   (an SRAM input)
+worst slew, tile                              206.4 of 320 ps      216.0 of 320 ps
+tile, power_mw (mW)                           15.97                16.05
+top's own cells (mW)                          47.45                47.31
+standard-cell power of the engine (mW)        175.24               175.74
+engine, power_mw with the tile copies (mW)    306.06               306.60
+idle, engine (mW)                             135.44               135.65
+static IR drop, tile / top                    0.39% / 1.69%        0.34% / 1.70%
+placed cells, tile / top                      33,025 / 63,767      32,655 / 62,924
+============================================  ===================  ===================
+
+The enable of output-gradient macro 6, which read 290 ps at the macro's pin in 1.2 with no limit judging it, reads
+89 ps at SS on the release layout (a timing session of the layout tool on the release build's netlist and SPEF).
+
+Views
+~~~~~
+
+The manifest of the release build (``make handoff`` inside ``make release``), against release 1.2's:
+
+===============================  ===========  ====================  ============
+File                                   Bytes  SHA-256, first 16     Against 1.2 
+===============================  ===========  ====================  ============
+``wgrad_tile_ss.lib``              1,002,201  7fe1585ab26637a1      new
+``wgrad_tile_tt.lib``              1,028,037  09bd8c7de76ecd96      new
+``wgrad_tile_ff.lib``              1,059,582  659b1a83a7e3be52      new
+``wgrad_tile.lef``                    63,928  e12d473677b404cf      equal
+``wgrad_tile.v``                   3,855,701  7de0f61abb0581e1      new
+``wgrad_tile.gds``                39,551,222  e305256bcdc1ac73      new
+``wgrad_tile.spef``               29,904,776  4e4236dd535b6b35      new
+``wgrad_tile.sdc``                   154,100  618a083c477b4be1      new
+``wgrad_engine_func_ss.lib``       1,275,146  7f3294d22a108cba      new
+``wgrad_engine_func_tt.lib``       1,305,104  5b4de7c216aab527      new
+``wgrad_engine_func_ff.lib``       1,303,638  8435b33e3a08980f      new
+``wgrad_engine_shift_ss.lib``      1,271,078  c5a8624a9b4e2d3e      new
+``wgrad_engine_shift_tt.lib``      1,301,246  9836519d06fa1212      new
+``wgrad_engine_shift_ff.lib``      1,299,814  bdf6badff172493b      new
+``wgrad_engine_func.sdc``            235,838  bbd8f020483c661a      new
+``wgrad_engine_shift.sdc``           236,404  93bc713f288f331a      new
+``wgrad_engine.lef``                  90,185  b5263f1301bcafe7      equal
+``wgrad_engine.v``                 8,169,821  f2d809cbfba9099b      new
+``wgrad_engine.gds``             220,899,852  49683667db1d3882      new
+``wgrad_engine.spef``            137,892,262  8268ee8ecb73f47c      new
+===============================  ===========  ====================  ============
+
+Both LEF files equal release 1.2's; every other view is new.
+
+Open items
+~~~~~~~~~~
+
+Two project rows stand in the pending list (``signoff/pending``), which holds no row for a sign-off check.
+
+- The power target. The engine's standard-cell power is 175.74 mW, 5.7% under release 1.1's 186.40 mW, against a
+  target of at most 167.76 mW (``power.wgrad_engine.std_cells``).
+- The top's spare clusters: 77 where 1.1 had 85 (``spares.wgrad_engine.count``).
+
+What else stays weak:
+
+- The input-rate margin of 3 cycles rests on the engine bench's rate run and its sweep of nine shapes, not on every
+  shape and source pattern.
+- Setup reserves are small: +7.4 ps in the tile and +20.5 ps at the top at SS in sign-off, +8.6 ps in flat timing of
+  the hierarchy.
+- The tile's power goal rose from 16.0 to 16.1 mW with its layouts under the transition limit.
+- Sign-off's mutant survivors change no port: the tile's ``u_gradient_gate.enable`` stuck at 1, and the top's
+  survivor 8 (``rtl/top/accum_channel.sv:106``) and control survivor 105 (``u_tile_4.product_valid`` stuck at 1). Each
+  is the fault of a bad input of ``make bench-bad``, whose internal probe fails on it.
+- Sign-off's DRC samples windows (36 of the tile's 77, 250 of the top's 1,250), its LVS traces metal to the cells'
+  pins, its crossing check does not search shift mode, the tile's equivalence proof leaves 413 of 12,979 compare
+  points to random simulation, and the SRAMs' timing and power rest on typical-only placeholder views.
+- The layouts are new, so the order of flops in each scan chain is new; chains 4, 5 and 6 shift out inverted. No
+  test patterns or fault coverage have been made.
+
 Release 1.2
 -----------
 
