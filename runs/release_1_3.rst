@@ -220,11 +220,15 @@ first gate has one; ``make ci-checks`` then ran again in the same clone and buil
 input's bench reports ``s_axil_rvalid`` unknown, ``make handoff-repeat`` gives the same manifest, and that manifest
 equals the release build's.
 
+The CI command then ran whole on a clean clone of 6d4bff1 with an empty ``HOME``, again at the lowest priority beside
+the top's release run: rc 0 in 2,565 s, with the release build's manifest. Commits after 6d4bff1 change only run
+records, documents, the pending list's reasons and a comment of the top's sign-off configuration.
+
 Not checked
 -----------
 
 - The input-rate margin rests on the engine bench's rate run and its sweep of nine shapes.
 - The tile's power rise was attributed to its layout with a run whose layout may have been either of two tile
   layouts (above).
-- Commits after 8cbfb45 change documents, the pending list's reasons and one comment of the top's sign-off
-  configuration; no build input.
+- Commits after 8cbfb45 change documents, run records, the pending list's reasons, one comment of the top's sign-off
+  configuration and the reset check's bad input (6d4bff1); no build input.

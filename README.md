@@ -166,7 +166,8 @@ sign-off. Make `build/` a link to scratch space before the first build.
 the layouts of tile sign-off 9 and top sign-off 9. Both LEF files are release 1.2's byte for byte, and every other view
 is new. The tile's SDC is its sign-off mode, with the north inputs' minimum input delay at 0 ps and the east inputs' at
 20 ps; the extra hold margin that the tile's flow repairs at its inputs stays in the layout. The manifest of the release
-build is in `doc/release_notes.rst`; the main build folder gave the same one:
+build is in `doc/release_notes.rst`; the main build folder and the CI run of 6d4bff1, with `make handoff-repeat`,
+gave the same one:
 
 | View | Tile | Top |
 |---|---|---|
