@@ -165,8 +165,9 @@ a cycle (320 at C = 5) only if the source offers at least
 
    beats per cycle = (5K + 4C) / 9K
 
-over every stretch of 9K cycles from the first beat of a job on, not only on average. A source that offers at least
-5K + 4C beats in every stretch of 9K - 3 cycles never makes a pass wait. The need is highest at K = 8, with 0.83 beats
+over every stretch of 9K cycles from the first beat of a job on, not only on average. A source that has at least
+5K + 4C beats ready in every stretch of 9K - 3 cycles, counting each from the cycle in which it is ready also while
+``s_axis_tready`` holds an earlier beat back, never makes a pass wait. The need is highest at K = 8, with 0.83 beats
 a cycle at C = 5. Weight-gradient engine: interface, Input stream rate gives the rate at every K and C
 and the source patterns that the bench's rate runs passed. A slower source stretches the passes and the results stay
 exact, but throughput falls and ACTIVE exceeds TAPS. We recommend a source that offers a beat in every cycle that it

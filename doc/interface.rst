@@ -75,12 +75,13 @@ K      C = 2  C = 3  C = 4  C = 5
 
 The engine takes output-gradient rows at most one pass ahead of their first use, so the rate must hold over every
 stretch of 9K cycles from the first beat of a job on, not only on average. A row counts a cycle after its last beat, so
-at the exact rate a pass may wait up to 7 cycles at two rows a strip, and a cycle or two otherwise. A source that offers
-at least 5K + 4C beats in every stretch of 9K - 3 cycles never makes a pass wait. The bench's ``rate`` runs (K = 8, 40
-passes over two strips) see no idle cycle at C = 2 to 5 with the source idle one cycle in N, for N = 8 to 16, and with
-5% random gaps, and the engine bench's rate run covers one pause of each allowed length at two rows and two strips (K =
-8 and 9), its sweep a pause before every fifth beat at nine shapes (ROWS 1 to 6, K 8 to 16). A slower source stretches
-the passes: results stay exact, ACTIVE exceeds TAPS and the MAC rate falls with the source's rate.
+at the exact rate a pass may wait up to 7 cycles at two rows a strip, and a cycle or two otherwise. A source that has at
+least 5K + 4C beats ready in every stretch of 9K - 3 cycles, counting each from the cycle in which it is ready also
+while ``s_axis_tready`` holds an earlier beat back, never makes a pass wait. The bench's ``rate`` runs (K = 8, 40 passes
+over two strips) see no idle cycle at C = 2 to 5 with the source idle one cycle in N, for N = 8 to 16, and with 5%
+random gaps, and the engine bench's rate run covers one pause of each allowed length at two rows and two strips (K = 8
+and 9), its sweep a pause before every fifth beat at nine shapes (ROWS 1 to 6, K 8 to 16). A slower source stretches the
+passes: results stay exact, ACTIVE exceeds TAPS and the MAC rate falls with the source's rate.
 
 Tile ports
 ----------

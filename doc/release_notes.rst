@@ -21,8 +21,9 @@ Changes since release 1.2
 
 - RTL. The sequencer's shadow loader reads each activation word once it is written and, near a pass's end, takes
   the buffer ahead of a later row's writes, holding the input stream's activation beats for those cycles
-  (``rtl/top/sequencer.sv``, ``input_stream.sv``). A source that offers 5K + 4C beats in every stretch of 9K - 3
-  cycles now never makes a pass wait (Weight-gradient engine: interface, Input stream rate). Each reset
+  (``rtl/top/sequencer.sv``, ``input_stream.sv``). A source that has at least 5K + 4C beats ready in every stretch
+  of 9K - 3 cycles, counting each from the cycle in which it is ready also while ``s_axis_tready`` holds an earlier
+  beat back, now never makes a pass wait (Weight-gradient engine: interface, Input stream rate). Each reset
   synchronizer's test bypass is one kit cell (AO21x1), which case analysis of ``test_mode`` cuts in functional mode
   (``rtl/common/reset_sync.sv``).
 - Constraints. Both levels set a maximum transition of 320 ps on the design. The SRAM inputs are held to 227 ps, the

@@ -28,8 +28,9 @@ The loader now counts written words instead of whole rows and reads each word on
 next pass's row is complete and the loads left need more than the free cycles of the running pass (three cycles for
 two loads, two cycles in hand), the stream holds its activation beats in the cycles that a load can take, decided a
 cycle ahead so that ``s_axis_tready`` stays a register output. The rate run then passes. With a margin of 2 it fails a
-pause of 10 cycles before beat 100 (ACTIVE 289), so the documents state a margin of 3 cycles: a source that offers
-5K + 4C beats in every stretch of 9K - 3 cycles never makes a pass wait. The sweep of ``make
+pause of 10 cycles before beat 100 (ACTIVE 289), so the documents state a margin of 3 cycles: a source that has
+at least 5K + 4C beats ready in every stretch of 9K - 3 cycles, counting each from the cycle in which it is ready also
+while ``s_axis_tready`` holds an earlier beat back, never makes a pass wait. The sweep of ``make
 engine-unit-rate-sweep`` (a pause before every fifth beat and the idle patterns at nine shapes, ROWS 1 to 6, STRIPS 1
 to 3, K 8, 9, 11 and 16) passes at that margin and fails 26 jobs on the RTL of release 1.2.
 

@@ -50,7 +50,7 @@ signoff-checks`. Top figures rest on the SRAMs' typical-only views and are estim
 | `irq` on TLAST_ERR, IRQ_ENABLE bit 1 (ECO 1's function, now RTL) | as `doc/interface.rst` gives it | | the locked bench's runs pass on the RTL and in sign-off's gate-level runs; equivalence of the routed top and the RTL | top sign-off 9 (bench, gatesim, equiv) |
 | TLAST_ERR set in the cycle of its own write-1-to-clear | the event wins | | TLAST_ERR and `irq` stay 1 in all six trials, RTL and routed netlist | `make tlast-clear` (RTL), release checks (routed netlist) |
 | MACs per cycle (64·C) | 320 | 320 over two strips of nine rows, and over 40 passes at K = 8 | | bench `workload`, `rate` |
-| Sustained input rate at C = 5, K = 8 | (5K + 4C) / 9K = 0.83 beats a cycle; a source that offers at least 5K + 4C beats in every stretch of 9K - 3 cycles never makes a pass wait | | ACTIVE = TAPS with the source idle one cycle in N for N = 8 to 16, and with 5% random gaps; at two rows and two strips (K = 8 and 9), ACTIVE = TAPS with one pause of each length up to 4K - 4C - 3 cycles before beat 4C + 10K, 5C + 10K or 6C + 10K, and with the source idle one cycle in 8 or 9 at every phase | bench `rate` runs (`make test`), engine bench rate run (`make engine-unit-rate`) |
+| Sustained input rate at C = 5, K = 8 | (5K + 4C) / 9K = 0.83 beats a cycle; a source that has at least 5K + 4C beats ready in every stretch of 9K - 3 cycles, counting each from the cycle in which it is ready also while `s_axis_tready` holds an earlier beat back, never makes a pass wait | | ACTIVE = TAPS with the source idle one cycle in N for N = 8 to 16, and with 5% random gaps; at two rows and two strips (K = 8 and 9), ACTIVE = TAPS with one pause of each length up to 4K - 4C - 3 cycles before beat 4C + 10K, 5C + 10K or 6C + 10K, and with the source idle one cycle in 8 or 9 at every phase | bench `rate` runs (`make test`), engine bench rate run (`make engine-unit-rate`) |
 | Gradient stream under back-pressure | order, `tlast`, a beat every cycle while ready is held | | every beat and `tlast` right with ready random and held low for hundreds of cycles; no gap in any drain with ready held at 1 | bench `drain_stall` runs (`make test`) |
 | Tile latency, operand to partial-sum pins | <= 8, equal in every tile | 6 cycles on the RTL, the routed tile and all eight tiles of the engine bench | | `make tile-latency`, `tile-latency-netlist`, `test-engine-unit` |
 | Tile clock insertion / skew | <= 380 / 60 ps | 191.3 / 43.3 ps at SS (derated early against late) | | release checks (`make tile-targets`) |
