@@ -126,11 +126,13 @@ load. ``sh_out`` and ``scan_out`` change 40 ps after the clock pin at the earlie
 Registers
 ---------
 
-The register file is on axil_clk. Addresses are byte addresses of 32-bit registers. An address whose bits [1:0] are
-not 0 is not listed. Reads and writes of addresses not listed return SLVERR and read as 0. ``s_axil_wstrb`` applies to
-read-write registers and is ignored on CTRL and STATUS. Fields not listed read as 0. A write is answered in the cycle
-after its address and data are both taken, and a read in the cycle after its address is taken unless a whole write is
-pending. An accepted START's job takes input within 16 clk cycles of its response when no job runs.
+The register file is on axil_clk. Addresses are byte addresses of 32-bit registers. An address whose bits [1:0] are not
+0 is not listed. Reads and writes of addresses not listed return SLVERR and read as 0. ``s_axil_wstrb`` applies to
+read-write registers and is ignored on CTRL and STATUS. Fields not listed read as 0. ``s_axil_bvalid`` rises at the
+axil_clk edge after the one that completes the write's address and data, or after the one that takes the previous
+response if that is later. ``s_axil_rvalid`` rises likewise after the edges that take the read's address and the
+previous read's data, and not while a write whose address and data have been taken waits for its response. An accepted
+START's job takes input within 16 clk cycles of its response when no job runs.
 
 =======  ==========  ======  ===========================================================================================
 Address  Name        Access  Fields
